@@ -70,527 +70,16 @@ processing. The frontend bridge takes its reset from ``presetn`` through two
 ``pclk`` synchronizer stages, on assertion as well as on release, and its
 address and data registers have no reset. A frontend access in flight when
 ``presetn`` asserts therefore either completes with its own address and data
-or does not happen (see `Frontend window`_).
+or does not happen (see the frontend window in :doc:`interface`).
 
 The ``func`` and ``shift`` constraints, the reset scheme and the crossings
 are listed in `Timing budgets`_.
 
-Sample word
------------
+Ports and registers
+-------------------
 
-The frontend port (``fe_*``) and the demodulator port (``dm_*``) carry the
-same 31-bit word, one sample per ``clk`` cycle at most.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-     - meaning
-   * - 11:0
-     - ``i``
-     - in-phase sample, signed 12 bit
-   * - 23:12
-     - ``q``
-     - quadrature sample, signed 12 bit
-   * - 26:24
-     - ``channel``
-     - channel number 0 to 7
-   * - 27
-     - ``valid``
-     - the word carries a sample
-   * - 28
-     - ``on_time``
-     - symbol-centre sample (every other sample inside a burst)
-   * - 29
-     - ``burst_start``
-     - first sample of a burst
-   * - 30
-     - ``burst_end``
-     - last sample of a burst
-
-Each channel delivers at most one sample every 12 ``clk`` cycles (10.24 MS/s
-against 11.46 MS/s of slots). A lane therefore sees one sample every 6
-cycles at most.
-
-Top ports
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - edge
-     - description
-   * - ``clk``
-     - in
-     - 1
-     - north
-     - core clock
-   * - ``rst_n``
-     - in
-     - 1
-     - north
-     - core reset, active low, asynchronous assertion
-   * - ``pclk``
-     - in
-     - 1
-     - north
-     - APB clock
-   * - ``presetn``
-     - in
-     - 1
-     - north
-     - APB reset, active low, asynchronous assertion
-   * - ``apb_sel``, ``apb_enable``, ``apb_write``
-     - in
-     - 1 each
-     - north
-     - APB3 control
-   * - ``apb_addr``
-     - in
-     - 12
-     - north
-     - byte address, bits 1:0 ignored
-   * - ``apb_wdata``
-     - in
-     - 32
-     - north
-     - write data
-   * - ``apb_rdata``
-     - out
-     - 32
-     - north
-     - read data, valid with ``apb_ready``
-   * - ``apb_ready``, ``apb_slverr``
-     - out
-     - 1 each
-     - north
-     - transfer done, transfer failed
-   * - ``scan_en``, ``test_mode``
-     - in
-     - 1 each
-     - north
-     - scan shift enable, test mode
-   * - ``scan_in``
-     - in
-     - 20
-     - north
-     - scan chain inputs
-   * - ``scan_out``
-     - out
-     - 20
-     - north
-     - scan chain outputs
-   * - ``dm_valid``, ``dm_on_time``, ``dm_burst_start``, ``dm_burst_end``
-     - out
-     - 1 each
-     - east
-     - demodulator sample flags
-   * - ``dm_channel``
-     - out
-     - 3
-     - east
-     - channel of the sample
-   * - ``dm_i``, ``dm_q``
-     - out
-     - 12 each
-     - east
-     - cleaned sample
-   * - ``AVDD``, ``AVSS``
-     - supply
-     - 1 each
-     - west
-     - frontend analog supply, layout pins only
-
-Scan chains 0 to 2 hold the top's ``clk`` registers, chain 3 its ``pclk``
-registers, and chains ``4k+4`` to ``4k+7`` are the four chains of lane
-``k``. In the RTL ``scan_out`` is tied to 0 and the chains are stitched
-after placement.
-
-Frontend macro
---------------
-
-The frontend is a black box of 600 x 450 um with every signal pin and its
-``VDD``/``VSS`` pins on the east face, and ``AVDD``/``AVSS`` on the west
-face. Its sample port is clocked by ``clk``, its register port by
-``reg_clk``, which the top drives from ``pclk``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - dir
-     - width
-     - timing at the pin
-   * - ``clk``
-     - in
-     - 1
-     - 1.4 ns internal insertion to its registers
-   * - ``fe_valid``, ``fe_channel``, ``fe_i``, ``fe_q``, ``fe_on_time``,
-       ``fe_burst_start``, ``fe_burst_end``
-     - out
-     - 31
-     - valid 3.2 ns after ``clk`` rises, held 1.5 ns
-   * - ``reg_clk``
-     - in
-     - 1
-     - register port clock
-   * - ``reg_sel``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``
-     - in
-     - 26
-     - 1.0 ns setup and 0.4 ns hold to ``reg_clk``
-   * - ``reg_rdata``
-     - out
-     - 16
-     - valid 4.0 ns after ``reg_clk`` rises, held 1.0 ns
-
-The register port samples ``reg_sel``, ``reg_write``, ``reg_addr`` and
-``reg_wdata`` at a rising ``reg_clk``. A write takes effect at that edge. A
-read drives the addressed register on ``reg_rdata`` after that edge, so the
-bridge captures it one ``pclk`` cycle after it presented the address. This
-read timing is our assumption and must be confirmed by the frontend's
-designers. The frontend has 256 registers of 16 bits and no reset pin.
-
-The 4.0 ns output delay and 1.0 ns hold on ``reg_rdata`` are likewise our
-assumptions, written into the frontend's Liberty views.
-
-APB register map
-----------------
-
-The APB3 slave takes one setup cycle and at least one access cycle. It adds
-wait states with ``apb_ready`` low, and reports failures with
-``apb_slverr`` in the cycle where ``apb_ready`` is high. ``apb_addr[1:0]``
-is ignored. While ``presetn`` is asserted ``apb_ready`` is 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - byte address
-     - window
-     - domain
-     - access
-   * - 0x000 to 0x0FF
-     - global registers, ``pclk``
-     - ``pclk``
-     - no wait state
-   * - 0x100 to 0x3FF
-     - global registers, ``clk``
-     - ``clk``
-     - through the configuration crossing
-   * - 0x400 to 0x7FF
-     - frontend window, register ``addr[9:2]``
-     - ``pclk``
-     - one wait state
-   * - 0x800 to 0xFFF
-     - lane ``addr[10:9]``, word ``addr[8:2]``
-     - ``clk``
-     - through the configuration crossing
-
-Global registers
-~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - bits
-     - access
-     - reset
-     - description
-   * - 0x000
-     - ``ID``
-     - 31:0
-     - RO
-     - 0x53550100
-     - block identifier and version
-   * - 0x004
-     - ``SCRATCH``
-     - 31:0
-     - RW
-     - 0
-     - free for software
-   * - 0x008
-     - ``STATUS``
-     - 0
-     - RO
-     - 0
-     - ``core_ready``: the ``clk`` domain is out of reset and every lane has
-       cleared its memories
-   * - 0x100
-     - ``MERGE_OVERFLOW``
-     - 3:0
-     - RW1C
-     - 0
-     - sticky, lane ``k``'s merge queue was full when the lane gave a sample
-
-Any other address in 0x000 to 0x3FF completes with ``apb_slverr``, and a
-read of it returns 0. The lanes' own status is read in their windows.
-
-``core_ready`` rises 80 ``clk`` cycles after the top's own reset
-synchronizer releases, which covers the lanes' synchronizers and their 64
-clearing cycles with margin, and falls as soon as ``rst_n`` asserts.
-
-Frontend window
-~~~~~~~~~~~~~~~
-
-An access to 0x400 to 0x7FF reaches frontend register ``apb_addr[9:2]``. A
-write drives ``reg_sel``, ``reg_write``, ``reg_addr`` and
-``reg_wdata = apb_wdata[15:0]`` for one ``pclk`` cycle and completes in the
-next. A read drives ``reg_sel`` and ``reg_addr`` for one cycle and completes
-in the next with ``apb_rdata = {16'b0, reg_rdata}``. ``reg_sel`` and
-``reg_write`` are 0 whenever ``test_mode`` is 1, so that scan shift never
-writes the frontend. The frontend window does not depend on the ``clk``
-domain and works while it is in reset.
-
-Configuration crossing
-~~~~~~~~~~~~~~~~~~~~~~
-
-Accesses to ``clk``-domain registers cross by a four-phase handshake. The
-``pclk`` side loads its holding registers (target, word address, write flag,
-16-bit data; no reset) and raises ``request``. The ``clk`` side synchronizes
-``request``, performs the access on the target's ``cfg_*`` port, loads the
-read data into its own holding register (no reset) and raises
-``acknowledge``. The ``pclk`` side synchronizes ``acknowledge``, completes the
-APB transfer, and lowers ``request``; the ``clk`` side then lowers
-``acknowledge``. The ``pclk`` side starts no new request until it sees
-``acknowledge`` low.
-
-If ``presetn`` asserts during a transfer, ``request`` falls with the reset.
-A transfer whose request the ``clk`` side has already seen completes on the
-lane with the held address and data, which no reset touches. One whose
-request it has not seen does not happen. Either way the lane holds either
-its old value or the written one. After ``presetn`` is released the ``pclk``
-side waits for ``acknowledge`` to be low before it accepts a transfer.
-
-If ``rst_n`` asserts during a transfer, ``core_ready`` falls, the APB
-transfer completes with ``apb_slverr`` and the ``pclk`` side lowers
-``request``. After its reset the ``clk`` side ignores ``request`` until it
-has seen it low, so a stale request is never performed.
-
-Lane ports
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - description
-   * - ``clk``, ``rst_n``
-     - in
-     - 1 each
-     - clock, reset (the lane synchronizes the release)
-   * - ``in_valid``, ``in_channel``, ``in_i``, ``in_q``, ``in_on_time``,
-       ``in_burst_start``, ``in_burst_end``
-     - in
-     - 1, 1, 12, 12, 1, 1, 1
-     - sample from the distribution; ``in_channel`` is the channel within
-       the lane
-   * - ``out_valid``, ``out_channel``, ``out_i``, ``out_q``, ``out_on_time``,
-       ``out_burst_start``, ``out_burst_end``
-     - out
-     - 1, 1, 12, 12, 1, 1, 1
-     - cleaned sample to the merge
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - in
-     - 1, 1, 7, 16
-     - register request
-   * - ``cfg_rdata``, ``cfg_ready``
-     - out
-     - 16, 1
-     - register answer
-   * - ``scan_en``, ``test_mode``, ``scan_in``
-     - in
-     - 1, 1, 4
-     - scan controls
-   * - ``scan_out``
-     - out
-     - 4
-     - scan chain outputs
-
-Every input but the clock, the reset and the scan ports is registered at the
-lane boundary, and every output comes from a register. The lane has no
-backpressure on ``in_*``: the top never gives a lane more than one sample a
-cycle and, per channel, one every 12 cycles.
-
-The ``cfg`` port is a four-phase handshake. The requester raises
-``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The
-lane performs the access, then raises ``cfg_ready`` with ``cfg_rdata``
-valid and holds both until ``cfg_valid`` falls; it then lowers
-``cfg_ready``. The requester raises ``cfg_valid`` again only after
-``cfg_ready`` is low. While the lane clears its memories, ``cfg_ready``
-stays 0.
-
-Lane registers
-~~~~~~~~~~~~~~
-
-Channel ``c`` (0 or 1) has its registers at ``cfg_addr = 0x20*c + offset``.
-Unlisted words read 0 and ignore writes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - offset
-     - name
-     - bits
-     - access
-     - reset
-     - description
-   * - 0x00
-     - ``CTRL``
-     - 0
-     - RW
-     - 1
-     - ``adapt_enable``: gains adapt during bursts with a matched profile
-   * -
-     -
-     - 3:1
-     - RW
-     - 0
-     - ``default_modulation`` for bursts without a matched profile
-   * - 0x01
-     - ``MU``
-     - 3:0
-     - RW
-     - 6
-     - ``mu_shift``, LMS step 2^-mu_shift
-   * - 0x02
-     - ``NOTCH_FLOOR``
-     - 10:0
-     - RW
-     - 64
-     - least gain magnitude, 2048 = 1.0
-   * - 0x03
-     - ``COMMIT_THRESHOLD``
-     - 7:0
-     - RW
-     - 8
-     - band error power at or below which a band always commits
-   * - 0x04
-     - ``PROFILE_START``
-     - 15:0
-     - RW
-     - 0
-     - scheduled start (sample count) of the next profile entry
-   * - 0x05
-     - ``PROFILE_PUSH``
-     - 2:0
-     - WO
-     -
-     - a write pushes ``{modulation = wdata[2:0], start = PROFILE_START}``
-   * - 0x06
-     - ``PROFILE_STATUS``
-     - 1:0
-     - RO
-     - 0
-     - entries in the profile queue
-   * -
-     -
-     - 8
-     - RW1C
-     - 0
-     - sticky: a burst started without a matching entry
-   * -
-     -
-     - 9
-     - RW1C
-     - 0
-     - sticky: a push found the queue full and was dropped
-   * -
-     -
-     - 10
-     - RW1C
-     - 0
-     - sticky: an expired entry was discarded
-   * - 0x07
-     - ``SAMPLE_COUNT``
-     - 15:0
-     - RO
-     - 0
-     - samples of this channel accepted since reset, modulo 2^16
-   * - 0x08
-     - ``PROFILE_WINDOW``
-     - 15:0
-     - RW
-     - 256
-     - start window of a profile entry, in samples
-   * - 0x09
-     - ``GAIN_SELECT``
-     - 3:0
-     - RW
-     - 0
-     - band whose gains word the next reads return; a write fetches it
-   * - 0x0A
-     - ``GAIN_WORKING_I``
-     - 12:0
-     - RO
-     -
-     - working gain, real part, of the fetched word
-   * - 0x0B
-     - ``GAIN_WORKING_Q``
-     - 12:0
-     - RO
-     -
-     - working gain, imaginary part
-   * - 0x0C
-     - ``GAIN_COMMITTED_I``
-     - 10:0
-     - RO
-     -
-     - committed gain, real part (512 = 1.0)
-   * - 0x0D
-     - ``GAIN_COMMITTED_Q``
-     - 10:0
-     - RO
-     -
-     - committed gain, imaginary part
-   * - 0x0E
-     - ``BAND_POWER``
-     - 15:0
-     - RO
-     -
-     - ``{power_start, power_recent}`` of the fetched word
-
-Lane-wide registers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cfg_addr
-     - name
-     - bits
-     - access
-     - reset
-     - description
-   * - 0x40
-     - ``LANE_STATUS``
-     - 1:0
-     - RW1C
-     - 0
-     - sticky: channel ``c``'s input queue was full and a sample was dropped
-   * -
-     -
-     - 2
-     - RW1C
-     - 0
-     - sticky: a channel's burst-mark queue overflowed and a mark was lost
-   * - 0x41
-     - ``LANE_ID``
-     - 15:0
-     - RO
-     - 0x1A4E
-     - lane identifier
-
-A ``GAIN_SELECT`` write completes once the word has been read from the
-gains memory (the fetch waits for a free cycle of the gains port, at most
-one block). The fetched copy is not refreshed until the next
-``GAIN_SELECT`` write. Modulation codes are 0 QPSK, 1 8-QAM, 2 16-QAM,
-3 32-QAM, 4 64-QAM; codes 5 to 7 act as 64-QAM.
+Every port, register and protocol seen from outside the suppressor and its
+lanes is in :doc:`interface`. This document covers what lies behind them.
 
 Lane processing
 ---------------
@@ -781,10 +270,17 @@ its gains word, in this order:
 
 1. Delayed start: ``P_recent = 0``; the block counter of the burst is 0.
 2. In a burst with adaptation on: update ``G`` and ``P_recent``. After the
-   update of the burst's 16th block, ``P_start = P_recent``.
+   update of the burst's block number ``2T + 16`` (28 at ``T = 6``),
+   ``P_start = P_recent``.
 3. Delayed end, adaptation on: the band commits (``C = round(G, 2)``) if
-   ``P_recent <= COMMIT_THRESHOLD``, or if the burst has had 16 blocks and
-   ``P_recent <= P_start``. Otherwise it restores (``G = 4 C``).
+   ``P_recent <= COMMIT_THRESHOLD``, or if the burst has had ``2T + 16``
+   blocks and ``P_recent <= P_start``. Otherwise it restores (``G = 4 C``).
+
+The snapshot waits ``2T + 16`` blocks because the error ring is empty before
+a burst: the error bands reach their full level only ``2T`` blocks into the
+burst, and ``P_recent`` then needs about 16 blocks to follow them. Taken at
+block 16, the snapshot read far below the burst's starting error and almost
+every band was restored (see the reference model's findings).
 
 So a band whose error fell during the burst keeps its progress, even before
 it meets the threshold, and only a band whose error grew is put back.
@@ -891,9 +387,216 @@ Coefficients
 ------------
 
 ``model/coefficients.py`` derives the prototype filter and writes
-``rtl/lane_pkg.sv``, which holds ``H``, ``F_s``, the twiddles and every
-shift named above. The prototype is a 96-tap windowed sinc with its cutoff
-at 1/32 of the sample rate (half a band) and a Kaiser window, linear phase
-about 47.5. Its square response is close to a Nyquist filter for 16
-samples, so a full analysis and synthesis pass is a 95-sample delay.
-``F_s`` is the same prototype, scaled so that the pass has unit gain.
+``rtl/lane_pkg.sv``, which holds ``H``, ``F_s``, the twiddles, the
+constellation units and every shift of `Fixed-point shifts`_, for ``TAPS``
+of 4, 5 and 6. The RTL reads them through the constant functions
+``lane_pkg::analysis_coefficient(TAPS, index)``,
+``lane_pkg::synthesis_coefficient(TAPS, index)``, ``twiddle_i(q)``,
+``twiddle_q(q)`` and ``constellation_unit(code)``.
+
+The prototype is a ``16T``-tap sinc under a Kaiser window with ``beta = 8``,
+linear phase about ``(16T - 1) / 2``. Its cutoff is not exactly 1/32 of the
+sample rate. With a windowed sinc the response at the cutoff is half the
+passband value, so two adjacent bands would each pass a quarter of the power
+where they cross and the full pass would dip by 6 dB between band centres.
+The generator therefore raises the cutoff by bisection until
+``|H(1/32)| = |H(0)| / sqrt(2)``. Adjacent bands then cross at -3 dB and are
+close to power complementary, and the square response is close to a Nyquist
+filter for 16 samples.
+
+``H`` is the prototype scaled to a peak of 32767 and rounded to the nearest
+integer (halves up). ``F_s`` is the same prototype scaled so that the full
+pass with unity gains has a gain of 1 on its main tap (averaged over the 8
+output phases), then rounded the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - cutoff
+     - ``F_s`` peak
+     - pass error, rms
+     - pass error, worst case
+   * - 4
+     - 1.2516 / 32
+     - 25487
+     - -53.6 dB
+     - -43.9 dB
+   * - 5
+     - 1.2011 / 32
+     - 23487
+     - -60.9 dB
+     - -52.9 dB
+   * - 6
+     - 1.1672 / 32
+     - 22197
+     - -61.9 dB
+     - -53.3 dB
+
+The pass error is the deviation of the unquantized pass from a pure delay of
+``16T - 1`` samples, taken over its 8 output phases (rms over the kernel, and
+the sum of magnitudes for the worst case). In the bit-exact model, complex
+noise of 600 LSB rms limited to ``|f| < 0.3`` comes out of the pass within
+0.84 LSB rms of the delayed input at ``T = 6`` (0.88 at 5, 1.42 at 4).
+
+The twiddles ``T[q] = round(16384 exp(-j 2 pi q / 16))`` are, for
+``q = 0 .. 9``, I: 16384, 15137, 11585, 6270, 0, -6270, -11585, -15137,
+-16384, -15137 and Q: 0, -6270, -11585, -15137, -16384, -15137, -11585,
+-6270, 0, 6270.
+
+Fixed-point shifts
+------------------
+
+The shifts keep every internal word inside its width at full scale, which
+we take as any input whose parts lie within +-2048 with unity gains, and a
+complex tone of amplitude 2048 at any frequency with gains of any phase and
+magnitude up to 1. Each bound below is an upper bound on the node's
+magnitude, in its own LSBs, under those inputs at ``T = 6``. The shifts hold
+for ``T = 4`` and 5 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift
+     - value
+     - node
+     - bound
+     - reason
+   * - ``S_AX``
+     - 12
+     - ``u_p``
+     - 28005
+     - largest branch sum of ``|H|`` times ``2048 sqrt(2)``
+   * - ``S_FX``
+     - 4
+     - ``X[k]``
+     - 25390
+     - sum of all ``|H|`` times ``2048 sqrt(2)``; ``Y`` cannot exceed it
+   * - ``S_FY``
+     - 0
+     - ``V[p]``
+     - 28005
+     - with unity gains ``V`` is ``u`` reversed; a full-scale tone with any
+       gains gives at most 19903
+   * - ``S_SY``
+     - 16
+     - ``F_s`` product
+     -
+     - puts the ``F_s`` peak between 16384 and 32767
+   * - ``S_OUT``
+     - 2
+     - ``A``
+     - 21383
+     - every partial sum of the overlap-add at its largest ``V``
+   * - ``S_AE``
+     - 8
+     - ``u_e``
+     - 28005
+     - as ``S_AX`` for errors of +-128
+   * - ``S_FE``
+     - 8
+     - ``E[k]``
+     - 1587
+     - 4 would do for overflow; 4 more set the LMS step (below)
+   * - ``S_ERR``
+     - 1
+     - ``err``
+     - 127
+     - errors clip at +-254 output LSBs (below)
+   * - ``S_P``
+     - 12
+     - ``p``
+     - 255
+     - ``COMMIT_THRESHOLD = 8`` is a band error of about 105 LSB (below)
+
+The accumulators keep 2 fractional bits (3 would overflow the partial-sum
+bound), so ``y`` can only reach ``sat12``
+through the filter's own overshoot of a near full-scale input.
+
+``S_FE`` and ``S_ERR`` follow from the loop rather than from overflow. With
+``S_FE = 4`` the reference model needs ``mu_shift`` of about 10 for a smooth
+and stable notch with the loop delay of 13 blocks, so ``S_FE`` is 8 and the
+``MU`` reset value of 6 gives that step. Moving shift between ``S_FE`` and
+``mu_shift`` changes nothing else, because the rounding of ``D`` dominates
+that of ``E``. An ``S_ERR`` of 1 keeps every 64-QAM decision error (up to
+158) unclipped at a resolution of 2 LSB and clips only larger errors, such
+as those of wrong decisions under a strong tone, at 254. The model notches
+a 700 LSB tone about equally well with ``S_ERR`` from 0 to 3, so the choice
+rests on that range and resolution.
+
+``S_P`` makes ``p`` 0 for a clean, converged band, about 36 for a band
+notched under a 700 LSB tone that also carries signal, and about 93 for a
+band whose errors clip in both parts. An error tone of amplitude ``a``
+output LSBs on the on-time samples gives
+``p = (a * 450296 / 2^18)^2 / 2^12``, so ``p = 8`` at ``a = 105``.
+
+Timing budgets
+--------------
+
+Every clock pin of a flop or SRAM, and the frontend's internal registers
+(its pin plus 1.4 ns), must be reached within 5.1 ns of the ``clk`` port
+with at most 0.8 ns of skew. We aim at a common arrival of about 3.6 ns,
+which puts the frontend's clock pin at about 2.2 ns. SRAM clock pins may
+arrive up to 0.5 ns early inside the skew budget, since their read path is
+the longest in the lane.
+
+Port delays count from the mean clock arrival at our own registers
+(``at_mean_arrival`` in the SDC), because the 5.1 ns insertion target
+balances our tree with the demodulator's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside
+     - derivation
+   * - ``dm_*`` (top)
+     - 3.3 ns output delay
+     - 3.75 ns
+     - 7.27 - 3.3 - 0.22 ns uncertainty, from registers placed at the east
+       pins
+   * - ``apb_*`` (top)
+     - 10 ns input and output delay on ``pclk``
+     - 9.78 ns
+     - 20 - 10 - 0.22 ns, for the wire from the north edge to the band
+   * - lane ``in_*``, ``cfg_*`` inputs
+     - 5.0 ns
+     - 2.05 ns
+     - the top's register in the band plus up to 1.7 mm of repeated wire to
+       a north lane takes about 4 ns; the lane registers every input next to
+       its pins
+   * - lane ``out_*``, ``cfg_*`` outputs
+     - 5.0 ns
+     - 2.05 ns
+     - every lane output comes from a register next to its pins
+   * - scan ports (``shift``)
+     - 16 ns
+     - 23.8 ns
+     - 40 - 16 - 0.22 ns
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - one period of their clock
+     - ``set_max_delay`` with ``-ignore_clock_latency``; release is timed
+       after the synchronizers
+   * - ``clk`` to ``pclk`` and back
+     - asynchronous
+     - 7.27 ns
+     - synchronizers and held data of the four-phase handshake, bounded to
+       one ``clk`` period, hold not checked
+
+The frontend's samples are valid 3.2 ns after its clock pin and held 1.5 ns.
+With the pin at 2.2 ns and the capture registers at 3.6 ns, setup has about
+4.5 ns to spare. Hold is the hard side: the earliest data arrives at about
+2.1 + 1.35 = 3.45 ns (5% early derate on the clock, 10% on the macro's
+typical-only view) against a capture clock of about 3.8 ns, so each of the
+31 sample nets needs about 0.3 to 0.5 ns of delay cells after the tree is
+built, less whatever common clock path the two branches share. The
+frontend's clock pin and the capture registers therefore hang on one
+branch that divides as late as it can.
+
+The static IR-drop limit of 3% per rail is shared as 2% (24 mV) for the top,
+from the bumps to the lane pins and the top's cells, and 1% (12 mV) inside a
+lane, from its TopMetal1 pins to its cells. Core ``VDD`` and ``VSS`` enter
+at flip-chip bumps on TopMetal2 on a 200 um grid that leaves out the
+frontend and its ring; this is the package assumption.

@@ -1,0 +1,262 @@
+Floorplan
+=========
+
+Both levels are placed by our own Tcl stages after an ORFS synthesis. The
+lane is hardened once and placed four times in the top. Every size below is
+computed by the floorplan scripts from the synthesized netlist, so a change of
+the RTL moves the core and the die with it. The floorplan log prints the
+figures (``build/<level>/logs/2_1_floorplan.log``), and
+``scripts/check_floorplan.py`` measures them again on the placed DEF.
+
+Lane
+----
+
+Columns and SRAMs
+~~~~~~~~~~~~~~~~~
+
+The five ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros are 784.48 x 64.36 um with
+all signal pins on their long south edge. Four of them are turned 90 degrees,
+so they stand 784.48 um tall and Metal5, which runs east to west, crosses
+them. Seen from the west, the core holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - orientation
+     - pins face
+     - width with halos (um)
+   * - ``u_analysis0`` SRAM, on the west core edge
+     - R90
+     - east
+     - 64.36 + 20 = 84.36
+   * - channel 0 column
+     -
+     -
+     - 276.28
+   * - ``u_synthesis0`` and ``u_synthesis1`` SRAMs, back to back, 10 um apart
+     - R270, R90
+     - west, east
+     - 2 x 64.36 + 10 + 2 x 20 = 178.72
+   * - channel 1 column
+     -
+     -
+     - 276.28
+   * - ``u_analysis1`` SRAM, on the east core edge
+     - R270
+     - west
+     - 84.36
+
+That fixes the core width at 900 um. Each channel's logic sits in its own
+column between the two SRAMs that it reads, with their pins facing it. The
+gains SRAM lies in R0 along the north edge, centred, with its pins facing
+south. The tops of the turned SRAMs stand 30 um below it (their 10 um halo
+and its 20 um pin-side halo), which leaves the routing gap of at least 15 um
+that its middle pins (address and controls, near x = 390 um of the macro)
+need, right above the synthesis pair. The south strip under the turned
+SRAMs holds ingress, egress and registers beside the pins.
+
+Halos are 10 um, and 20 um on the pin side. They are hard placement
+blockages, and ``cut_rows`` removes the rows under the SRAMs. The rows
+beside the gains SRAM (two pockets of about 48 x 84 um) are removed as well,
+because they are too small to be worth a strap.
+
+Core height
+~~~~~~~~~~~
+
+The area left to the cells is the core less the SRAMs, their halos and the
+north band:
+
+``B = (2 x 84.36 + 178.72) x (784.48 + 2 x 10) + 900 x (64.36 + 20) = 355,432 um2``
+
+With ``A`` the synthesized cell area, ABC buffers removed and every flop at
+the size of its scan twin, the core height is
+
+``H = (1.05 A / 0.53 + B) / 900``
+
+rounded up to whole rows of 3.78 um. The factor 1.05 covers the port
+buffers, tie cells and repair buffers that placement adds. For the plan's
+estimate of 0.34 mm2 of cells before those, ``H`` is 1,145 um and the south
+strip ``H - 879.2`` is 266 um. The strip is never made smaller than 120 um.
+The die adds 4.8 um on the east and west and 3.78 um on the north and south,
+so the lane is 909.6 um wide.
+
+Pins
+~~~~
+
+All 112 signal pins lie within the east 280 um of the south edge (the
+constraint region is 5 um inside each end), on Metal2 or Metal4. Their
+order follows the placed logic: the pins are placed again after a first
+global placement. Lane 0 stands over the frontend and its keep-out ring, and
+this span is what puts its pins over the band, east of the ring.
+
+Power grid
+~~~~~~~~~~
+
+The rails on Metal1 connect to TopMetal1 straps through stacked vias. The
+TopMetal1 straps are the lane's ``VDD`` and ``VSS`` pins, and the top joins
+them from TopMetal2.
+
+Over each turned SRAM, the straps come from the SRAM's own position. Its
+Metal4 supply bars run east to west, with ``VDD!`` over one part of the
+macro's width and ``VDDARRAY!`` over the other (0 to 18.9 um and 25.5 to
+64.36 um from the west edge in R90, the other way round in R270). A VDD strap
+at 12.2 um and another at 52.2 um from the west edge, with a VSS strap
+between them, land on both parts in either orientation, with about 5 um to
+spare on each side. A macro grid with only a Metal4 to TopMetal1 connection
+then drops stacked vias onto every bar that a strap crosses.
+
+The cell columns get their own TopMetal1 pairs at a 75.6 um pitch, starting
+20 um clear of the SRAM straps. Metal5 straps, 2 um wide on a 52.92 um
+pitch, tie the TopMetal1 straps together. Metal5 runs along the rails, so
+each of its straps lies halfway between two rails: a strap over a rail of
+the other net would stop that rail's stacked vias wherever the two cross.
+The gains SRAM, whose Metal4 bars stand upright, takes Metal5 straps on a
+20 um pitch across them, and the TopMetal1 straps above pick them up.
+
+The top crosses the south lanes on TopMetal1 between these straps. Of the
+398 TopMetal1 tracks over a lane, a track is lost where a 1.64 um wire on it
+would come within 1.64 um of a strap. The check counts the free tracks and
+asks for at least 60%.
+
+Top level
+---------
+
+Die
+~~~
+
+The die follows from the lane's size. With a 20 um edge margin and the
+lanes' origins on a 9.12 um grid, on which the Metal2 and TopMetal1 tracks of
+the top and of the lane coincide, the column channel comes out at 38.88 um:
+
+``W = 27.36 + 909.6 + 38.88 + 909.6 + 20 = 1,905.6 um``
+
+The band along the south edge is as tall as the frontend, its 25 um ring and
+25 um of clearance (500 um, or more if the top-logic fence needs it). The
+rows of lanes follow, with a 37.8 um channel between them, and a 20 um
+margin at the north edge:
+
+``H = 502.74 + 2 x (lane height) + 37.8 + 20``
+
+For a lane of 1,141 um this is 2,843 um, a ratio of 1.49.
+
+Frontend and keep-out ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frontend (600 x 450 um) sits in R0 at the die origin, its west face on
+the die edge. The ring, 25 um on its north and east sides, carries a hard
+placement blockage and routing blockages on every layer from Metal1 to
+TopMetal2. The east part of the ring is left open only in straight corridors
+on the layer of each east-face pin, 0.5 um beyond the pin on either side.
+The ring has no rows. The frontend's ``VDD`` and ``VSS`` pins on its east
+face are reached by straight Metal3 stubs through these corridors to the
+first Metal4 strap of their net east of the ring. ``AVDD`` and ``AVSS`` are
+layout pins on the frontend's own TopMetal2 pins at the west edge and stay
+separate nets.
+
+Lanes and channels
+~~~~~~~~~~~~~~~~~~
+
+The lanes stand in R0 in two rows, lanes 0 and 1 to the south, with lane 0
+over the frontend. The nets to the north lanes cross the south lanes on
+TopMetal1 and drop to the north lanes' pins in the channel between the rows.
+The north-edge nets for the band come down the column channel.
+
+Top logic
+~~~~~~~~~
+
+The top's own cells are fenced into an exclusive region in the band, from the
+east side of the ring to the east margin and up from the south margin. Its
+height gives 57% utilization for 1.04 times the synthesized area with scan
+flops, and its east end is trimmed to that area, since whole rows would move
+it in steps of about 4%. Tie cells join the fence's group with the cells that they tie, and so
+do the repair buffers that land inside it, because the legalizer otherwise
+finds no site for them. Port buffers and the other repair buffers go in the 20
+um strip under the south lanes or in the channels. Rows exist only in the band
+east of the ring, in the channel between the rows and in the column channel,
+so every cell of the top lies in one of them.
+
+Pins
+~~~~
+
+``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*`` and
+``test_mode`` lie on the north edge within 200 um of the column channel's
+centre line. The ``dm_*`` pins lie on the east edge beside the fence, next
+to their registers.
+
+Power grid
+~~~~~~~~~~
+
+TopMetal2 carries power only, in 5 um straps on a 40 um pitch, which divides
+the 200 um bump pitch. TopMetal2 straps are the top's supply pins. Metal4
+straps (1.2 um on a 50.4 um pitch) tie the rails to them wherever rows
+exist. Both are placed from the lanes' positions, so that each 40 um
+channel holds a strap of each net: Metal4 at 7 and 32.2 um into the column
+channel, TopMetal2 at 10 and 30 um into the row channel. Each lane is joined
+by a macro grid that only connects its TopMetal1 pins to the TopMetal2
+straps above.
+
+Utilization
+-----------
+
+Utilization counts standard-cell area (no fill, decap or tap) over a level's
+own placeable area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placeable area
+     - target
+     - the check accepts
+   * - lane
+     - rows less hard placement blockages, which is the core less the SRAMs,
+       their halos and the north band
+     - 53%
+     - 51 to 55%
+   * - top
+     - the fence less hard placement blockages, with the cells whose outline
+       lies inside it
+     - 57%
+     - 54 to 60%
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py LEVEL DEF`` reads the placed DEF, the kit's and
+the views' LEF files, and the flow scripts. It prints the figures and exits
+with 1 on any miss, or 2 if an input can't be read. At both levels it asks
+for:
+
+* every instance placed,
+* ``set_routing_layers -signal`` in the floorplan and placement scripts set
+  to Metal2-Metal5 for the lane and Metal2-TopMetal1 for the top, and no
+  signal pin above that layer,
+* ``set_dft_config -max_chains 4`` in the scan script, and 4 (lane) or 20
+  (top) ``scan_in`` and ``scan_out`` ports.
+
+In the lane it checks:
+
+* utilization, as above,
+* the orientation and pin face of each SRAM, found by instance name, and the
+  west-to-east order of the turned ones,
+* the gains SRAM on the north edge, at least 15 um above the others,
+* no placeable area inside any halo,
+* every signal pin on the south edge within the east 280 um, and the supply
+  pins on TopMetal1 only,
+* the grid on Metal1, Metal5 and TopMetal1 only, with at least 60% of the
+  TopMetal1 tracks free.
+
+At the top it checks:
+
+* height over width between 1.4 and 1.6,
+* the frontend in R0 at the origin,
+* no instance and no core supply shape on the frontend or its ring, the
+  stubs aside,
+* the ring fully under a hard placement blockage and, stub corridors aside,
+  under routing blockages on every layer,
+* four lanes in R0 in two rows, with channels of at most 40 um,
+* utilization of the fence,
+* each pin on its edge, and ``AVDD`` and ``AVSS`` on the west edge within
+  the frontend's span,
+* only ``VDD`` and ``VSS`` on TopMetal2.

@@ -1,0 +1,252 @@
+Verification
+============
+
+The suppressor is checked at the top level by one self-checking testbench,
+``suppressor_tb`` in ``tb/suppressor_tb.sv``. It instantiates ``suppressor``
+as ``dut``, feeds the frontend port through a simulation model of the
+frontend macro, drives the APB port as an APB3 master, and compares every
+sample on ``dm_*`` with the output of the bit-exact reference model in
+``model/``. The bench was written from this specification and the reference
+model, not from the RTL. Each run is selected by a ``+test=`` plusarg and
+ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the reason.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at ``+period_ns`` (7.2727 ns when the plusarg is absent) and
+``pclk`` at 20 ns, started 3.1 ns late so that its edges drift against
+``clk``. Every run begins with both resets asserted for 12 ``clk`` cycles.
+``presetn`` and ``rst_n`` are released at times that fall on neither clock
+edge, and the bench polls ``STATUS`` until ``core_ready`` reads 1. It fails
+if that happens fewer than 80 ``clk`` cycles after the release of ``rst_n``
+or not within 400.
+
+The bench changes every input 1 ns after the clock edge and samples every
+output at the edge. We do this because Verilator executes the nonblocking
+assignments of initial processes as blocking ones, so a bench that drives at
+the edge races with the design.
+
+Frontend model
+--------------
+
+``tb/frontend_model.sv`` is the module ``frontend`` with the macro's pins,
+and it replaces the black-box stub ``rtl/frontend.sv`` in simulation. It
+registers the word that the bench places in ``bench_pkg::frontend_word`` at
+every rising ``clk``, as the macro's own output registers would. Its
+register port holds 256 registers of 16 bits without reset, samples
+``reg_sel``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` at a rising
+``reg_clk``, and drives the addressed register on ``reg_rdata`` after the
+edge that samples a read. In every other cycle it drives 0xBAD0, so a bridge
+that captures one cycle early or late reads a wrong word. The model counts
+the ``reg_clk`` edges at which ``reg_sel`` or ``reg_write`` is 1
+(``bench_pkg::frontend_strobes``) and the writes it performs
+(``bench_pkg::frontend_writes``, with the last address and data), which the
+APB and reset runs check and a scan shift simulation can use.
+
+Test cases
+----------
+
+The cases are folders in ``tests/cases/``, written by ``model/scenarios.py``.
+Lines that start with ``#`` are comments, and a line that does not parse
+fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use in the bench
+   * - ``setup.apb``
+     - ``AAA DDDDDDDD`` per line
+     - written in order once ``core_ready`` reads 1, before the stream
+   * - ``stream.hex``
+     - one 31-bit frontend word per ``clk`` cycle
+     - word ``t`` is on the frontend pins in stream cycle ``t``
+   * - ``pushes.apb``
+     - ``CCCCCCCC AAA DDDDDDDD`` per line
+     - written in order, each at or after its stream cycle
+   * - ``checks.apb``
+     - ``CCCCCCCC AAA DDDDDDDD`` per line (optional)
+     - read at or after its stream cycle, after any push of the same cycle,
+       and compared with the data
+   * - ``expected.hex``
+     - ``C F III QQQ`` per output, grouped by channel
+     - compared with ``dm_*`` in each channel's order
+   * - ``meta.txt``
+     - ``key value`` per line
+     - sizes of the case and the figures below
+
+Every scripted access must start within 3000 cycles of its stream cycle,
+since the generator guarantees the same outputs only over that span.
+
+The bench reads these ``meta.txt`` keys, and a key it does not know fails the
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - check
+   * - ``stream_cycles``, ``outputs_chN``
+     - lengths of ``stream.hex`` and of each channel's part of
+       ``expected.hex``
+   * - ``drain_cycles``
+     - cycles after the stream by which every output must have left
+   * - ``sample_count_chN``
+     - samples the stream gives channel ``N``, and ``SAMPLE_COUNT`` at the end
+   * - ``profile_status_chN``
+     - ``PROFILE_STATUS`` at the end
+   * - ``gains_chN_bandBB``
+     - the 64-bit gains word, read after the stream through ``GAIN_SELECT``
+       and the five gain registers
+   * - ``gain_magnitude_chN_bandBB``
+     - working-gain magnitude of that word, to 0.0001
+   * - ``gain_below_chN_bandBB``, ``gain_above_chN_bandBB``
+     - bound on that magnitude
+   * - ``samples_per_channel``, ``lane_sample_spacing``
+     - workload size and the rated input spacing of a lane (6 cycles)
+   * - ``lag_limit_cycles``, ``lag_block_samples``, ``lag_channels``
+     - must equal 288 and 8; channels whose lag is measured
+
+At the end of every case the bench also expects ``MERGE_OVERFLOW`` and
+every ``LANE_STATUS`` to read 0, and ``SAMPLE_COUNT`` of each channel to
+equal the samples it was sent. An output beyond the expected count, an
+output while none may leave, or an output missing ``drain_cycles`` after the
+stream fails the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - specification section
+   * - ``workload``
+     - All eight channels at one sample per 12 cycles (one per 6 cycles a
+       lane), bursts of every modulation, ingress tones on four channels.
+       Prints ``FIGURE cycles_per_sample``.
+     - Sample word, Lane processing
+   * - ``tone``
+     - A tone at a band centre converges from unity below 0.1, and a band
+       pinned at a raised notch floor returns above 0.9.
+     - Gain update, Loop delay
+   * - ``guard``
+     - Back-to-back bursts with an 8-symbol and a 2-symbol guard.
+     - Bursts at the update stage
+   * - ``profiles``
+     - Mixed modulations from the profile queue, an empty queue, a late
+       entry, a missing burst, a full queue, the sticky bits.
+     - Burst profiles
+   * - ``phase``
+     - On-time samples at even, then odd, then even sample numbers.
+     - Error ring
+   * - ``lag``
+     - Gain-update lag with both channels of lane 0 one cycle apart. Prints
+       ``FIGURE lag_cycles`` and fails above 288.
+     - Loop delay
+   * - ``reset_core``
+     - ``rst_n`` alone, described below.
+     - Clocks, modes and resets; Configuration crossing; Memory clearing
+   * - ``reset_apb``
+     - ``presetn`` alone, described below.
+     - Clocks, modes and resets; Configuration crossing; Frontend window
+   * - ``apb``
+     - ``ID``, ``SCRATCH``, ``STATUS``; wait states (none in the ``pclk``
+       registers, one in the frontend window); ``slverr`` and read data 0 at
+       unmapped global addresses of both domains; ``MERGE_OVERFLOW``;
+       frontend writes and reads through the model, with exactly one port
+       cycle each; reset values and field widths of every lane's channel
+       registers; unlisted lane words read 0 and ignore writes;
+       ``LANE_ID``; a gains fetch after clearing reads unity.
+     - APB register map, Global registers, Frontend window, Lane registers,
+       Memory clearing
+   * - ``smoke``
+     - One QPSK and one 16-QAM burst on two channels.
+     - Lane processing
+
+The ``cycles_per_sample`` figure is measured from the outputs. For each
+channel we take the cycle at which the first output of every block leaves,
+and divide the span from the block one eighth into the run to the block one
+eighth before its end by the samples in between. A lane's figure combines
+its two channels' rates, and the run prints the slowest lane. The same
+measurement on the inputs must give the case's ``lane_sample_spacing``, so
+the figure is always taken at the rated load, and the run fails if a lane's
+outputs are more than 1% slower than its inputs.
+
+The ``lag`` run measures, for every block ``m`` of the listed channels, the
+cycles ``P`` from the edge at which input sample ``N_m`` appears on the
+frontend pins to the edge at which output ``N_m``, the block's first,
+appears on ``dm_*``. The error of that output joins the analysis
+``c = 8L - 95 = 9`` samples later, which at 12 cycles a sample adds 108
+cycles, so the printed lag is ``108 + P`` for the worst block. The limit is 3
+blocks at 12-cycle spacing, 288 cycles.
+
+Reset runs
+~~~~~~~~~~
+
+``reset_core`` first asserts ``rst_n`` for 3 ``clk`` cycles, one cycle after
+the ``pclk`` edge at which the slave sees the setup phase of a lane write.
+The write must complete with ``apb_slverr``, and once ``core_ready`` is back
+the register must hold its reset value, so the request left high across the
+reset was never performed. The run then starts the ``workload`` case and,
+once every channel has given 24 outputs that match, asserts ``rst_n`` in
+mid-traffic. From that edge ``dm_valid`` must stay 0. While ``rst_n`` is
+low, ``STATUS`` reads 0, a lane read and a ``MERGE_OVERFLOW`` write complete
+with ``apb_slverr`` and no wait state, ``SCRATCH`` keeps its value, and the
+frontend window writes and reads. A lane read starts in the first ``pclk``
+cycle after the release and must fail the same way. The frontend keeps
+sending the old stream for 64 cycles after the release. Once ``core_ready``
+reads 1, every ``LANE_ID`` reads back and every ``SAMPLE_COUNT`` is 0,
+so no sample was taken during reset or clearing, and the ``smoke`` case then
+runs from its start and must match in full.
+
+``reset_apb`` runs the ``smoke`` case and, from a quarter of the way in,
+cuts six lane writes (``PROFILE_START``) by asserting ``presetn`` 1 and 2
+``clk`` cycles after the setup edge and 1, 2, 3 and 5 cycles after the
+access edge. The master drops each transfer when ``presetn`` asserts, and
+``presetn`` is released three ``pclk`` cycles later. A read of the register
+starts in the first ``pclk`` cycle after the release, and the register must
+hold the old or the new value. ``SCRATCH`` must read 0 after each reset.
+Two frontend writes are cut the same way, and the model must then have seen
+either no write or exactly the interrupted one. The lanes keep running
+throughout, and every output of the case must match.
+
+Running the bench
+-----------------
+
+The bench is built by Verilator from the project's root, with the kit's
+SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
+``clock_gate``) taken in place from the PDK:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+   verilator --binary --timing --top-module suppressor_tb +define+FUNCTIONAL \
+     rtl/lane_pkg.sv $(ls rtl/*.sv | grep -v 'lane_pkg\|rtl/frontend.sv') \
+     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+     $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
+     tb/bench_pkg.sv tb/frontend_model.sv tb/suppressor_tb.sv
+   obj_dir/Vsuppressor_tb +test=workload
+
+Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
+primitive included, so no model of our own is needed. ``+cases=DIR`` reads
+the cases from another folder. ``+case=NAME`` sets the first case of
+``reset_core`` and the case of ``reset_apb``, and ``+fresh=NAME`` the case
+that ``reset_core`` runs after its reset.
+
+Not covered
+-----------
+
+The bench does not simulate scan shift, so the rule that ``reg_sel`` and
+``reg_write`` stay 0 while ``test_mode`` is 1 is left to the scan shift
+simulation, which can read the model's counters. The frontend model has no
+delays, so the 4.0 ns output delay and 1.0 ns hold of ``reg_rdata`` are
+checked by timing analysis alone. ``MERGE_OVERFLOW`` and the ``LANE_STATUS``
+flags are only seen at 0, because no legal stream sets them. A write to a
+read-only global register is not tested, since the specification does not
+say whether it fails.

@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+"""Builds the testbench cases in tests/cases/ from the reference model.
+
+Run from the repository root: python3 model/scenarios.py [case ...]
+"""
+
+import pathlib
+import sys
+
+import numpy as np
+
+import lane_model as lm
+import signals as sg
+import top_model as top
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+SPACING = top.CHANNEL_SPACING
+DRAIN_CYCLES = 2000
+ISSUE_SLACK = 3000
+LAG_LIMIT_CYCLES = 288
+NOTCH_LIMIT = 0.1
+RECOVERED_LIMIT = 0.9
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.summary = summary
+        self.streams = {}
+        self.setup = []
+        self.pushes = []
+        self.meta = {}
+        self.gain_reports = []
+
+    def channel(self, channel, samples, offset, noise_rms=6.0):
+        stream = sg.ChannelStream(samples, self.rng, noise_rms)
+        self.streams[channel] = (stream, offset)
+        return stream
+
+    def cycle_of(self, channel, sample):
+        return self.streams[channel][1] + SPACING * sample
+
+    def write(self, channel, offset, data, cycle=-1):
+        address = top.lane_address(channel // 2, channel % 2, offset)
+        if cycle < 0:
+            self.setup.append((address, data))
+        else:
+            self.pushes.append((cycle, address, data))
+
+    def profiles(self, channel, bursts=None, ahead=2):
+        stream = self.streams[channel][0]
+        chosen = stream.bursts if bursts is None else bursts
+        for cycle, offset, data in sg.profile_writes(chosen, lambda s: self.cycle_of(channel, s), ahead):
+            self.write(channel, offset, data, cycle)
+
+    def report_gain(self, channel, band, label=None, limit=None, below=True):
+        self.gain_reports.append((channel, band, label, limit, below))
+
+    def words(self):
+        length = max(self.cycle_of(c, s.length - 1) for c, (s, _) in self.streams.items()) + 1
+        words = np.zeros(length, dtype=np.int64)
+        for channel, (stream, offset) in self.streams.items():
+            real, imag = stream.quantized()
+            cycles = offset + SPACING * np.arange(stream.length)
+            if np.any(words[cycles]):
+                raise ValueError(f"{self.name}: channel {channel} collides with another channel")
+            for k, cycle in enumerate(cycles):
+                words[cycle] = top.pack_word(
+                    channel, real[k], imag[k], stream.on_time[k], stream.start[k], stream.end[k]
+                )
+        return words
+
+
+def gains_figures(result, band):
+    word = result.gains[band]
+    magnitude = np.hypot(word["working_i"], word["working_q"]) / lm.UNITY
+    return lm.gains_word_value(word), magnitude
+
+
+def run_model(case, words, pushes, check_schedule=True):
+    return top.run(words, case.setup, pushes, check_schedule=check_schedule)
+
+
+def same_results(first, second):
+    outputs_a, results_a = first
+    outputs_b, results_b = second
+    for channel in outputs_a:
+        a = outputs_a[channel]
+        b = outputs_b[channel]
+        if not (np.array_equal(a.real, b.real) and np.array_equal(a.imag, b.imag)
+                and np.array_equal(a.flags, b.flags)):
+            return False
+        if results_a[channel].gains != results_b[channel].gains:
+            return False
+        if results_a[channel].registers != results_b[channel].registers:
+            return False
+    return True
+
+
+def write_case(case):
+    words = case.words()
+    pushes = sorted(case.pushes, key=lambda push: push[0])
+    outputs, results = run_model(case, words, pushes)
+
+    # every push must give the same outcome when issued as late as allowed
+    late = [(cycle + ISSUE_SLACK, address, data) for cycle, address, data in pushes]
+    if not same_results((outputs, results), run_model(case, words, late, check_schedule=False)):
+        raise RuntimeError(f"{case.name}: outputs depend on when the pushes are issued")
+
+    folder = CASES_DIR / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "stream.hex").write_text("".join(f"{int(w):08X}\n" for w in words))
+    (folder / "setup.apb").write_text("".join(f"{a:03X} {d:08X}\n" for a, d in case.setup))
+    (folder / "pushes.apb").write_text("".join(f"{c:08X} {a:03X} {d:08X}\n" for c, a, d in pushes))
+    lines = []
+    for channel in range(top.CHANNELS):
+        out = outputs[channel]
+        for real, imag, flags in zip(out.real, out.imag, out.flags):
+            lines.append(f"{channel:X} {int(flags):X} {int(real) & 0xFFF:03X} {int(imag) & 0xFFF:03X}\n")
+    (folder / "expected.hex").write_text("".join(lines))
+
+    meta = {"stream_cycles": len(words)}
+    for channel in range(top.CHANNELS):
+        meta[f"outputs_ch{channel}"] = len(outputs[channel].real)
+    meta["drain_cycles"] = DRAIN_CYCLES
+    saturation = {}
+    for channel in range(top.CHANNELS):
+        if channel not in case.streams:
+            continue
+        registers = results[channel].registers
+        meta[f"sample_count_ch{channel}"] = registers[lm.SAMPLE_COUNT]
+        meta[f"profile_status_ch{channel}"] = f"0x{registers[lm.PROFILE_STATUS]:03X}"
+        for name, count in results[channel].saturation.items():
+            saturation[name] = saturation.get(name, 0) + count
+    for channel, band, label, limit, below in case.gain_reports:
+        word, magnitude = gains_figures(results[channel], band)
+        meta[f"gains_ch{channel}_band{band:02d}"] = f"0x{word:016X}"
+        meta[f"gain_magnitude_ch{channel}_band{band:02d}"] = f"{magnitude:.4f}"
+        if limit is not None:
+            meta[f"gain_{'below' if below else 'above'}_ch{channel}_band{band:02d}"] = f"{limit}"
+            met = magnitude < limit if below else magnitude > limit
+            if not met:
+                print(f"  {case.name}: channel {channel} band {band} ends at {magnitude:.3f}, "
+                      f"limit {'<' if below else '>'} {limit} NOT MET")
+    meta.update(case.meta)
+    (folder / "meta.txt").write_text("".join(f"{key} {value}\n" for key, value in meta.items()))
+    (folder / "README").write_text(
+        f"Generated by model/scenarios.py (case {case.name}, seed {case.seed}); do not edit.\n\n"
+        f"{case.summary}\n"
+    )
+    total = sum(len(outputs[c].real) for c in outputs)
+    print(f"  {case.name}: {len(words)} stream cycles, {len(case.setup)} setup writes, "
+          f"{len(pushes)} pushes, {total} outputs, saturation {saturation or 'none'}")
+    return meta
+
+
+# cases -------------------------------------------------------------------------
+
+
+def smoke():
+    case = Case("smoke", 1, "One QPSK burst on channel 0 and one 16-QAM burst on channel 5, "
+                "on-time at even and odd samples.")
+    first = case.channel(0, 480, 0)
+    first.add_burst(40, 180, sg.QPSK)
+    case.profiles(0)
+    second = case.channel(5, 480, 8)
+    second.add_burst(64, 150, sg.QAM16, phase=1)
+    case.profiles(5)
+    return case
+
+
+def workload():
+    case = Case("workload", 2, "All eight channels at one sample per 12 cycles (one per 6 cycles "
+                "per lane), bursts of every modulation with matched profiles, ingress tones on "
+                "channels 1, 4, 6 and 7.")
+    tones = {1: (3, 400, 0), 4: (14, 500, 0), 6: (8, 600, 0), 7: (11, 300, 1500)}
+    modulations = [sg.QPSK, sg.QAM8, sg.QAM16, sg.QAM32, sg.QAM64]
+    for channel in range(top.CHANNELS):
+        lane = channel // 2
+        stream = case.channel(channel, 3000, lane + 6 * (channel % 2))
+        plan = [(modulations[(channel + k) % 5], 140 + 30 * ((channel + 2 * k) % 5)) for k in range(5)]
+        sg.burst_train(stream, plan, 30 + 11 * channel, 2995, gap=24, start_spacing=470,
+                       phases=(channel % 2, 1 - channel % 2))
+        if channel in tones:
+            band, amplitude, first = tones[channel]
+            stream.add_tone(sg.band_centre(band), amplitude, first)
+            case.write(channel, lm.MU, 4)
+        case.profiles(channel)
+    case.meta["samples_per_channel"] = 3000
+    case.meta["lane_sample_spacing"] = 6
+    return case
+
+
+def tone():
+    case = Case("tone", 3, "Channel 0: a tone at the centre of band 13 under one long QPSK burst; "
+                "the working gains start at unity and band 13 must end below 0.1. Channel 1: "
+                "NOTCH_FLOOR is raised to 512 (0.25) and a first QPSK burst with a tone at the "
+                "centre of band 2 pins that band on the floor (COMMIT_THRESHOLD = 255 makes the "
+                "burst end commit it); the tone then stops and a second QPSK burst must bring the "
+                "band back above 0.9. Both channels end inside a burst, so no burst end touches "
+                "the gains that are read back.")
+    samples = 3300
+    notch = case.channel(0, samples, 0)
+    notch.add_burst(96, (samples - 100) // 2, sg.QPSK)
+    notch.add_tone(sg.band_centre(13), 700)
+    case.write(0, lm.MU, 4)
+    case.profiles(0)
+    case.report_gain(0, 13, limit=NOTCH_LIMIT, below=True)
+
+    floor = case.channel(1, samples, 6)
+    end_first = floor.add_burst(96, 500, sg.QPSK)
+    floor.add_tone(sg.band_centre(2), 700, 0, end_first)
+    floor.add_burst(end_first + 160, (samples - end_first - 164) // 2, sg.QPSK)
+    case.write(1, lm.MU, 4)
+    case.write(1, lm.NOTCH_FLOOR, 512)
+    case.write(1, lm.COMMIT_THRESHOLD, 255)
+    case.profiles(1)
+    case.report_gain(1, 2, limit=RECOVERED_LIMIT, below=False)
+    return case
+
+
+def guard():
+    case = Case("guard", 4, "Back-to-back bursts with an 8-symbol guard on channel 2 and a "
+                "2-symbol guard on channel 7, where a burst end and the next start fall in one "
+                "output block. A tone on both keeps the gains moving.")
+    for channel, guard_symbols, first in ((2, 8, 40), (7, 2, 0)):
+        stream = case.channel(channel, 3100, 2 if channel == 2 else 9)
+        modulations = [sg.QPSK, sg.QAM16, sg.QAM64, sg.QAM8, sg.QAM32]
+        position = first
+        if guard_symbols == 2:
+            # put the first burst end where the 5-sample step to the next start stays in one block
+            while (position + 1 + 2 * 249 + 88) % 8 > 2:
+                position += 1
+        index = 0
+        while position + 2 * 250 + 2 < stream.length:
+            last = stream.add_burst(position, 250, modulations[index % 5], phase=1)
+            position = last + 2 * guard_symbols + 1
+            index += 1
+        stream.add_tone(sg.band_centre(2 if channel == 2 else 13), 500)
+        case.write(channel, lm.MU, 4)
+        case.profiles(channel)
+    return case
+
+
+def profiles():
+    case = Case("profiles", 5, "Channel 3: mixed modulations from the profile queue; a burst with "
+                "the queue empty (default 16-QAM, no adaptation); a late entry that expires; an "
+                "entry for a burst that never comes, which expires at the next one (PROFILE_WINDOW = "
+                "128); a burst that "
+                "arrives before its entry's start; a clear of the sticky bits; and a push to a "
+                "full queue at the end.")
+    channel = 3
+    stream = case.channel(channel, 3300, 7)
+    stream.add_tone(sg.band_centre(1), 400)
+    spacing = 470
+    firsts = [30 + spacing * k for k in range(7)]
+    bursts = []
+    plan = [sg.QPSK, sg.QAM64, sg.QPSK, sg.QAM8, sg.QAM32, sg.QPSK, sg.QAM16]
+    for first, modulation in zip(firsts, plan):
+        stream.add_burst(first, 110, modulation)
+        bursts.append(stream.bursts[-1])
+    case.write(channel, lm.CTRL, 1 | (sg.QAM16 << 1))
+    case.write(channel, lm.MU, 4)
+    case.write(channel, lm.PROFILE_WINDOW, 128)
+
+    def push(cycle, start, modulation):
+        case.write(channel, lm.PROFILE_START, start & 0xFFFF, cycle)
+        case.write(channel, lm.PROFILE_PUSH, modulation, cycle)
+
+    def gap_after(index):
+        return case.cycle_of(channel, firsts[index]) + 1200
+
+    # bursts 0 and 1 matched from the setup
+    push(-1, firsts[0], plan[0])
+    push(-1, firsts[1], plan[1])
+    # burst 2: nothing pushed, so the queue is empty
+    # burst 3: a late entry ahead of its own
+    push(gap_after(2), firsts[3] - 600, sg.QAM64)
+    push(gap_after(2), firsts[3], plan[3])
+    # burst 4: an entry for a burst that never came, 250 samples after burst 3,
+    # so 220 samples old when burst 4 arrives and past the 128-sample window
+    push(gap_after(3), firsts[3] + 250, sg.QAM64)
+    push(gap_after(3), firsts[4], plan[4])
+    case.write(channel, lm.PROFILE_STATUS, 0x700, gap_after(3))
+    # burst 5 comes before the start of the only entry, which burst 6 then takes
+    push(gap_after(4), firsts[6], plan[6])
+    # three pushes at the end: the queue takes two and drops the third
+    for k in range(3):
+        push(gap_after(6), firsts[6] + 1000 + 100 * k, sg.QPSK)
+    return case
+
+
+def phase():
+    case = Case("phase", 6, "Channel 4: bursts with on-time samples at even sample numbers, then "
+                "odd, then even, with a tone so that the errors and gains matter.")
+    stream = case.channel(4, 3200, 2)
+    sg.burst_train(stream, [(sg.QAM16, 220), (sg.QPSK, 220), (sg.QAM64, 220)], 40, 3190,
+                   gap=40, start_spacing=470, phases=(0, 1))
+    stream.add_tone(sg.band_centre(5), 500)
+    case.write(4, lm.MU, 4)
+    case.profiles(4)
+    return case
+
+
+def lag():
+    case = Case("lag", 7, "Channels 0 and 1 of lane 0 with their samples one cycle apart, so both "
+                "channels close a block in the same few cycles and compete for the gains port. "
+                "Tones keep every band updating. The bench measures, for every block m of both "
+                "channels, the cycles from the arrival of input sample N_m to the departure of "
+                "output sample N_m, and holds it to lag_limit_cycles.")
+    for channel, band in ((0, 4), (1, 12)):
+        stream = case.channel(channel, 3200, channel)
+        sg.burst_train(stream, [(sg.QPSK, 400), (sg.QAM16, 400)], 40, 3190, gap=30, start_spacing=470)
+        stream.add_tone(sg.band_centre(band), 600)
+        case.write(channel, lm.MU, 4)
+        case.profiles(channel)
+    case.meta["lag_limit_cycles"] = LAG_LIMIT_CYCLES
+    case.meta["lag_block_samples"] = lm.BLOCK
+    case.meta["lag_channels"] = "0,1"
+    return case
+
+
+CASES = {
+    "smoke": smoke,
+    "workload": workload,
+    "tone": tone,
+    "guard": guard,
+    "profiles": profiles,
+    "phase": phase,
+    "lag": lag,
+}
+
+
+def main(names):
+    chosen = names or list(CASES)
+    for name in chosen:
+        write_case(CASES[name]())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

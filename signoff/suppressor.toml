@@ -1,0 +1,116 @@
+# Sign-off of the top level, with four lanes and the frontend
+include = "signoff/suppressor.limits.toml"
+design = "signoff/designs/suppressor.json"
+
+[files]
+synth = "build/suppressor/1_synth.v"
+odb = "build/suppressor/6_final.odb"
+gds = "build/suppressor/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/suppressor/constraints_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/suppressor/constraints_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "lane"
+lef = "build/lane/lane.lef"
+gds = "build/lane/6_final.gds"
+lib = { slow = "build/lane/lane_slow_1p08V_125C.lib", typical = "build/lane/lane_typ_1p20V_25C.lib", fast = "build/lane/lane_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "frontend"
+lef = "views/frontend/frontend.lef"
+gds = "build/frontend/frontend.gds"
+lib = { slow = "views/frontend/frontend_slow_1p08V_125C.lib", typical = "views/frontend/frontend_typ_1p20V_25C.lib", fast = "views/frontend/frontend_fast_1p32V_m40C.lib" }
+model = ["tb/frontend_model.sv"]
+
+[[rebuilt]]
+committed = "views/frontend/*.lef"
+built = "build/frontend/*.lef"
+
+[[rebuilt]]
+committed = "views/frontend/*.lib"
+built = "build/frontend/*.lib"
+
+# Scan ports are idle in func (specification, Timing budgets)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and released through reset_sync in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and released through reset_sync in the pclk domain; the frontend bridge also takes it through two pclk stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with its clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request", "u_crossing.acknowledge", "u_crossing.core_ready"]
+reason = "request and acknowledge of the four-phase configuration handshake, and core_ready, each through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.hold_*"]
+reason = "held by the handshake while request is high; the clk side loads them through the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.access_rdata"]
+reason = "held until the next access; the APB side takes it when the synchronized acknowledge completes the transfer"
+
+# Power at the bump sites (specification, Timing budgets): a 200 um grid
+# from (100, 100) um, VDD rows at y = 100 + 400k and VSS rows at
+# y = 300 + 400k, with no bump on the frontend or its ring.
+[power]
+sources.VDD = [
+  ["TopMetal2", 700.0, 100.0], ["TopMetal2", 900.0, 100.0], ["TopMetal2", 1100.0, 100.0], ["TopMetal2", 1300.0, 100.0], ["TopMetal2", 1500.0, 100.0], ["TopMetal2", 1700.0, 100.0],
+  ["TopMetal2", 100.0, 500.0], ["TopMetal2", 300.0, 500.0], ["TopMetal2", 500.0, 500.0], ["TopMetal2", 700.0, 500.0], ["TopMetal2", 900.0, 500.0], ["TopMetal2", 1100.0, 500.0], ["TopMetal2", 1300.0, 500.0], ["TopMetal2", 1500.0, 500.0], ["TopMetal2", 1700.0, 500.0],
+  ["TopMetal2", 100.0, 900.0], ["TopMetal2", 300.0, 900.0], ["TopMetal2", 500.0, 900.0], ["TopMetal2", 700.0, 900.0], ["TopMetal2", 900.0, 900.0], ["TopMetal2", 1100.0, 900.0], ["TopMetal2", 1300.0, 900.0], ["TopMetal2", 1500.0, 900.0], ["TopMetal2", 1700.0, 900.0],
+  ["TopMetal2", 100.0, 1300.0], ["TopMetal2", 300.0, 1300.0], ["TopMetal2", 500.0, 1300.0], ["TopMetal2", 700.0, 1300.0], ["TopMetal2", 900.0, 1300.0], ["TopMetal2", 1100.0, 1300.0], ["TopMetal2", 1300.0, 1300.0], ["TopMetal2", 1500.0, 1300.0], ["TopMetal2", 1700.0, 1300.0],
+  ["TopMetal2", 100.0, 1700.0], ["TopMetal2", 300.0, 1700.0], ["TopMetal2", 500.0, 1700.0], ["TopMetal2", 700.0, 1700.0], ["TopMetal2", 900.0, 1700.0], ["TopMetal2", 1100.0, 1700.0], ["TopMetal2", 1300.0, 1700.0], ["TopMetal2", 1500.0, 1700.0], ["TopMetal2", 1700.0, 1700.0],
+  ["TopMetal2", 100.0, 2100.0], ["TopMetal2", 300.0, 2100.0], ["TopMetal2", 500.0, 2100.0], ["TopMetal2", 700.0, 2100.0], ["TopMetal2", 900.0, 2100.0], ["TopMetal2", 1100.0, 2100.0], ["TopMetal2", 1300.0, 2100.0], ["TopMetal2", 1500.0, 2100.0], ["TopMetal2", 1700.0, 2100.0],
+  ["TopMetal2", 100.0, 2500.0], ["TopMetal2", 300.0, 2500.0], ["TopMetal2", 500.0, 2500.0], ["TopMetal2", 700.0, 2500.0], ["TopMetal2", 900.0, 2500.0], ["TopMetal2", 1100.0, 2500.0], ["TopMetal2", 1300.0, 2500.0], ["TopMetal2", 1500.0, 2500.0], ["TopMetal2", 1700.0, 2500.0],
+]
+sources.VSS = [
+  ["TopMetal2", 700.0, 300.0], ["TopMetal2", 900.0, 300.0], ["TopMetal2", 1100.0, 300.0], ["TopMetal2", 1300.0, 300.0], ["TopMetal2", 1500.0, 300.0], ["TopMetal2", 1700.0, 300.0],
+  ["TopMetal2", 100.0, 700.0], ["TopMetal2", 300.0, 700.0], ["TopMetal2", 500.0, 700.0], ["TopMetal2", 700.0, 700.0], ["TopMetal2", 900.0, 700.0], ["TopMetal2", 1100.0, 700.0], ["TopMetal2", 1300.0, 700.0], ["TopMetal2", 1500.0, 700.0], ["TopMetal2", 1700.0, 700.0],
+  ["TopMetal2", 100.0, 1100.0], ["TopMetal2", 300.0, 1100.0], ["TopMetal2", 500.0, 1100.0], ["TopMetal2", 700.0, 1100.0], ["TopMetal2", 900.0, 1100.0], ["TopMetal2", 1100.0, 1100.0], ["TopMetal2", 1300.0, 1100.0], ["TopMetal2", 1500.0, 1100.0], ["TopMetal2", 1700.0, 1100.0],
+  ["TopMetal2", 100.0, 1500.0], ["TopMetal2", 300.0, 1500.0], ["TopMetal2", 500.0, 1500.0], ["TopMetal2", 700.0, 1500.0], ["TopMetal2", 900.0, 1500.0], ["TopMetal2", 1100.0, 1500.0], ["TopMetal2", 1300.0, 1500.0], ["TopMetal2", 1500.0, 1500.0], ["TopMetal2", 1700.0, 1500.0],
+  ["TopMetal2", 100.0, 1900.0], ["TopMetal2", 300.0, 1900.0], ["TopMetal2", 500.0, 1900.0], ["TopMetal2", 700.0, 1900.0], ["TopMetal2", 900.0, 1900.0], ["TopMetal2", 1100.0, 1900.0], ["TopMetal2", 1300.0, 1900.0], ["TopMetal2", 1500.0, 1900.0], ["TopMetal2", 1700.0, 1900.0],
+  ["TopMetal2", 100.0, 2300.0], ["TopMetal2", 300.0, 2300.0], ["TopMetal2", 500.0, 2300.0], ["TopMetal2", 700.0, 2300.0], ["TopMetal2", 900.0, 2300.0], ["TopMetal2", 1100.0, 2300.0], ["TopMetal2", 1300.0, 2300.0], ["TopMetal2", 1500.0, 2300.0], ["TopMetal2", 1700.0, 2300.0],
+  ["TopMetal2", 100.0, 2700.0], ["TopMetal2", 300.0, 2700.0], ["TopMetal2", 500.0, 2700.0], ["TopMetal2", 700.0, 2700.0], ["TopMetal2", 900.0, 2700.0], ["TopMetal2", 1100.0, 2700.0], ["TopMetal2", 1300.0, 2700.0], ["TopMetal2", 1500.0, 2700.0], ["TopMetal2", 1700.0, 2700.0],
+]
