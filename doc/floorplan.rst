@@ -72,14 +72,16 @@ north band:
 With ``A`` the synthesized cell area, ABC buffers removed and every flop at
 the size of its scan twin, the core height is
 
-``H = (1.05 A / 0.53 + B) / 900``
+``H = (1.14 A / 0.53 + B) / 900``
 
-rounded up to whole rows of 3.78 um. The factor 1.05 covers the port
-buffers, tie cells and repair buffers that placement adds. For the plan's
-estimate of 0.34 mm2 of cells before those, ``H`` is 1,145 um and the south
-strip ``H - 879.2`` is 266 um. The strip is never made smaller than 120 um.
-The die adds 4.8 um on the east and west and 3.78 um on the north and south,
-so the lane is 909.6 um wide.
+rounded up to whole rows of 3.78 um. The factor 1.14 covers the port
+buffers, tie cells and repair buffers that placement adds, as measured on
+the first placement of the full lane. The south strip ``H - 879.2`` is never
+made smaller than 120 um. The die adds 4.8 um on the east and west and
+3.78 um on the north and south, so the lane is 909.6 um wide. For the plan's
+estimate of 0.34 mm2 of cells, ``H`` would be about 1,210 um. The first full
+synthesis gives 1.69 mm2 (96,600 cells after buffer removal, 14,500 flops),
+which makes the lane about 4.4 mm tall.
 
 Pins
 ~~~~
@@ -138,7 +140,9 @@ margin at the north edge:
 
 ``H = 502.74 + 2 x (lane height) + 37.8 + 20``
 
-For a lane of 1,141 um this is 2,843 um, a ratio of 1.49.
+For a lane of 1,141 um, as the plan estimated, this is 2,843 um, a ratio of
+1.49. The lane of the first full synthesis (4,472 um) makes it 9,507 um, a
+ratio of 5, which the floorplan check reports as a miss.
 
 Frontend and keep-out ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,186 @@
+# Implementation flow of the suppressor: the lane partition, then the top
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+THREADS ?= 4
+
+include flow/lane/sources.mk
+include flow/suppressor/sources.mk
+
+.PHONY: all synth floorplan place views check-floorplan FORCE
+all: place check-floorplan
+
+synth: lane-synth suppressor-synth
+floorplan: lane-floorplan suppressor-floorplan
+place: lane-place suppressor-place
+views: lane-views
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on new content, never on a touch.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# OpenROAD stage: $(call openroad_stage,LEVEL,SCRIPT,LOG)
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	cd build/$(1) && PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	  $(TIME) -o logs/$(3).time $(OPENROAD) -exit -no_init -threads $(THREADS) -log logs/$(3).log \
+	  $(PROJECT_DIR)/flow/$(1)/$(2) > logs/$(3).out 2>&1 || { tail -5 logs/$(3).out; exit 1; }
+	@echo "$(1) $(3): $$(cat build/$(1)/logs/$(3).time)"
+endef
+TIME = /usr/bin/time -f "%e s, %M kB"
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD))
+
+# ---------------------------------------------------------------------------
+# Lane partition
+# ---------------------------------------------------------------------------
+LANE := build/lane
+LANE_SDC ?= flow/lane/constraints_func.sdc
+LANE_ORFS := $(LANE)/orfs/results/ihp-sg13g2/lane/base
+LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-place: $(LANE)/3_place.odb
+lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
+
+$(LANE)/stamps/synth: $(LANE_SOURCES) flow/lane/config.mk flow/lane/sources.mk FORCE
+	$(stamp)
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	rm -f $(LANE_ORFS)/1_1_yosys_canonicalize.rtlil
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk WORK_HOME=$(PROJECT_DIR)/$(LANE)/orfs \
+	  SDC_FILE=$(PROJECT_DIR)/$(LANE_SDC) LANE_SOURCES="$(LANE_SOURCES)" \
+	  do-yosys-canonicalize do-yosys > /dev/null
+	cp $(LANE_ORFS)/1_2_yosys.v $@
+	cp $(LANE)/orfs/reports/ihp-sg13g2/lane/base/synth_stat.txt $(LANE)/1_synth_stat.txt
+	grep -m1 "Elapsed" $(LANE)/orfs/logs/ihp-sg13g2/lane/base/1_2_yosys.log || true
+
+# The constraints reach the stages apart from synthesis, whose clock
+# target is set in config.mk
+$(LANE)/stamps/sdc: $(LANE_SDC) FORCE
+	$(stamp)
+
+$(LANE)/1_synth.sdc: $(LANE)/stamps/sdc
+	cp $(LANE_SDC) $@
+
+$(LANE)/stamps/floorplan: $(LANE)/1_synth.v $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/floorplan.tcl FORCE
+	$(stamp)
+
+$(LANE)/2_1_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call openroad_stage,lane,floorplan.tcl,2_1_floorplan)
+
+$(LANE)/stamps/scan: $(LANE)/2_1_floorplan.odb flow/lane/setup.tcl flow/lane/scan.tcl FORCE
+	$(stamp)
+
+$(LANE)/2_2_scan.odb: $(LANE)/stamps/scan
+	$(call openroad_stage,lane,scan.tcl,2_2_scan)
+
+$(LANE)/stamps/pdn: $(LANE)/2_2_scan.odb flow/lane/setup.tcl flow/lane/pdn.tcl FORCE
+	$(stamp)
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/pdn
+	$(call openroad_stage,lane,pdn.tcl,2_3_pdn)
+
+$(LANE)/stamps/place: $(LANE)/2_floorplan.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/place.tcl FORCE
+	$(stamp)
+
+$(LANE)/3_place.odb: $(LANE)/stamps/place
+	$(call openroad_stage,lane,place.tcl,3_place)
+
+$(LANE)/stamps/views: $(LANE)/3_place.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/views.tcl flow/lane/abstract.tcl FORCE
+	$(stamp)
+
+$(LANE)/lane.lef: $(LANE)/stamps/views
+	$(call openroad_stage,lane,abstract.tcl,4_abstract)
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output.
+$(LANE)/lane_%.lib: $(LANE)/stamps/views
+	$(call openroad_stage,lane,views.tcl,4_view_$*,VIEW_CORNER=$*)
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+TOP := build/suppressor
+SUPPRESSOR_SDC ?= flow/suppressor/constraints_func.sdc
+FRONTEND_VIEWS ?= views/frontend
+TOP_ORFS := $(TOP)/orfs/results/ihp-sg13g2/suppressor/base
+BLACK_BOX_VIEWS = $(LANE)/lane.lef $(LANE)/lane_slow_1p08V_125C.lib $(LANE)/lane_fast_1p32V_m40C.lib \
+                  $(FRONTEND_VIEWS)/frontend.lef \
+                  $(FRONTEND_VIEWS)/frontend_slow_1p08V_125C.lib $(FRONTEND_VIEWS)/frontend_fast_1p32V_m40C.lib
+
+.PHONY: suppressor-synth suppressor-floorplan suppressor-place
+suppressor-synth: $(TOP)/1_synth.v
+suppressor-floorplan: $(TOP)/2_floorplan.odb
+suppressor-place: $(TOP)/3_place.odb
+
+$(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/suppressor/config.mk flow/suppressor/sources.mk \
+	  $(BLACK_BOX_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	rm -f $(TOP_ORFS)/1_1_yosys_canonicalize.rtlil
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/suppressor/config.mk WORK_HOME=$(PROJECT_DIR)/$(TOP)/orfs \
+	  SDC_FILE=$(PROJECT_DIR)/$(SUPPRESSOR_SDC) SUPPRESSOR_SOURCES="$(SUPPRESSOR_SOURCES)" \
+	  FRONTEND_VIEWS=$(abspath $(FRONTEND_VIEWS)) LANE_VIEWS=$(PROJECT_DIR)/$(LANE) \
+	  do-yosys-canonicalize do-yosys > /dev/null
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/ihp-sg13g2/suppressor/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+
+$(TOP)/stamps/sdc: $(SUPPRESSOR_SDC) FORCE
+	$(stamp)
+
+$(TOP)/1_synth.sdc: $(TOP)/stamps/sdc
+	cp $(SUPPRESSOR_SDC) $@
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP)/1_synth.sdc $(BLACK_BOX_VIEWS) \
+	  flow/suppressor/setup.tcl flow/suppressor/floorplan.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call openroad_stage,suppressor,floorplan.tcl,2_1_floorplan)
+
+$(TOP)/stamps/scan: $(TOP)/2_1_floorplan.odb flow/suppressor/setup.tcl flow/suppressor/scan.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_2_scan.odb: $(TOP)/stamps/scan
+	$(call openroad_stage,suppressor,scan.tcl,2_2_scan)
+
+$(TOP)/stamps/pdn: $(TOP)/2_2_scan.odb flow/suppressor/setup.tcl flow/suppressor/pdn.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/pdn
+	$(call openroad_stage,suppressor,pdn.tcl,2_3_pdn)
+
+$(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/place.tcl FORCE
+	$(stamp)
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(call openroad_stage,suppressor,place.tcl,3_place)
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+check-floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py suppressor $(TOP)/3_place.def
+
+.PHONY: clean-lane clean-suppressor
+clean-lane:
+	rm -rf $(LANE)
+clean-suppressor:
+	rm -rf $(TOP)

@@ -1,0 +1,21 @@
+# Libraries, corners and parasitics for every lane stage
+set platform $::env(PLATFORM_DIR)
+set sram RM_IHPSG13_1P_64x64_c2_bm_bist
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+
+# The constraints hold the scan controls at 0 for the functional mode. The
+# flow leaves them free, so that repair also buffers the scan enable and
+# the shift paths.
+proc read_stage { odb } {
+  read_db $odb
+  read_sdc 1_synth.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  source $::platform/setRC.tcl
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

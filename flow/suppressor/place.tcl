@@ -1,0 +1,87 @@
+# Top placement: global placement, pins, repair and legalization
+source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
+read_stage 2_floorplan.odb
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use $dont_use
+
+# Port buffers
+buffer_ports
+
+# One tie cell for each tied pin, so that the placer puts it beside the pin
+repair_tie_fanout -separation 0 [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins sg13g2_tiehi/L_HI]
+
+# Each tie cell joins the group of the cell that it ties, or the legalizer
+# finds no site for it in the exclusive fence (DPL-0036)
+set block [ord::get_db_block]
+set group [$block findGroup top_logic]
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_tie* [[$inst getMaster] getName]] && [$inst getGroup] == "NULL" } {
+    set tied [lindex [$inst getITerms] 0]
+    foreach term [$inst getITerms] {
+      if { [[$term getMTerm] getSigType] == "SIGNAL" } {
+        set tied $term
+      }
+    }
+    foreach term [[$tied getNet] getITerms] {
+      if { [[$term getInst] getGroup] == $group } {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
+# The global placer counts every placement blockage into the fence's fixed
+# area (GPL-0301 at 163% here). The keep-out ring has no rows, so its
+# blockage is lifted for global placement and put back before legalization.
+set lifted {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
+# Pins follow the placed logic, within the edges and spans set at floorplan
+global_placement -skip_io -density 0.65
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+
+# Timing-driven placement
+global_placement -timing_driven -routability_driven -density 0.65
+estimate_parasitics -placement
+
+foreach box $lifted {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# Slew, capacitance and fanout
+repair_design
+
+# Buffers that repair put inside the fence join its group. Left out, the
+# legalizer must move them out of the exclusive fence, and group members
+# then found no site (DPL-0036).
+set fence [lindex [[$group getRegion] getBoundaries] 0]
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
+    lassign [$inst getLocation] x y
+    if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
+      $group addInst $inst
+    }
+  }
+}
+# Repeaters on long nets can land over a lane or in a corner without rows,
+# far from the nearest row, so the legalizer may move a cell across the die.
+detailed_placement -max_displacement {2000 3000}
+check_placement -verbose
+estimate_parasitics -placement
+
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db 3_place.odb
+write_def 3_place.def

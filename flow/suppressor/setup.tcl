@@ -1,0 +1,29 @@
+# Libraries, corners and parasitics for every top-level stage
+set platform $::env(PLATFORM_DIR)
+set project $::env(PROJECT_DIR)
+set lane_views $project/build/lane
+if { [info exists ::env(FRONTEND_VIEWS)] } {
+  set frontend_views $::env(FRONTEND_VIEWS)
+} else {
+  set frontend_views $project/views/frontend
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $lane_views/lane_slow_1p08V_125C.lib
+read_liberty -corner slow $frontend_views/frontend_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $lane_views/lane_fast_1p32V_m40C.lib
+read_liberty -corner fast $frontend_views/frontend_fast_1p32V_m40C.lib
+
+# The constraints hold the scan controls at 0 for the functional mode. The
+# flow leaves them free, so that repair also buffers the scan enable and
+# the shift paths.
+proc read_stage { odb } {
+  read_db $odb
+  read_sdc 1_synth.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  source $::platform/setRC.tcl
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
