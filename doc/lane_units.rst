@@ -24,8 +24,8 @@ can be built and tested alone.
    * - ``analysis_bank[c]``
      - ``band_transform[c]``
      - ``branch_valid``, ``branch_index[3:0]``, ``branch_x_i/q[15:0]``,
-       ``branch_e_i/q[15:0]``
-     - 16 branch sums of input and error
+       ``branch_e_i/q[15:0]``; ``branch_ready`` back
+     - 16 branch sums of input and error, in any order
    * - ``band_transform[c]``
      - ``gain_update``
      - ``bin_valid``, ``bin_index[3:0]``, ``bin_x_i/q[15:0]``,
@@ -37,7 +37,8 @@ can be built and tested alone.
      - 16 gained bands ``Y``
    * - ``band_transform[c]``
      - ``synthesis_bank[c]``
-     - ``synth_valid``, ``synth_index[3:0]``, ``synth_i/q[15:0]``
+     - ``synth_valid``, ``synth_index[3:0]``, ``synth_i/q[15:0]``;
+       ``values_free`` back
      - 16 values ``V``
    * - ``synthesis_bank[c]``
      - ``slicer[c]``
@@ -78,10 +79,30 @@ value while ``clear_active`` is 1.
 
 The ``error_valid`` writes of a channel go to ring words in sequence,
 starting at word 8 (positions 16 and 17, the first pair that output
-``o = 7`` reaches with ``c = 9``). The analysis bank must not start the pass
-of block ``m`` before the error fields of positions up to ``N_m`` are
-written; at the rated load the slicer is far enough ahead, and the bank
-waits if it is not.
+``o = 7`` reaches with ``c = 9``). The analysis bank must not read a ring
+word for the pass of block ``m`` before that word's sample pair and error
+field are written. Only the four words of block ``m`` itself (positions
+``N_m - 7`` to ``N_m``) can still be missing, so the bank reads them last
+and starts the pass early, as soon as ``branch_ready`` is 1.
+
+Two of the streams have a flag back because the gains port and the egress
+make the time a block takes vary by tens of cycles, and a buffer written too
+early would change the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+     - held back while it is 0
+   * - ``branch_ready``
+     - the input buffer of ``band_transform`` is empty and no branch sum of
+       a new block has arrived
+     - the start of an analysis pass
+   * - ``values_free``
+     - every group of the synthesis block in progress has taken its two
+       values ``V``, so each value entry may be written again
+     - the start of a ``V`` transform
 
 Schedule per channel block at the rated load (96 cycles):
 

@@ -2,10 +2,13 @@
 //
 // Samples are stored in pairs in a ring of 8*TAPS+4 words, and the slicer's
 // errors are written into the top field of the same words at their own ring
-// positions. After every block of 8 samples we read the 8*TAPS newest words
-// once, one branch pair at a time, and send the 16 branch sums of the input and
-// of the error. A pass waits until the errors it reads are written, and new
-// samples wait while they would overwrite a word that a pass still has to read.
+// positions. For every block of 8 samples we read its 8*TAPS words once, one
+// branch pair at a time, and send the 16 branch sums of the input and of the
+// error. A pass reads its oldest words first and the four words of its own
+// block last, so it can start as soon as the band transform has taken the
+// last block's sums, and only those last reads wait for their samples and
+// errors to be written. New samples wait while they would overwrite a word
+// that a pass still has to read.
 module analysis_bank #(
   parameter int TAPS = 6
 ) (
@@ -24,6 +27,7 @@ module analysis_bank #(
   input  logic [7:0]  error_q,
   input  logic        error_phase,
 
+  input  logic        branch_ready,
   output logic        branch_valid,
   output logic [3:0]  branch_index,
   output logic [15:0] branch_x_i,
@@ -78,7 +82,6 @@ module analysis_bank #(
   logic [23:0] even_sample;
   logic [23:0] odd_sample;
   logic        pair_pending;
-  logic        pair_closes_block;
   logic        pair_write;
   logic        block_accepted;
   logic [1:0]  unread_blocks;
@@ -90,7 +93,6 @@ module analysis_bank #(
   logic [5:0]  error_word;
   logic [15:0] error_field;
   logic [RING_WORDS-1:0] phase_flags;
-  logic signed [5:0] error_lead;
 
   // Pass sequencer
   logic        pass_start;
@@ -102,10 +104,15 @@ module analysis_bank #(
   logic [5:0]  pass_newest;
   logic [5:0]  next_newest;
   logic [6:0]  next_newest_sum;
-  logic [1:0]  waiting_blocks;
   logic        read_issue;
   logic [6:0]  read_offset;
   logic [5:0]  read_address;
+
+  // Words of the running pass whose sample pair or error field is not yet
+  // written: the newest ones, at read offsets below these counts
+  logic signed [4:0] sample_deficit;
+  logic signed [4:0] error_deficit;
+  logic        read_allowed;
 
   // Pipeline
   logic        a_valid;
@@ -182,9 +189,10 @@ module analysis_bank #(
   assign sample_accept = sample_valid & sample_ready;
   assign error_write = error_valid & ~clear_active;
   assign pair_write = pair_pending & ~clear_active & ~error_valid;
-  assign read_issue = pass_active & ~pass_gap & ~clear_active & ~error_valid & ~pair_pending;
-  assign pass_done = read_issue & (pass_group == 3'd7) & (pass_tap == LAST_TAP);
-  assign pass_start = ~pass_active & (waiting_blocks != 2'd0) & ~error_lead[5];
+  assign read_allowed = (signed'({1'b0, read_offset}) >= 8'(sample_deficit)) & (signed'({1'b0, read_offset}) >= 8'(error_deficit));
+  assign read_issue = pass_active & ~pass_gap & ~clear_active & ~error_valid & ~pair_pending & read_allowed;
+  assign pass_done = read_issue & (pass_group == 3'd0) & (pass_tap == 3'd0);
+  assign pass_start = ~pass_active & ~clear_active & branch_ready;
   assign block_accepted = sample_accept & sample_odd & (sample_pair == 2'd3);
 
   // Memory
@@ -243,7 +251,6 @@ module analysis_bank #(
       even_sample <= '0;
       odd_sample <= '0;
       pair_pending <= 1'b0;
-      pair_closes_block <= 1'b0;
       unread_blocks <= '0;
     end else begin
       // One idle cycle after every sample keeps the pair logic simple
@@ -255,7 +262,6 @@ module analysis_bank #(
         sample_odd <= ~sample_odd;
         if (sample_odd) begin
           odd_sample <= {sample_q, sample_i};
-          pair_closes_block <= (sample_pair == 2'd3);
           sample_pair <= sample_pair + 2'd1;
         end else begin
           even_sample <= {sample_q, sample_i};
@@ -274,16 +280,26 @@ module analysis_bank #(
       error_word <= 6'd8;
       error_field <= '0;
       phase_flags <= '0;
-      error_lead <= 6'sd4;
     end else begin
       if (error_write) begin
         error_word <= (error_word == LAST_WORD) ? 6'd0 : error_word + 6'd1;
         error_field <= {error_q, error_i};
         phase_flags[error_word] <= error_phase;
       end
-      // Pass m needs error writes up to ring word 4m+3, the 4m-4 writes that
-      // start at word 8, so the lead starts at 4 and each pass takes 4.
-      error_lead <= error_lead + 6'(error_write) - (pass_start ? 6'sd4 : 6'sd0);
+    end
+  end
+
+  // Read interlock. Pass m reads ring word 4m+3-o at offset o, which needs
+  // 4m+4-o pair writes and, since error writes start at word 8, 4m-4-o error
+  // writes. Each pass start adds its four new words to both counts. The
+  // counts stay within -8 to 4, so only the last reads of a pass can wait.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_deficit <= 5'sd0;
+      error_deficit <= -5'sd8;
+    end else begin
+      sample_deficit <= sample_deficit + (pass_start ? 5'sd4 : 5'sd0) - 5'(pair_write);
+      error_deficit <= error_deficit + (pass_start ? 5'sd4 : 5'sd0) - 5'(error_write);
     end
   end
 
@@ -307,26 +323,25 @@ module analysis_bank #(
       pass_tap <= '0;
       pass_newest <= '0;
       next_newest <= 6'd3;
-      waiting_blocks <= '0;
     end else begin
-      waiting_blocks <= waiting_blocks + 2'(pair_write & pair_closes_block) - 2'(pass_start);
       // The odd branch is rounded two cycles after a group's last read, so
       // the next group's first read waits one cycle to keep its accumulators.
-      pass_gap <= read_issue & (pass_tap == LAST_TAP);
+      pass_gap <= read_issue & (pass_tap == 3'd0);
 
+      // Groups from 7 down to 0, each from its oldest tap down to tap 0
       if (pass_start) begin
         pass_active <= 1'b1;
-        pass_group <= '0;
-        pass_tap <= '0;
+        pass_group <= 3'd7;
+        pass_tap <= LAST_TAP;
         pass_newest <= next_newest;
         next_newest <= (next_newest_sum >= RING_SIZE) ? 6'(next_newest_sum - RING_SIZE) : next_newest_sum[5:0];
       end else if (read_issue) begin
-        if (pass_tap == LAST_TAP) begin
-          pass_tap <= '0;
-          pass_group <= pass_group + 3'd1;
+        if (pass_tap == 3'd0) begin
+          pass_tap <= LAST_TAP;
+          pass_group <= pass_group - 3'd1;
           pass_active <= ~pass_done;
         end else begin
-          pass_tap <= pass_tap + 3'd1;
+          pass_tap <= pass_tap - 3'd1;
         end
       end
     end
@@ -362,8 +377,8 @@ module analysis_bank #(
       coefficient_error <= '0;
     end else begin
       a_valid <= read_issue;
-      a_first <= (pass_tap == 3'd0);
-      a_last <= (pass_tap == LAST_TAP);
+      a_first <= (pass_tap == LAST_TAP);
+      a_last <= (pass_tap == 3'd0);
       a_group <= pass_group;
       a_tap <= pass_tap;
       a_phase <= phase_flags[read_address];

@@ -6,11 +6,15 @@
 // sums into the twiddle multiplier, then the row's four outputs from the row
 // buffer. X and E wait in the work buffer until gain_update takes them, the
 // gained bands come back into the freed halves, and V is computed from there.
+// The analysis bank starts a pass only while the input buffer is empty, and
+// the V job starts only once the synthesis bank has taken every value of the
+// last block, so no buffer is ever overwritten early.
 module band_transform (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
 
+  output logic        branch_ready,
   input  logic        branch_valid,
   input  logic [3:0]  branch_index,
   input  logic [15:0] branch_x_i,
@@ -31,6 +35,7 @@ module band_transform (
   input  logic [15:0] gained_i,
   input  logic [15:0] gained_q,
 
+  input  logic        values_free,
   output logic        synth_valid,
   output logic [3:0]  synth_index,
   output logic [15:0] synth_i,
@@ -66,7 +71,9 @@ module band_transform (
   logic [15:0]       input_write;
   logic [15:0][63:0] input_buffer;
   logic [4:0]        input_count;
+  logic [4:0]        input_count_next;
   logic              input_full;
+  logic              input_full_next;
 
   // Source buffer, a copy of a complete input block
   logic              copy;
@@ -199,19 +206,28 @@ module band_transform (
 
   assign copy = input_full & ~source_full;
 
+  always_comb begin
+    input_count_next = input_count;
+    input_full_next = input_full;
+    if (branch_valid) begin
+      input_count_next = (input_count == 5'd15) ? 5'd0 : input_count + 5'd1;
+    end
+    if (branch_valid && input_count == 5'd15) begin
+      input_full_next = 1'b1;
+    end else if (copy) begin
+      input_full_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_count <= '0;
       input_full <= 1'b0;
+      branch_ready <= 1'b1;
     end else begin
-      if (branch_valid) begin
-        input_count <= (input_count == 5'd15) ? 5'd0 : input_count + 5'd1;
-      end
-      if (branch_valid && input_count == 5'd15) begin
-        input_full <= 1'b1;
-      end else if (copy) begin
-        input_full <= 1'b0;
-      end
+      input_count <= input_count_next;
+      input_full <= input_full_next;
+      branch_ready <= ~input_full_next & (input_count_next == 5'd0);
     end
   end
 
@@ -242,10 +258,12 @@ module band_transform (
   end
 
   // Engine sequencer: an XE job of eight passes (X and E of each row), then,
-  // once every gained band is back, a V job of four passes
+  // once every gained band is back and the synthesis bank is free, a V job of
+  // four passes. The V job runs rows 1, 2, 3, 0 so that V[1] and V[2], which
+  // the first outputs need, come first.
   assign start_xe = ~engine_busy & ~work_loaded & (source_full | copy);
-  assign start_v = ~engine_busy & work_loaded & ((gained_count == 5'd16) | ((gained_count == 5'd15) & gained_valid));
-  assign engine_row = engine_job_v ? engine_pass[1:0] : engine_pass[2:1];
+  assign start_v = ~engine_busy & work_loaded & values_free & ((gained_count == 5'd16) | ((gained_count == 5'd15) & gained_valid));
+  assign engine_row = engine_job_v ? engine_pass[1:0] + 2'd1 : engine_pass[2:1];
   assign engine_slot = engine_job_v ? SLOT_V : {1'b0, engine_pass[0]};
   assign last_pass = engine_job_v ? (engine_pass == 3'd3) : (engine_pass == 3'd7);
   assign job_end = engine_busy & (engine_column == 2'd3) & last_pass;

@@ -150,6 +150,7 @@ module lane #(
   logic [1:0]      flag_pop;
 
   // Analysis to transform
+  logic [1:0]       branch_ready;
   logic [1:0]       branch_valid;
   logic [1:0][3:0]  branch_index;
   logic [1:0][15:0] branch_x_i;
@@ -173,6 +174,7 @@ module lane #(
   logic [1:0][15:0] gained_q;
 
   // Transform to synthesis
+  logic [1:0]       values_free;
   logic [1:0]       synth_valid;
   logic [1:0][3:0]  synth_index;
   logic [1:0][15:0] synth_i;
@@ -259,6 +261,7 @@ module lane #(
     .error_i       (error_i[0]),
     .error_q       (error_q[0]),
     .error_phase   (error_phase[0]),
+    .branch_ready  (branch_ready[0]),
     .branch_valid  (branch_valid[0]),
     .branch_index  (branch_index[0]),
     .branch_x_i    (branch_x_i[0]),
@@ -271,6 +274,7 @@ module lane #(
     .clk          (clk),
     .rst_n        (local_rst_n),
     .test_enable  (scan_en),
+    .branch_ready (branch_ready[0]),
     .branch_valid (branch_valid[0]),
     .branch_index (branch_index[0]),
     .branch_x_i   (branch_x_i[0]),
@@ -288,6 +292,7 @@ module lane #(
     .gained_index (gained_index[0]),
     .gained_i     (gained_i[0]),
     .gained_q     (gained_q[0]),
+    .values_free  (values_free[0]),
     .synth_valid  (synth_valid[0]),
     .synth_index  (synth_index[0]),
     .synth_i      (synth_i[0]),
@@ -305,6 +310,7 @@ module lane #(
     .synth_index   (synth_index[0]),
     .synth_i       (synth_i[0]),
     .synth_q       (synth_q[0]),
+    .values_free   (values_free[0]),
     .result_valid  (result_valid[0]),
     .result_i      (result_i[0]),
     .result_q      (result_q[0]),
@@ -358,6 +364,7 @@ module lane #(
     .error_i       (error_i[1]),
     .error_q       (error_q[1]),
     .error_phase   (error_phase[1]),
+    .branch_ready  (branch_ready[1]),
     .branch_valid  (branch_valid[1]),
     .branch_index  (branch_index[1]),
     .branch_x_i    (branch_x_i[1]),
@@ -370,6 +377,7 @@ module lane #(
     .clk          (clk),
     .rst_n        (local_rst_n),
     .test_enable  (scan_en),
+    .branch_ready (branch_ready[1]),
     .branch_valid (branch_valid[1]),
     .branch_index (branch_index[1]),
     .branch_x_i   (branch_x_i[1]),
@@ -387,6 +395,7 @@ module lane #(
     .gained_index (gained_index[1]),
     .gained_i     (gained_i[1]),
     .gained_q     (gained_q[1]),
+    .values_free  (values_free[1]),
     .synth_valid  (synth_valid[1]),
     .synth_index  (synth_index[1]),
     .synth_i      (synth_i[1]),
@@ -404,6 +413,7 @@ module lane #(
     .synth_index   (synth_index[1]),
     .synth_i       (synth_i[1]),
     .synth_q       (synth_q[1]),
+    .values_free   (values_free[1]),
     .result_valid  (result_valid[1]),
     .result_i      (result_i[1]),
     .result_q      (result_q[1]),

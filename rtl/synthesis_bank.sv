@@ -5,7 +5,9 @@
 // positions that leave next live in registers and the rest in the synthesis
 // memory, two to a word, so a block costs 8*TAPS-8 reads and as many writes.
 // Work is issued one accumulator pair per cycle, grouped by the pair of V values
-// it needs, and finished outputs are sent from the leaving registers.
+// it needs, and finished outputs are sent from the leaving registers. A group
+// takes its two values when it starts, and the band transform sends the next
+// block's values only once every group of this block has started.
 module synthesis_bank #(
   parameter int TAPS = 6
 ) (
@@ -18,6 +20,7 @@ module synthesis_bank #(
   input  logic [3:0]  synth_index,
   input  logic [15:0] synth_i,
   input  logic [15:0] synth_q,
+  output logic        values_free,
 
   output logic        result_valid,
   output logic [11:0] result_i,
@@ -77,12 +80,10 @@ module synthesis_bank #(
   logic [63:0] ram_read_data;
   logic [63:0] ram_write_data;
 
-  // Values V. Each entry counts the values written and not yet used. A value
-  // of the next block that comes before the running block is done with its
-  // entry overwrites it, and the count keeps the blocks after that in step.
+  // Values V, each marked present from its write until its group starts
   logic [15:0] value_i [16];
   logic [15:0] value_q [16];
-  logic [1:0]  value_count [16];
+  logic [15:0] value_present;
   logic [15:0] value_write;
   logic [15:0] value_release;
 
@@ -114,7 +115,7 @@ module synthesis_bank #(
   logic        c_load;
   logic        c_fresh;
   logic        c_writes;
-  logic        c_last;
+  logic        c_first;
   logic [2:0]  c_group;
   logic [2:0]  c_tap;
   logic [5:0]  c_address;
@@ -206,7 +207,7 @@ module synthesis_bank #(
   // operation two cycles ahead; a load waits until the pair it replaces has
   // been finished and sent.
   always_comb begin
-    values_ready = (value_count[first_entry] != 2'd0) & (value_count[second_entry] != 2'd0);
+    values_ready = (tap != 3'd0) | (value_present[first_entry] & value_present[second_entry]);
     hold_in_flight = (c_valid & c_hold) | (o_valid & o_hold) | (p_valid & p_hold);
     slot_busy = op_load & (hold_in_flight | slot_full[group[1:0]]);
     port_conflict = op_reads & o_valid & o_writes;
@@ -217,7 +218,7 @@ module synthesis_bank #(
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
       value_write[entry] = synth_valid & (synth_index == 4'(entry));
-      value_release[entry] = c_valid & c_last & ((c_first_entry == 4'(entry)) | (c_second_entry == 4'(entry)));
+      value_release[entry] = c_valid & c_first & ((c_first_entry == 4'(entry)) | (c_second_entry == 4'(entry)));
     end
   end
 
@@ -226,20 +227,18 @@ module synthesis_bank #(
       for (int entry = 0; entry < 16; entry++) begin
         value_i[entry] <= '0;
         value_q[entry] <= '0;
-        value_count[entry] <= '0;
       end
+      value_present <= '0;
+      values_free <= 1'b1;
     end else begin
       for (int entry = 0; entry < 16; entry++) begin
         if (value_write[entry]) begin
           value_i[entry] <= synth_i;
           value_q[entry] <= synth_q;
         end
-        if (value_write[entry] & ~value_release[entry]) begin
-          value_count[entry] <= value_count[entry] + 2'd1;
-        end else if (value_release[entry] & ~value_write[entry]) begin
-          value_count[entry] <= value_count[entry] - 2'd1;
-        end
       end
+      value_present <= (value_present & ~value_release) | value_write;
+      values_free <= ~|((value_present & ~value_release) | value_write);
     end
   end
 
@@ -306,7 +305,7 @@ module synthesis_bank #(
       c_load <= 1'b0;
       c_fresh <= 1'b0;
       c_writes <= 1'b0;
-      c_last <= 1'b0;
+      c_first <= 1'b0;
       c_group <= '0;
       c_tap <= '0;
       c_address <= '0;
@@ -317,7 +316,7 @@ module synthesis_bank #(
         c_load <= op_load;
         c_fresh <= op_fresh;
         c_writes <= op_writes;
-        c_last <= (tap == LAST_TAP);
+        c_first <= (tap == 3'd0);
         c_group <= group;
         c_tap <= filter_tap;
         c_address <= issue_address;
@@ -325,7 +324,9 @@ module synthesis_bank #(
     end
   end
 
-  // Operands, one cycle after issue
+  // Operands, one cycle after issue. The operations of a group follow each
+  // other, so the values that its first operation loads stay in the operand
+  // registers for the rest of the group.
   always_comb begin
     c_first_entry = {c_group, 1'b1};
     c_second_entry = 4'({c_group, 1'b1} + 4'd1);
@@ -357,10 +358,12 @@ module synthesis_bank #(
         o_writes <= c_writes;
         o_slot <= c_group[1:0];
         o_address <= c_address;
-        o_first_i <= value_i[c_first_entry];
-        o_first_q <= value_q[c_first_entry];
-        o_second_i <= value_i[c_second_entry];
-        o_second_q <= value_q[c_second_entry];
+        if (c_first) begin
+          o_first_i <= value_i[c_first_entry];
+          o_first_q <= value_q[c_first_entry];
+          o_second_i <= value_i[c_second_entry];
+          o_second_q <= value_q[c_second_entry];
+        end
         o_first_coefficient <= rom_first;
         o_second_coefficient <= rom_second;
       end

@@ -18,6 +18,12 @@ sdc = ["flow/lane/constraints_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The lane is tested where it stands, in the top's bench, which needs the
+# frontend's simulation model
+[[macro]]
+name = "frontend"
+model = ["tb/frontend_model.sv"]
+
 # Port budgets of the partition (specification, Timing budgets)
 [[timing.port]]
 name = ["*"]
