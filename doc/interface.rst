@@ -529,6 +529,37 @@ one block). The fetched copy is not refreshed until the next
 ``GAIN_SELECT`` write. Modulation codes are 0 QPSK, 1 8-QAM, 2 16-QAM,
 3 32-QAM, 4 64-QAM; codes 5 to 7 act as 64-QAM.
 
+Details at the ports
+--------------------
+
+These follow from the design and are checked by the bench where it can see
+them.
+
+* Writes to ``ID`` and ``STATUS`` are ignored and complete without an error.
+  ``pclk`` registers take a write at the edge that ends the setup phase, and
+  a transfer starts on ``apb_sel``, so ``apb_enable`` is not read.
+* The first APB access after ``presetn`` is released takes three wait
+  states, whatever its address, while the ``pclk`` side's synchronizers
+  refill.
+* A lane-window write answers with the register's old value on ``cfg_rdata``.
+  ``PROFILE_PUSH`` reads 0. ``GAIN_*`` fields are zero-extended and read 0
+  before the first fetch.
+* ``dm_i``, ``dm_q`` and ``dm_channel`` hold the last sample while
+  ``dm_valid`` is 0. A lane gives at most one sample every 4 cycles,
+  alternating between its channels, which matches the merge's service of one
+  lane in four cycles and its four-entry queues.
+* A burst start's sample count ``n`` is the sample's own index, the value of
+  ``SAMPLE_COUNT`` before that sample is counted. A sample dropped for a full
+  input queue, or while the lane clears, is not counted and its flags are
+  lost. A drop during clearing does not set ``LANE_STATUS``.
+* A sample with both ``burst_start`` and ``burst_end`` is a one-sample burst
+  and counts as one mark in flight. A start mark lost to a full mark queue
+  leaves the profile queue untouched, and the lost mark is also missing from
+  the output flags.
+* When a push and a burst start meet in one cycle, the start sees the queue
+  before the push, and the push is accepted if the start's pop made room.
+  The expired flag is set once even when both entries expire.
+
 Where requests meet
 -------------------
 

@@ -236,6 +236,17 @@ The error band ``E[m]`` is paired with the regressor of block ``m - L``,
 error band and the stored regressor keep the same phase in every band and no
 correction table is needed.
 
+The requirement counts the lag of a gain update from the sample it scales,
+beyond the filter banks' own group delay, against three blocks (288 cycles at
+12-cycle spacing). The error of block ``m``'s outputs reaches the update of
+block ``m + L``, so at the rated spacing the lag is ``(8L - 95) * 12 + P``
+cycles, where ``P`` is the time from the arrival of input sample ``N_m`` to
+the departure of output sample ``N_m`` on ``dm_*``. ``P`` includes the
+update of block ``m`` itself, the synthesis and the merge, so the measured
+figure is an upper bound. With ``L = 13`` the lag is ``108 + P`` and ``P``
+must stay within 180 cycles; the bench measures it with both channels of a
+lane closing their blocks together.
+
 Gain update
 ~~~~~~~~~~~
 
@@ -292,6 +303,37 @@ under eight samples), the active burst ends at that error block and the new
 one starts at the next block. A start mark while a burst is active first
 ends the active one as at step 3. An end mark with no active burst is
 ignored.
+
+Further rules of the update stage:
+
+* ``G'``, the gain applied to ``X``, is the working gain after this block's
+  update and any commit or restore.
+* ``CTRL.adapt_enable`` is sampled once a block, at its first band;
+  ``mu_shift``, ``NOTCH_FLOOR`` and ``COMMIT_THRESHOLD`` are sampled per band.
+* The burst block counter counts adapting blocks only. A delayed start clears
+  ``P_recent`` whether or not the burst adapts.
+* A start carried over from an output block that held an end and then a start
+  is applied first in the next block, before that block's own marks; a
+  second start in one block ends the burst that has just begun, which
+  commits.
+* The error ring takes errors only from bursts with a matched profile;
+  ``CTRL.adapt_enable`` acts at the update stage alone. An error pair with no
+  decision is written as zero with phase 0.
+
+Limits of the adaptation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is decision directed, so it can only start a notch while the
+interference left at the slicer is smaller than the constellation's
+``A_mod``. QPSK bursts, such as the request bursts of a real channel,
+tolerate a tone up to 724 and carry the notch; 64-QAM bursts alone stall
+between 0.35 and 0.6 for a 700 LSB tone, and then hold a notch that QPSK has
+made. A tone above the QPSK decision distance can look like a QPSK signal
+and was seen to drive clean bands to the floor in the model. Bands 6 to 10
+lie outside the channel's signal (roll-off 0.25), so their gains are driven
+only by errors aliased from band ``k - 8`` and wander between the floor and
+unity; they pass little but noise, so the output hardly depends on them. The
+figures are in the reference model's document.
 
 Burst profiles
 ~~~~~~~~~~~~~~

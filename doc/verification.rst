@@ -147,6 +147,13 @@ Runs
      - Gain-update lag with both channels of lane 0 one cycle apart. Prints
        ``FIGURE lag_cycles`` and fails above 288.
      - Loop delay
+   * - ``jitter``
+     - All eight channels, each with its own random sample spacing of 12
+       cycles or more, so the two channels of a lane drift against each
+       other and at times both run at exactly 12. Bursts of every
+       modulation, profile pushes, tones on four channels and their gains
+       read back.
+     - Sample word, Lane processing, Gain update
    * - ``reset_core``
      - ``rst_n`` alone, described below.
      - Clocks, modes and resets; Configuration crossing; Memory clearing
@@ -183,6 +190,22 @@ appears on ``dm_*``. The error of that output joins the analysis
 ``c = 8L - 95 = 9`` samples later, which at 12 cycles a sample adds 108
 cycles, so the printed lag is ``108 + P`` for the worst block. The limit is 3
 blocks at 12-cycle spacing, 288 cycles.
+
+Every other case feeds each channel at a fixed spacing, which holds the two
+channels of a lane at one relative phase for the whole run. The ``jitter``
+case removes that. Each lane alternates between spans of 1500 to 4000
+cycles in which both of its channels send exactly every 12 cycles (one
+sample per 6 cycles for the lane) and spans of 2000 to 5000 cycles in which
+each channel draws its own gaps. There most gaps are 12 to 18 cycles, some
+stretches run at 12 to 24, and about one gap in 250 is a pause of 42 to 131
+cycles. A sample whose port cycle is already taken waits one cycle, so no
+gap falls below 12. The 2600 samples of each channel span 38,120 cycles with
+a mean spacing of 13.4 to 14.7 cycles, 43 to 70% of the gaps are exactly
+12, and the channels of every lane meet at each offset from 1 to 11 cycles.
+The outputs, the end registers and the gains words of the four tone bands
+are checked as in the other data runs. Note that ``jitter`` catches an
+overwrite of the synthesis bank's values that only drifting phases cause,
+and which every fixed-spacing case misses.
 
 Reset runs
 ~~~~~~~~~~
@@ -232,6 +255,9 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
      $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
      tb/bench_pkg.sv tb/frontend_model.sv tb/suppressor_tb.sv
    obj_dir/Vsuppressor_tb +test=workload
+
+The eleven runs of the sign-off configuration take about 15 s of
+simulation together, none more than 2.5 s (``jitter`` 1.8 s).
 
 Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
 primitive included, so no model of our own is needed. ``+cases=DIR`` reads

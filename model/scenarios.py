@@ -4,6 +4,7 @@
 Run from the repository root: python3 model/scenarios.py [case ...]
 """
 
+import heapq
 import pathlib
 import sys
 
@@ -30,17 +31,22 @@ class Case:
         self.seed = seed
         self.summary = summary
         self.streams = {}
+        self.arrivals = {}
         self.setup = []
         self.pushes = []
         self.meta = {}
         self.gain_reports = []
 
-    def channel(self, channel, samples, offset, noise_rms=6.0):
+    def channel(self, channel, samples, offset, noise_rms=6.0, arrivals=None):
         stream = sg.ChannelStream(samples, self.rng, noise_rms)
         self.streams[channel] = (stream, offset)
+        if arrivals is not None:
+            self.arrivals[channel] = np.asarray(arrivals, dtype=np.int64)
         return stream
 
     def cycle_of(self, channel, sample):
+        if channel in self.arrivals:
+            return int(self.arrivals[channel][sample])
         return self.streams[channel][1] + SPACING * sample
 
     def write(self, channel, offset, data, cycle=-1):
@@ -64,7 +70,10 @@ class Case:
         words = np.zeros(length, dtype=np.int64)
         for channel, (stream, offset) in self.streams.items():
             real, imag = stream.quantized()
-            cycles = offset + SPACING * np.arange(stream.length)
+            if channel in self.arrivals:
+                cycles = self.arrivals[channel]
+            else:
+                cycles = offset + SPACING * np.arange(stream.length)
             if np.any(words[cycles]):
                 raise ValueError(f"{self.name}: channel {channel} collides with another channel")
             for k, cycle in enumerate(cycles):
@@ -155,6 +164,72 @@ def write_case(case):
     print(f"  {case.name}: {len(words)} stream cycles, {len(case.setup)} setup writes, "
           f"{len(pushes)} pushes, {total} outputs, saturation {saturation or 'none'}")
     return meta
+
+
+# jittered arrivals ---------------------------------------------------------------
+
+JITTER_GAPS = (12, 12, 12, 12, 13, 13, 14, 15, 16, 18)
+
+
+def full_rate_spans(rng, horizon):
+    """Alternating spans of cycles in which a lane runs at full rate or not, as (first, end, full)."""
+    spans = []
+    cycle = 0
+    full = bool(rng.integers(2))
+    while cycle < horizon:
+        length = int(rng.integers(1500, 4000)) if full else int(rng.integers(2000, 5000))
+        spans.append((cycle, cycle + length, full))
+        cycle += length
+        full = not full
+    return spans
+
+
+class ChannelPace:
+    """Gaps of one channel: exactly SPACING inside its lane's full-rate spans, otherwise
+    segments of small jitter or slower random gaps, with a rare pause."""
+
+    def __init__(self, rng, spans):
+        self.rng = rng
+        self.spans = spans
+        self.slow = False
+        self.left = 0
+
+    def gap(self, cycle):
+        for first, end, full in self.spans:
+            if first <= cycle < end:
+                break
+        if full:
+            return SPACING
+        if self.left == 0:
+            self.slow = self.rng.random() < 0.25
+            self.left = int(self.rng.integers(30, 200))
+        self.left -= 1
+        if self.rng.random() < 0.004:
+            return SPACING + int(self.rng.integers(30, 120))
+        if self.slow:
+            return int(self.rng.integers(SPACING, 2 * SPACING + 1))
+        return int(self.rng.choice(JITTER_GAPS))
+
+
+def jittered_arrivals(rng, samples):
+    """Arrival cycles of every channel, never closer than SPACING on one channel and
+    one sample a cycle on the port; a sample whose cycle is taken waits a cycle."""
+    spans = [full_rate_spans(rng, samples * 2 * SPACING) for _ in range(top.LANES)]
+    paces = [ChannelPace(rng, spans[channel // 2]) for channel in range(top.CHANNELS)]
+    arrivals = {channel: [] for channel in range(top.CHANNELS)}
+    pending = [(int(rng.integers(0, SPACING)), channel) for channel in range(top.CHANNELS)]
+    heapq.heapify(pending)
+    taken = set()
+    while pending:
+        cycle, channel = heapq.heappop(pending)
+        if cycle in taken:
+            heapq.heappush(pending, (cycle + 1, channel))
+            continue
+        taken.add(cycle)
+        arrivals[channel].append(cycle)
+        if len(arrivals[channel]) < samples:
+            heapq.heappush(pending, (cycle + paces[channel].gap(cycle), channel))
+    return arrivals
 
 
 # cases -------------------------------------------------------------------------
@@ -323,6 +398,31 @@ def lag():
     return case
 
 
+def jitter():
+    case = Case("jitter", 8, "All eight channels with their own randomly varying sample spacing, "
+                "never under 12 cycles: spans in which both channels of a lane run at exactly 12 "
+                "cycles (one sample per 6 cycles per lane) alternate with spans of small jitter, "
+                "slower stretches and rare pauses, so the channels drift against each other. "
+                "Bursts of every modulation with matched profiles, ingress tones on channels 0, "
+                "3, 5 and 6, and the gains of the tone bands read back at the end.")
+    samples = 2600
+    arrivals = jittered_arrivals(case.rng, samples)
+    tones = {0: (3, 500, 0), 3: (10, 400, 0), 5: (14, 600, 900), 6: (7, 450, 0)}
+    modulations = [sg.QPSK, sg.QAM8, sg.QAM16, sg.QAM32, sg.QAM64]
+    for channel in range(top.CHANNELS):
+        stream = case.channel(channel, samples, arrivals[channel][0], arrivals=arrivals[channel])
+        plan = [(modulations[(channel + 3 * k) % 5], 130 + 40 * ((channel + k) % 4)) for k in range(5)]
+        sg.burst_train(stream, plan, 20 + 13 * channel, samples - 5, gap=24, start_spacing=470,
+                       phases=(1 - channel % 2, channel % 2))
+        if channel in tones:
+            band, amplitude, first = tones[channel]
+            stream.add_tone(sg.band_centre(band), amplitude, first)
+            case.write(channel, lm.MU, 4)
+            case.report_gain(channel, band)
+        case.profiles(channel)
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -331,6 +431,7 @@ CASES = {
     "profiles": profiles,
     "phase": phase,
     "lag": lag,
+    "jitter": jitter,
 }
 
 

@@ -1482,7 +1482,7 @@ module suppressor_tb;
         run_case("lag");
         report_lag();
       end
-      "tone", "guard", "profiles", "phase", "smoke": begin
+      "tone", "guard", "profiles", "phase", "jitter", "smoke": begin
         reset_all();
         run_case(test);
       end

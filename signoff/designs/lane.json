@@ -57,9 +57,11 @@
       "+test=guard",
       "+test=profiles",
       "+test=phase",
+      "+test=jitter",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=smoke"
     ],
     "instance": "dut.u_lane0"
   },

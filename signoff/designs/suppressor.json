@@ -69,9 +69,11 @@
       "+test=guard",
       "+test=profiles",
       "+test=phase",
+      "+test=jitter",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=smoke"
     ]
   },
   "spec": "doc/specification.rst",
