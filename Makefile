@@ -22,11 +22,12 @@ floorplan: lane-floorplan suppressor-floorplan
 place: lane-place suppressor-place
 views: lane-views
 
-# A stamp holds the hashes of a stage's inputs and is rewritten only when
-# one of them changes, so a stage reruns on new content, never on a touch.
+# A stamp holds the hashes of a stage's inputs, and any settings given as
+# its argument, and is rewritten only when one of them changes, so a stage
+# reruns on new content, never on a touch.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -48,26 +49,32 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ---------------------------------------------------------------------------
 LANE := build/lane
 LANE_SDC ?= flow/lane/constraints_func.sdc
+# Top-level parameters of the lane for synthesis, as ORFS's VERILOG_TOP_PARAMS
+# (for example LANE_PARAMS="TAPS 5"); the RTL's defaults when empty
+LANE_PARAMS ?=
 LANE_ORFS := $(LANE)/orfs/results/ihp-sg13g2/lane/base
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
+lane-gpl: $(LANE)/3_1_place_gp.odb
 lane-place: $(LANE)/3_place.odb
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
-$(LANE)/stamps/synth: $(LANE_SOURCES) flow/lane/config.mk flow/lane/sources.mk FORCE
-	$(stamp)
+$(LANE)/stamps/synth: $(LANE_SOURCES) flow/synth.tcl flow/lane/config.mk flow/lane/sources.mk FORCE
+	$(call stamp,$(LANE_PARAMS))
 
 $(LANE)/1_synth.v: $(LANE)/stamps/synth
 	rm -f $(LANE_ORFS)/1_1_yosys_canonicalize.rtlil
-	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk WORK_HOME=$(PROJECT_DIR)/$(LANE)/orfs \
-	  SDC_FILE=$(PROJECT_DIR)/$(LANE_SDC) LANE_SOURCES="$(LANE_SOURCES)" \
-	  do-yosys-canonicalize do-yosys > /dev/null
+	mkdir -p $(LANE)/logs
+	$(TIME) -o $(LANE)/logs/1_synth.time \
+	  $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk WORK_HOME=$(PROJECT_DIR)/$(LANE)/orfs \
+	  SDC_FILE=$(PROJECT_DIR)/$(LANE_SDC) LANE_SOURCES="$(LANE_SOURCES)" VERILOG_TOP_PARAMS="$(LANE_PARAMS)" \
+	  do-yosys-canonicalize do-yosys > $(LANE)/logs/1_synth.out 2>&1 || { tail -5 $(LANE)/logs/1_synth.out; exit 1; }
 	cp $(LANE_ORFS)/1_2_yosys.v $@
 	cp $(LANE)/orfs/reports/ihp-sg13g2/lane/base/synth_stat.txt $(LANE)/1_synth_stat.txt
-	grep -m1 "Elapsed" $(LANE)/orfs/logs/ihp-sg13g2/lane/base/1_2_yosys.log || true
+	@echo "lane 1_synth: $$(cat $(LANE)/logs/1_synth.time)"
 
 # The constraints reach the stages apart from synthesis, whose clock
 # target is set in config.mk
@@ -95,7 +102,14 @@ $(LANE)/stamps/pdn: $(LANE)/2_2_scan.odb flow/lane/setup.tcl flow/lane/pdn.tcl F
 $(LANE)/2_floorplan.odb: $(LANE)/stamps/pdn
 	$(call openroad_stage,lane,pdn.tcl,2_3_pdn)
 
-$(LANE)/stamps/place: $(LANE)/2_floorplan.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/place.tcl FORCE
+$(LANE)/stamps/global_place: $(LANE)/2_floorplan.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl \
+	  flow/lane/global_place.tcl FORCE
+	$(stamp)
+
+$(LANE)/3_1_place_gp.odb: $(LANE)/stamps/global_place
+	$(call openroad_stage,lane,global_place.tcl,3_1_place_gp)
+
+$(LANE)/stamps/place: $(LANE)/3_1_place_gp.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/place.tcl FORCE
 	$(stamp)
 
 $(LANE)/3_place.odb: $(LANE)/stamps/place
@@ -128,18 +142,21 @@ suppressor-synth: $(TOP)/1_synth.v
 suppressor-floorplan: $(TOP)/2_floorplan.odb
 suppressor-place: $(TOP)/3_place.odb
 
-$(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/suppressor/config.mk flow/suppressor/sources.mk \
+$(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
 	  $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	rm -f $(TOP_ORFS)/1_1_yosys_canonicalize.rtlil
-	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/suppressor/config.mk WORK_HOME=$(PROJECT_DIR)/$(TOP)/orfs \
+	mkdir -p $(TOP)/logs
+	$(TIME) -o $(TOP)/logs/1_synth.time \
+	  $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/suppressor/config.mk WORK_HOME=$(PROJECT_DIR)/$(TOP)/orfs \
 	  SDC_FILE=$(PROJECT_DIR)/$(SUPPRESSOR_SDC) SUPPRESSOR_SOURCES="$(SUPPRESSOR_SOURCES)" \
 	  FRONTEND_VIEWS=$(abspath $(FRONTEND_VIEWS)) LANE_VIEWS=$(PROJECT_DIR)/$(LANE) \
-	  do-yosys-canonicalize do-yosys > /dev/null
+	  do-yosys-canonicalize do-yosys > $(TOP)/logs/1_synth.out 2>&1 || { tail -5 $(TOP)/logs/1_synth.out; exit 1; }
 	cp $(TOP_ORFS)/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/ihp-sg13g2/suppressor/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+	@echo "suppressor 1_synth: $$(cat $(TOP)/logs/1_synth.time)"
 
 $(TOP)/stamps/sdc: $(SUPPRESSOR_SDC) FORCE
 	$(stamp)
@@ -184,3 +201,41 @@ clean-lane:
 	rm -rf $(LANE)
 clean-suppressor:
 	rm -rf $(TOP)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# make test: model self-test, the specification and bench checks of both
+# levels, the lane through placement with its floorplan check, and early
+# sign-off of the placed lane and of the top's synthesized netlist. Every
+# step prints its run time and stops the target when it fails.
+SIGNOFF ?= signoff
+CI_OUT := build/signoff-ci
+CI_JOBS ?= 2
+STEP = /usr/bin/time -f "$@: %e s"
+CI_STEPS := test-model test-bench-lane test-bench-suppressor \
+            test-floorplan-lane test-early-lane test-early-suppressor
+
+.PHONY: test $(CI_STEPS)
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_STEPS); \
+	echo "make test passed in $$(( $$(date +%s) - start )) s"
+
+test-model:
+	$(STEP) $(PYTHON) -m pytest -q model/test_model.py
+
+test-bench-lane:
+	$(STEP) $(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane
+
+test-bench-suppressor:
+	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/suppressor
+
+test-floorplan-lane: $(LANE)/3_place.odb
+	$(STEP) $(PYTHON) scripts/check_floorplan.py lane $(LANE)/3_place.def
+
+test-early-lane: $(LANE)/3_place.odb
+	$(STEP) $(SIGNOFF) run signoff/lane.toml --early $(LANE)/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/lane.early
+
+test-early-suppressor: $(TOP)/1_synth.v lane-views
+	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/suppressor.early

@@ -138,7 +138,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
      - Each band keeps the recent error power and a snapshot from its
        burst's 16th block. At the delayed end a band commits if its error
        fell or is under the threshold, and restores only if it grew.
-     - model convergence over short bursts; bench ``tone``
+     - bench ``carry`` (channel 2: committed gain read after each of four
+       short bursts, falling from 0.42 to 0.12)
    * - 16
      - Nothing stops adaptation between bursts, so in an idle gap the ring
        replays the last burst's errors against new regressors and the
@@ -147,7 +148,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
      - Updates and power accumulation run only from the delayed start to the
        delayed end of an adapting burst, and the error field of every ring
        word outside such a burst is written with zero.
-     - bench ``guard`` (gains read back across an idle gap)
+     - bench ``carry`` (channel 7: gains word read at both ends of a
+       94-block idle gap with the tone and on-time flags present)
    * - 17
      - The error ring did not record which sample of a pair was on time, so
        a burst with odd on-time samples is analysed one sample off (band 5

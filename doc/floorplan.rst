@@ -33,7 +33,7 @@ them. Seen from the west, the core holds:
    * - channel 0 column
      -
      -
-     - 276.28
+     - (W - 347.44) / 2, 661.00 for the present lane
    * - ``u_synthesis0`` and ``u_synthesis1`` SRAMs, back to back, 10 um apart
      - R270, R90
      - west, east
@@ -41,47 +41,65 @@ them. Seen from the west, the core holds:
    * - channel 1 column
      -
      -
-     - 276.28
+     - the same
    * - ``u_analysis1`` SRAM, on the east core edge
      - R270
      - west
      - 84.36
 
-That fixes the core width at 900 um. Each channel's logic sits in its own
-column between the two SRAMs that it reads, with their pins facing it. The
-gains SRAM lies in R0 along the north edge, centred, with its pins facing
-south. The tops of the turned SRAMs stand 30 um below it (their 10 um halo
-and its 20 um pin-side halo), which leaves the routing gap of at least 15 um
-that its middle pins (address and controls, near x = 390 um of the macro)
-need, right above the synthesis pair. The south strip under the turned
-SRAMs holds ingress, egress and registers beside the pins.
+Each channel's logic sits in its own column between the two SRAMs that it
+reads, with their pins facing it. The gains SRAM lies in R0 along the north
+edge, centred, with its pins facing south. The tops of the turned SRAMs
+stand 30 um below it (their 10 um halo and its 20 um pin-side halo), which
+leaves the routing gap of at least 15 um that its middle pins (address and
+controls, near x = 390 um of the macro) need, right above the synthesis
+pair. The south strip under the turned SRAMs holds ingress, egress and
+registers beside the pins.
 
 Halos are 10 um, and 20 um on the pin side. They are hard placement
 blockages, and ``cut_rows`` removes the rows under the SRAMs. The rows
-beside the gains SRAM (two pockets of about 48 x 84 um) are removed as well,
-because they are too small to be worth a strap.
+beside the gains SRAM are removed as well. On the 900 um core of the plan
+these were two pockets of about 48 x 84 um, too small to be worth a strap.
+On the present core they are about 432 x 84 um each (2% of the core), which
+could hold cells once the grid reaches them.
 
-Core height
-~~~~~~~~~~~
+Core size
+~~~~~~~~~
 
-The area left to the cells is the core less the SRAMs, their halos and the
-north band:
-
-``B = (2 x 84.36 + 178.72) x (784.48 + 2 x 10) + 900 x (64.36 + 20) = 355,432 um2``
+The lane's width is not fixed by its SRAMs. We choose it so that the die of
+the top, two lanes wide and two lanes tall over the band, comes out at 3:2,
+and the height then follows from the area.
 
 With ``A`` the synthesized cell area, ABC buffers removed and every flop at
-the size of its scan twin, the core height is
+the size of its scan twin, the cells need ``1.09 A / 0.53`` of placeable
+area. The factor 1.09 covers the port buffers, tie cells and repair buffers
+that placement adds, as measured on the lane with clock gates (1,801,471
+um2 placed against 1,654,315 um2 synthesized). The turned SRAMs with their
+halos block ``347.44 x 804.48 = 279,509 um2`` whatever the width, and the
+gains SRAM's band takes the top 84.36 um of the core. The area below that
+band is therefore
 
-``H = (1.14 A / 0.53 + B) / 900``
+``L = 1.09 A / 0.53 + 279,509 um2``
 
-rounded up to whole rows of 3.78 um. The factor 1.14 covers the port
-buffers, tie cells and repair buffers that placement adds, as measured on
-the first placement of the full lane. The south strip ``H - 879.2`` is never
-made smaller than 120 um. The die adds 4.8 um on the east and west and
-3.78 um on the north and south, so the lane is 909.6 um wide. For the plan's
-estimate of 0.34 mm2 of cells, ``H`` would be about 1,210 um. The first full
-synthesis gives 1.69 mm2 (96,600 cells after buffer removal, 14,500 flops),
-which makes the lane about 4.4 mm tall.
+and a core ``W`` wide is ``H = L / W + 84.36`` tall.
+
+The top adds a fixed amount to each direction: 2 x 20 um of margin and a
+40 um channel across, and the 500 um band, a 40 um channel and a 20 um
+north margin up, on top of the lanes' own 4.8 um and 3.78 um die margins.
+For a die of 3:2 the core must be ``H = 1.5 W - 213.16`` tall, so ``W`` is
+the positive root of
+
+``1.5 W^2 - 297.52 W - L = 0``
+
+rounded up to whole sites of 0.48 um and never less than 900 um, the plan's
+width, which leaves each channel column 276 um. ``H`` is rounded up to whole
+rows of 3.78 um, and the south strip ``H - 878.84`` is never made smaller
+than 120 um.
+
+For the present lane (``A = 1,654,315 um2``) this gives ``L = 3,681,778
+um2``, a core of 1,669.44 x 2,290.68 um and a die of 1,679.04 x 2,298.24
+um, with a south strip of 1,411.84 um. For the plan's estimate of 0.34 mm2
+of cells the same rule gives 913 um, close to the plan's 900 um.
 
 Pins
 ~~~~
@@ -117,9 +135,20 @@ The gains SRAM, whose Metal4 bars stand upright, takes Metal5 straps on a
 20 um pitch across them, and the TopMetal1 straps above pick them up.
 
 The top crosses the south lanes on TopMetal1 between these straps. Of the
-398 TopMetal1 tracks over a lane, a track is lost where a 1.64 um wire on it
-would come within 1.64 um of a strap. The check counts the free tracks and
-asks for at least 60%.
+TopMetal1 tracks over a lane (736 on the present lane), a track is lost
+where a 1.64 um wire on it would come within 1.64 um of a strap. The check
+counts the free tracks and asks for at least 60%.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+The top is placed against an abstract and a Liberty view of the placed
+lane at each corner. Until the lane's clock tree is built, the views are
+written with ideal clocks: ``write_timing_model`` times the clock pin
+through the unbuffered clock net even then (20 to 41 ns), so
+``flow/lane/views.tcl`` drops the two clock tree path arcs and the top
+times the lane's registers at its clock pin. Views from after the tree
+will carry its measured insertion.
 
 Top level
 ---------
@@ -127,22 +156,24 @@ Top level
 Die
 ~~~
 
-The die follows from the lane's size. With a 20 um edge margin and the
-lanes' origins on a 9.12 um grid, on which the Metal2 and TopMetal1 tracks of
-the top and of the lane coincide, the column channel comes out at 38.88 um:
+The die follows from the lane's size, and the lane's width was chosen for
+it (see `Core size`_). With a 20 um edge margin and the lanes' origins on a
+9.12 um grid, on which the Metal2 and TopMetal1 tracks of the top and of the
+lane coincide, the column channel comes out between 31 and 40 um. For the
+present lane it is 35.52 um:
 
-``W = 27.36 + 909.6 + 38.88 + 909.6 + 20 = 1,905.6 um``
+``W = 27.36 + 1,679.04 + 35.52 + 1,679.04 + 20 = 3,440.96 um``
 
-The band along the south edge is as tall as the frontend, its 25 um ring and
-25 um of clearance (500 um, or more if the top-logic fence needs it). The
-rows of lanes follow, with a 37.8 um channel between them, and a 20 um
-margin at the north edge:
+rounded up to a site, 3,441.12 um. The band along the south edge is as tall
+as the frontend, its 25 um ring and 25 um of clearance (500 um, or more if
+the top-logic fence needs it). The rows of lanes follow, with a 37.8 um
+channel between them, and a 20 um margin at the north edge:
 
-``H = 502.74 + 2 x (lane height) + 37.8 + 20``
+``H = 502.74 + 2 x 2,298.24 + 37.8 + 20 = 5,157.02 um``
 
-For a lane of 1,141 um, as the plan estimated, this is 2,843 um, a ratio of
-1.49. The lane of the first full synthesis (4,472 um) makes it 9,507 um, a
-ratio of 5, which the floorplan check reports as a miss.
+rounded up to a row, 5,159.70 um, a ratio of 1.499. This is 17.8 mm2
+against the plan's 5.4 mm2 (1.90 x 2.85 mm), because the lane holds about
+five times the plan's cells.
 
 Frontend and keep-out ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,9 +259,10 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.py LEVEL DEF`` reads the placed DEF, the kit's and
-the views' LEF files, and the flow scripts. It prints the figures and exits
-with 1 on any miss, or 2 if an input can't be read. At both levels it asks
-for:
+the views' LEF files, and the flow scripts. ``make test`` runs it on the
+placed lane, and ``make check-floorplan`` on both levels. It prints the
+figures and exits with 1 on any miss, or 2 if an input can't be read. At
+both levels it asks for:
 
 * every instance placed,
 * ``set_routing_layers -signal`` in the floorplan and placement scripts set
@@ -241,6 +273,9 @@ for:
 
 In the lane it checks:
 
+* the outline, which must give a top die with a height over width between
+  1.4 and 1.6 once two lanes, the 500 um band, the 40 um channels and the
+  20 um margins are put together,
 * utilization, as above,
 * the orientation and pin face of each SRAM, found by instance name, and the
   west-to-east order of the turned ones,

@@ -68,7 +68,9 @@ fails the run.
    * - ``checks.apb``
      - ``CCCCCCCC AAA DDDDDDDD`` per line (optional)
      - read at or after its stream cycle, after any push of the same cycle,
-       and compared with the data
+       and compared with the data; the generator writes six reads
+       (``GAIN_SELECT`` to ``BAND_POWER``) after every scripted
+       ``GAIN_SELECT`` write
    * - ``expected.hex``
      - ``C F III QQQ`` per output, grouped by channel
      - compared with ``dm_*`` in each channel's order
@@ -154,6 +156,13 @@ Runs
        modulation, profile pushes, tones on four channels and their gains
        read back.
      - Sample word, Lane processing, Gain update
+   * - ``carry``
+     - Every channel adapts under a tone. Progress carried across bursts
+       too short to notch a tone, a notched band across an idle gap, a short
+       burst before longer ones, end marks on the last output of an output
+       block, and a lane-wide word written next to a fetch. Gains words are
+       read in the gaps between bursts.
+     - Bursts at the update stage, Gain update, Lane registers
    * - ``reset_core``
      - ``rst_n`` alone, described below.
      - Clocks, modes and resets; Configuration crossing; Memory clearing
@@ -166,7 +175,8 @@ Runs
        unmapped global addresses of both domains; ``MERGE_OVERFLOW``;
        frontend writes and reads through the model, with exactly one port
        cycle each; reset values and field widths of every lane's channel
-       registers; unlisted lane words read 0 and ignore writes;
+       registers; unlisted lane words, channel and lane-wide (0x49, 0x4E),
+       read 0 and ignore writes;
        ``LANE_ID``; a gains fetch after clearing reads unity.
      - APB register map, Global registers, Frontend window, Lane registers,
        Memory clearing
@@ -207,6 +217,56 @@ are checked as in the other data runs. Note that ``jitter`` catches an
 overwrite of the synthesis bank's values that only drifting phases cause,
 and which every fixed-spacing case misses.
 
+The ``carry`` case runs all eight channels at 12 cycles for 4200 samples
+(50,398 stream cycles), each with a tone and adapting bursts, so that every
+channel's error ring and gain path carry real errors. Its gains words are
+fetched through ``GAIN_SELECT`` in the gaps between bursts and read back by
+``checks.apb``. The model allows a fetch only where no block update falls
+from 1000 cycles before it to 4000 cycles after it, so each gap is at least
+424 samples long and the word is the same however late the bench issues
+the access. The channels test these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - channel
+     - stimulus
+     - what the reads show
+   * - 2
+     - Tone of 600 LSB at the centre of band 13, ``MU`` 5, four QPSK bursts
+       of 240 symbols (60 blocks each), 480 samples apart.
+     - The committed magnitude falls after each burst, 0.422, 0.223, 0.158
+       and 0.119, because every burst end finds ``P_recent <= P_start`` and
+       commits. One burst alone gets only to 0.42.
+   * - 7
+     - Tone at band 11, ``MU`` 4, a QPSK burst of 560 symbols that notches
+       and commits the band (0.031), then 758 samples (94 blocks) with the
+       tone and on-time flags every second sample but no burst marks, then
+       a QPSK burst.
+     - Working gain, committed gain and both band powers are equal at both
+       ends of the gap.
+   * - 6
+     - Tone at band 3, a QPSK burst of 64 symbols (16 blocks), then three
+       of 200 symbols.
+     - ``P_start`` after the first long burst is the snapshot of its own
+       28th block, so the block counter restarted at the burst start.
+   * - 3
+     - Tone at band 5, short QPSK bursts of 80 symbols whose last sample is
+       sample ``8j + 7``, so the end mark leaves on the last output of an
+       output block.
+     - Each burst restores its bands (too short for a snapshot, power above
+       the threshold). An end mark lost there would keep the burst open and
+       commit at the next start, which changes the next burst's outputs.
+   * - 0, 1, 4, 5
+     - Burst trains of every modulation with tones at bands 4, 12, 15 and
+       2.
+     - Outputs and the final gains word of the tone band.
+
+The case also writes lane 3's word 0x49, a lane-wide address whose low bits
+are those of ``GAIN_SELECT``, in the same stream cycle as a fetch of
+channel 7, and the fetched word must not change.
+
 Reset runs
 ~~~~~~~~~~
 
@@ -223,8 +283,11 @@ frontend window writes and reads. A lane read starts in the first ``pclk``
 cycle after the release and must fail the same way. The frontend keeps
 sending the old stream for 64 cycles after the release. Once ``core_ready``
 reads 1, every ``LANE_ID`` reads back and every ``SAMPLE_COUNT`` is 0,
-so no sample was taken during reset or clearing, and the ``smoke`` case then
-runs from its start and must match in full.
+so no sample was taken during reset or clearing, and a fresh case then runs
+from its start and must match in full. The sign-off configuration names
+``carry`` as the fresh case (``+fresh=carry``). The reset falls while every
+channel's profile queue holds the entries that ``workload`` pushed ahead, so
+each channel must drop them and take the fresh case's pushes alone.
 
 ``reset_apb`` runs the ``smoke`` case and, from a quarter of the way in,
 cuts six lane writes (``PROFILE_START``) by asserting ``presetn`` 1 and 2
@@ -256,8 +319,10 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
      tb/bench_pkg.sv tb/frontend_model.sv tb/suppressor_tb.sv
    obj_dir/Vsuppressor_tb +test=workload
 
-The eleven runs of the sign-off configuration take about 15 s of
-simulation together, none more than 2.5 s (``jitter`` 1.8 s).
+The twelve runs of the sign-off configuration took 34.9 s of simulation
+together when the sign-off ran them four at a time, the longest ``carry``
+(5.8 s) and ``reset_core`` with ``carry`` as its fresh case (5.0 s). Run
+alone, ``carry`` takes 6.7 s on a loaded machine.
 
 Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
 primitive included, so no model of our own is needed. ``+cases=DIR`` reads

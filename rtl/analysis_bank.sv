@@ -157,6 +157,12 @@ module analysis_bank #(
   logic signed [27:0] lower_q_product;
   logic signed [23:0] field_i_product;
   logic signed [23:0] field_q_product;
+  logic [27:0] upper_i_full;
+  logic [27:0] upper_q_full;
+  logic [27:0] lower_i_full;
+  logic [27:0] lower_q_full;
+  logic [23:0] field_i_full;
+  logic [23:0] field_q_full;
 
   // Accumulators, even branch 2q and odd branch 2q+1
   logic signed [X_WIDTH-1:0] x_even_i;
@@ -410,6 +416,60 @@ module analysis_bank #(
   assign field_i = ram_read_data[55:48];
   assign field_q = ram_read_data[63:56];
 
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12)
+  ) u_upper_i_multiplier (
+    .multiplicand (coefficient_even),
+    .multiplier   (upper_i),
+    .product      (upper_i_full)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12)
+  ) u_upper_q_multiplier (
+    .multiplicand (coefficient_even),
+    .multiplier   (upper_q),
+    .product      (upper_q_full)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12)
+  ) u_lower_i_multiplier (
+    .multiplicand (coefficient_odd),
+    .multiplier   (lower_i),
+    .product      (lower_i_full)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12)
+  ) u_lower_q_multiplier (
+    .multiplicand (coefficient_odd),
+    .multiplier   (lower_q),
+    .product      (lower_q_full)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (8)
+  ) u_field_i_multiplier (
+    .multiplicand (coefficient_error),
+    .multiplier   (field_i),
+    .product      (field_i_full)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (8)
+  ) u_field_q_multiplier (
+    .multiplicand (coefficient_error),
+    .multiplier   (field_q),
+    .product      (field_q_full)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
@@ -430,12 +490,12 @@ module analysis_bank #(
       d_group <= c_group;
       d_phase <= c_phase;
       if (c_valid) begin
-        upper_i_product <= upper_i * coefficient_even;
-        upper_q_product <= upper_q * coefficient_even;
-        lower_i_product <= lower_i * coefficient_odd;
-        lower_q_product <= lower_q * coefficient_odd;
-        field_i_product <= field_i * coefficient_error;
-        field_q_product <= field_q * coefficient_error;
+        upper_i_product <= upper_i_full;
+        upper_q_product <= upper_q_full;
+        lower_i_product <= lower_i_full;
+        lower_q_product <= lower_q_full;
+        field_i_product <= field_i_full;
+        field_q_product <= field_q_full;
       end
     end
   end

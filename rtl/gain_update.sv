@@ -216,10 +216,6 @@ module gain_update #(
   logic signed [12:0] stage4_new_q;
   logic [10:0] stage4_committed_i;
   logic [10:0] stage4_committed_q;
-  logic [10:0] stage4_rounded_i;
-  logic [10:0] stage4_rounded_q;
-  logic [10:0] stage4_new_rounded_i;
-  logic [10:0] stage4_new_rounded_q;
   logic [7:0]  stage4_recent;
   logic [7:0]  stage4_start;
   logic        stage4_keep;
@@ -241,10 +237,6 @@ module gain_update #(
   logic signed [12:0] stage5_new_q;
   logic [10:0] stage5_committed_i;
   logic [10:0] stage5_committed_q;
-  logic [10:0] stage5_rounded_i;
-  logic [10:0] stage5_rounded_q;
-  logic [10:0] stage5_new_rounded_i;
-  logic [10:0] stage5_new_rounded_q;
   logic [7:0]  stage5_recent;
   logic [7:0]  stage5_start;
   logic        stage5_keep;
@@ -273,6 +265,8 @@ module gain_update #(
   logic signed [15:0] operand_x_b;
   logic signed [28:0] product_a;
   logic signed [28:0] product_b;
+  logic [28:0] full_product_a;
+  logic [28:0] full_product_b;
 
   // Arithmetic between stages
   logic        sign_i;
@@ -795,10 +789,6 @@ module gain_update #(
       stage4_new_q <= '0;
       stage4_committed_i <= '0;
       stage4_committed_q <= '0;
-      stage4_rounded_i <= '0;
-      stage4_rounded_q <= '0;
-      stage4_new_rounded_i <= '0;
-      stage4_new_rounded_q <= '0;
       stage4_recent <= '0;
       stage4_start <= '0;
       stage4_keep <= 1'b0;
@@ -820,10 +810,6 @@ module gain_update #(
       stage4_new_q <= 13'(stage3_new_q);
       stage4_committed_i <= stage3_committed_i;
       stage4_committed_q <= stage3_committed_q;
-      stage4_rounded_i <= round_gain(stage3_gain_i);
-      stage4_rounded_q <= round_gain(stage3_gain_q);
-      stage4_new_rounded_i <= round_gain(13'(stage3_new_i));
-      stage4_new_rounded_q <= round_gain(13'(stage3_new_q));
       stage4_recent <= recent2;
       stage4_start <= start2;
       stage4_keep <= (recent2 <= stage3_threshold) | (stage3_post_long & (recent2 <= start2));
@@ -852,10 +838,6 @@ module gain_update #(
       stage5_new_q <= '0;
       stage5_committed_i <= '0;
       stage5_committed_q <= '0;
-      stage5_rounded_i <= '0;
-      stage5_rounded_q <= '0;
-      stage5_new_rounded_i <= '0;
-      stage5_new_rounded_q <= '0;
       stage5_recent <= '0;
       stage5_start <= '0;
       stage5_keep <= 1'b0;
@@ -873,10 +855,6 @@ module gain_update #(
       stage5_new_q <= stage4_new_q;
       stage5_committed_i <= stage4_committed_i;
       stage5_committed_q <= stage4_committed_q;
-      stage5_rounded_i <= stage4_rounded_i;
-      stage5_rounded_q <= stage4_rounded_q;
-      stage5_new_rounded_i <= stage4_new_rounded_i;
-      stage5_new_rounded_q <= stage4_new_rounded_q;
       stage5_recent <= stage4_recent;
       stage5_start <= stage4_start;
       stage5_keep <= stage4_keep;
@@ -891,8 +869,8 @@ module gain_update #(
   always_comb begin
     gain2_i = stage5_accept ? stage5_new_i : stage5_gain_i;
     gain2_q = stage5_accept ? stage5_new_q : stage5_gain_q;
-    rounded2_i = stage5_accept ? stage5_new_rounded_i : stage5_rounded_i;
-    rounded2_q = stage5_accept ? stage5_new_rounded_q : stage5_rounded_q;
+    rounded2_i = round_gain(gain2_i);
+    rounded2_q = round_gain(gain2_q);
     gain3_i = gain2_i;
     gain3_q = gain2_q;
     committed3_i = stage5_committed_i;
@@ -930,6 +908,24 @@ module gain_update #(
   // Gained band Y = sat16(round(G' X, 11)). Two multipliers serve the real
   // part's products after odd cycles and the imaginary part's after even
   // ones, from registered operands.
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (13)
+  ) u_multiplier_a (
+    .multiplicand (operand_x_a),
+    .multiplier   (operand_gain_a),
+    .product      (full_product_a)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (13)
+  ) u_multiplier_b (
+    .multiplicand (operand_x_b),
+    .multiplier   (operand_gain_b),
+    .product      (full_product_b)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_gain_a <= '0;
@@ -950,8 +946,8 @@ module gain_update #(
         operand_gain_b <= stage6_gain_q;
         operand_x_b <= signed'(stage6_x[15:0]);
       end
-      product_a <= 29'(operand_gain_a) * 29'(operand_x_a);
-      product_b <= 29'(operand_gain_b) * 29'(operand_x_b);
+      product_a <= full_product_a;
+      product_b <= full_product_b;
     end
   end
 

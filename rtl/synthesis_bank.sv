@@ -32,14 +32,7 @@ module synthesis_bank #(
   localparam logic [6:0] MEMORY_SIZE = 7'(MEMORY_WORDS);
   localparam logic [2:0] LAST_TAP = 3'(TAPS - 1);
   localparam int ROUND_WIDTH = 32 - lane_pkg::S_SY;
-  localparam logic signed [32:0] ROUND_HALF = (lane_pkg::S_SY > 0) ? 33'sd1 <<< (lane_pkg::S_SY - 1) : 33'sd0;
-
-  // Product of value and coefficient, rounded by S_SY
-  function automatic logic signed [ROUND_WIDTH-1:0] scaled_product(input logic signed [15:0] value, input logic signed [15:0] coefficient);
-    logic signed [31:0] product;
-    product = value * coefficient;
-    return ROUND_WIDTH'((33'(product) + ROUND_HALF) >>> lane_pkg::S_SY);
-  endfunction
+  localparam longint ROUND_HALF = (lane_pkg::S_SY > 0) ? 64'sd1 <<< (lane_pkg::S_SY - 1) : 64'sd0;
 
   // Accumulate and clamp to 16 bits
   function automatic logic [15:0] accumulate(input logic signed [15:0] old, input logic signed [ROUND_WIDTH-1:0] addend);
@@ -136,6 +129,10 @@ module synthesis_bank #(
   logic signed [15:0] o_second_coefficient;
   logic signed [15:0] rom_first;
   logic signed [15:0] rom_second;
+  logic [ROUND_WIDTH-1:0] first_i_product;
+  logic [ROUND_WIDTH-1:0] first_q_product;
+  logic [ROUND_WIDTH-1:0] second_i_product;
+  logic [ROUND_WIDTH-1:0] second_q_product;
   logic        p_valid;
   logic        p_hold;
   logic        p_load;
@@ -370,7 +367,51 @@ module synthesis_bank #(
     end
   end
 
-  // Products
+  // Products, rounded by S_SY
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .ADDEND             (ROUND_HALF),
+    .SHIFT              (lane_pkg::S_SY)
+  ) u_first_i_multiplier (
+    .multiplicand (o_first_i),
+    .multiplier   (o_first_coefficient),
+    .product      (first_i_product)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .ADDEND             (ROUND_HALF),
+    .SHIFT              (lane_pkg::S_SY)
+  ) u_first_q_multiplier (
+    .multiplicand (o_first_q),
+    .multiplier   (o_first_coefficient),
+    .product      (first_q_product)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .ADDEND             (ROUND_HALF),
+    .SHIFT              (lane_pkg::S_SY)
+  ) u_second_i_multiplier (
+    .multiplicand (o_second_i),
+    .multiplier   (o_second_coefficient),
+    .product      (second_i_product)
+  );
+
+  booth_multiplier #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .ADDEND             (ROUND_HALF),
+    .SHIFT              (lane_pkg::S_SY)
+  ) u_second_q_multiplier (
+    .multiplicand (o_second_q),
+    .multiplier   (o_second_coefficient),
+    .product      (second_q_product)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
@@ -389,10 +430,10 @@ module synthesis_bank #(
         p_load <= o_load;
         p_fresh <= o_fresh;
         p_slot <= o_slot;
-        p_first_i <= scaled_product(o_first_i, o_first_coefficient);
-        p_first_q <= scaled_product(o_first_q, o_first_coefficient);
-        p_second_i <= scaled_product(o_second_i, o_second_coefficient);
-        p_second_q <= scaled_product(o_second_q, o_second_coefficient);
+        p_first_i <= first_i_product;
+        p_first_q <= first_q_product;
+        p_second_i <= second_i_product;
+        p_second_q <= second_q_product;
       end
     end
   end

@@ -10,9 +10,9 @@ module twiddle_multiplier (
 );
 
   // Every part of a 16-point twiddle has one of five magnitudes: 0, 6270,
-  // 11585, 15137 and 16384. Each operand is multiplied by all of them with
-  // shared shift-and-add terms, the right products are picked by the table in
-  // lane_pkg, and the signs are applied as carries after the register.
+  // 11585, 15137 and 16384. Each operand is multiplied by all of them by
+  // shift and add, the right products are picked by the table in lane_pkg,
+  // and the signs are applied as carries after the register.
   localparam logic signed [15:0] SMALL = 16'sd6270;
   localparam logic signed [15:0] MIDDLE = 16'sd11585;
   localparam logic signed [15:0] LARGE = 16'sd15137;
@@ -49,21 +49,17 @@ module twiddle_multiplier (
     return ZERO_CODE;
   endfunction
 
-  // 6270 = 3*2^11 + 2^7 - 2, 11585 = 3*2^12 - 2^9 - 3*2^6 + 1,
-  // 15137 = 2^14 - 5*2^8 + 33
+  // Each magnitude in signed digits, one sum apiece so that every product
+  // has a single carry-propagate adder:
+  // 6270 = 2^13 - 2^11 + 2^7 - 2, 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1,
+  // 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1
   function automatic products_t multiples(input logic signed [17:0] value);
     logic signed [31:0] one;
-    logic signed [31:0] three;
-    logic signed [31:0] five;
-    logic signed [31:0] thirty_three;
     products_t result;
     one = 32'(value);
-    three = one + (one <<< 1);
-    five = one + (one <<< 2);
-    thirty_three = one + (one <<< 5);
-    result.smallest = (three <<< 11) + ((one <<< 7) - (one <<< 1));
-    result.middle = ((three <<< 12) - (one <<< 9)) - ((three <<< 6) - one);
-    result.largest = ((one <<< 14) - (five <<< 8)) + thirty_three;
+    result.smallest = (one <<< 13) - (one <<< 11) + (one <<< 7) - (one <<< 1);
+    result.middle = (one <<< 13) + (one <<< 11) + (one <<< 10) + (one <<< 8) + (one <<< 6) + one;
+    result.largest = (one <<< 14) - (one <<< 10) - (one <<< 8) + (one <<< 5) + one;
     result.unit = one <<< 14;
     return result;
   endfunction

@@ -22,6 +22,9 @@ LANE_UTILIZATION = (0.53, 0.02)
 TOP_UTILIZATION = (0.57, 0.03)
 LANE_PIN_SPAN = 280.0
 MAX_CHANNEL = 40.0
+TOP_BAND = 500.0
+TOP_MARGIN = 20.0
+DIE_RATIO = (1.4, 1.6)
 KEEP_OUT = 25.0
 GAINS_GAP = 15.0
 HALO = 10.0
@@ -282,8 +285,10 @@ def is_cell(component, macros):
 
 def routing_setting(level):
     found = set()
-    for name in ("floorplan.tcl", "place.tcl"):
+    for name in ("floorplan.tcl", "global_place.tcl", "place.tcl"):
         path = os.path.join(ROOT, "flow", level, name)
+        if name == "global_place.tcl" and not os.path.exists(path):
+            continue
         for signal in re.findall(r"^\s*set_routing_layers\s+.*-signal\s+(\S+)", read_text(path), re.M):
             found.add(signal)
     return found
@@ -353,6 +358,15 @@ def check_lane(design, macros, layers, report):
     utilization = cell_area / placeable_area if placeable_area else 0.0
     target, band = LANE_UTILIZATION
     report.figure("die", f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}", " um")
+
+    # The top is two lanes wide and two tall over the band, with a channel
+    # between them and margins at its edges
+    top_width = 2 * (die[2] - die[0]) + MAX_CHANNEL + 2 * TOP_MARGIN
+    top_height = TOP_BAND + 2 * (die[3] - die[1]) + MAX_CHANNEL + TOP_MARGIN
+    ratio = top_height / top_width
+    report.check("lane outline", DIE_RATIO[0] <= ratio <= DIE_RATIO[1],
+                 f"gives a die of {top_width:.0f} x {top_height:.0f} um, height over width {ratio:.3f} "
+                 f"(target {DIE_RATIO[0]} to {DIE_RATIO[1]})")
     report.figure("standard cells", f"{len(cells)} cells, {cell_area:.0f}", " um2")
     report.figure("placeable area (rows less blockages)", f"{placeable_area:.0f}", " um2")
     report.check("lane utilization", abs(utilization - target) <= band,
@@ -433,7 +447,7 @@ def check_top(design, macros, report):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     report.figure("die", f"{width:.2f} x {height:.2f}", f" um, ratio {height / width:.3f}")
-    report.check("outline near 3:2", 1.4 <= height / width <= 1.6,
+    report.check("outline near 3:2", DIE_RATIO[0] <= height / width <= DIE_RATIO[1],
                  f"height over width {height / width:.3f} (target 1.5, long side north to south)")
 
     frontend = [c for c in design.components.values() if c["master"] == "frontend"]

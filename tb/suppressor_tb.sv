@@ -1154,7 +1154,7 @@ module suppressor_tb;
   task automatic test_apb();
     int registers [6] = '{'h00, 'h01, 'h5A, 'h80, 'hA5, 'hFF};
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5C3_0F96, 32'h0000_0000};
-    int lane_words [7] = '{'h0F, 'h10, 'h1F, 'h2F, 'h3F, 'h42, 'h7F};
+    int lane_words [9] = '{'h0F, 'h10, 'h1F, 'h2F, 'h3F, 'h42, 'h49, 'h4E, 'h7F};
     int unsigned strobes;
     reset_all();
 
@@ -1482,7 +1482,7 @@ module suppressor_tb;
         run_case("lag");
         report_lag();
       end
-      "tone", "guard", "profiles", "phase", "jitter", "smoke": begin
+      "tone", "guard", "profiles", "phase", "jitter", "carry", "smoke": begin
         reset_all();
         run_case(test);
       end

@@ -30,12 +30,12 @@ foreach inst [$block getInsts] {
                                    * [ord::dbu_to_microns [$master getHeight]] }]
 }
 
-# Core size. The width is set by the SRAM columns and the two channel
-# columns between them. The height follows from 53% utilization of the area
-# left beside the SRAMs and their halos, once placement has added its port
-# buffers, tie cells and repair buffers (14% on the first full lane).
+# Core size. The cells need their area at 53% utilization once placement
+# has added its port buffers, tie cells and repair buffers (9% on the
+# lane with clock gates), beside the turned SRAMs with their halos and under the
+# north band of the gains SRAM (lower_area, the core below that band).
 set utilization 0.53
-set placement_growth 1.14
+set placement_growth 1.09
 set site_width 0.48
 set row_height 3.78
 set sram_long 784.48
@@ -43,14 +43,32 @@ set sram_short 64.36
 set halo 10.0
 set pin_halo 20.0
 set pair_gap 10.0
-set core_width 900.0
 set turned_blocked_width [expr { 2 * ($sram_short + $pin_halo) \
                                  + 2 * $sram_short + $pair_gap + 2 * $pin_halo }]
 set turned_blocked_height [expr { $sram_long + 2 * $halo }]
 set north_band [expr { $sram_short + $pin_halo }]
-set blocked_area [expr { $turned_blocked_width * $turned_blocked_height \
-                         + $core_width * $north_band }]
-set core_height [expr { ($cell_area * $placement_growth / $utilization + $blocked_area) / $core_width }]
+set lower_area [expr { $cell_area * $placement_growth / $utilization \
+                      + $turned_blocked_width * $turned_blocked_height }]
+
+# The width is chosen so that the top's die comes out at 3:2. The die is two
+# lanes and a 40 um channel wide with 20 um margins, and two lanes, a 40 um
+# channel, the 500 um band and a 20 um margin tall, so a core of width W
+# must be 1.5 W + offset tall. With H = lower_area / W + north_band, W is the
+# root of a quadratic. It is never less than 900 um, the plan's width, which
+# leaves each channel column 276 um.
+set margin_x [expr { 10 * $site_width }]
+set margin_y $row_height
+set die_ratio 1.5
+set top_band 500.0
+set top_channel 40.0
+set top_margin 20.0
+set offset [expr { ($die_ratio * (4 * $margin_x + $top_channel + 2 * $top_margin) \
+                    - (4 * $margin_y + $top_band + $top_channel + $top_margin)) / 2 }]
+set linear [expr { $north_band - $offset }]
+set core_width [expr { ($linear + sqrt($linear * $linear + 4 * $die_ratio * $lower_area)) \
+                       / (2 * $die_ratio) }]
+set core_width [expr { max(900.0, ceil($core_width / $site_width) * $site_width) }]
+set core_height [expr { $lower_area / $core_width + $north_band }]
 
 # The south strip holds ingress, egress and registers beside the pins
 set north_stack [expr { $sram_long + $halo + $pin_halo + $sram_short }]
@@ -62,11 +80,9 @@ set rows [expr { int(ceil($core_height / $row_height)) }]
 set core_height [expr { $rows * $row_height }]
 set strip [expr { $core_height - $north_stack }]
 
-set margin_x [expr { 10 * $site_width }]
-set margin_y $row_height
 set die_width [expr { $core_width + 2 * $margin_x }]
 set die_height [expr { $core_height + 2 * $margin_y }]
-puts [format "Lane cell area %.0f um2 with scan flops, blocked %.0f um2" $cell_area $blocked_area]
+puts [format "Lane cell area %.0f um2 with scan flops, %.0f um2 beside the SRAMs" $cell_area $lower_area]
 puts [format "Lane core %.2f x %.2f um, die %.2f x %.2f um, south strip %.2f um" \
   $core_width $core_height $die_width $die_height $strip]
 

@@ -1,34 +1,24 @@
-# Lane placement: global placement, pins, repair and legalization
+# Lane placement: repair and legalization after global placement
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
-read_stage 2_floorplan.odb
+read_stage 3_1_place_gp.odb
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use
-
-# The SRAM Liberty limits its outputs to 6.4e-14 pF, a value that reads as
-# meant in farads, and repair_design stops on it (RSZ-0169). Each output
-# drives only the register beside the pin, so those nets are left alone.
 set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $sram_outputs]
-
-# Port buffers
-buffer_ports
-
-# One tie cell for each tied pin, so that the placer puts it beside the pin
-repair_tie_fanout -separation 0 [get_lib_pins sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 0 [get_lib_pins sg13g2_tiehi/L_HI]
-
-# Pins follow the placed logic, within the east 280 um of the south edge
-# set at floorplan
-global_placement -skip_io -density 0.62
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
-
-# Timing-driven placement
-global_placement -timing_driven -routability_driven -density 0.62
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter
+# than Liberty's, because weak gates were left on long nets: one
+# sg13g2_a21oi_1 drove 400 um at 1.18 ns of slew and cost 1 ns on the
+# worst path, which repair_timing did not take up.
+set_max_transition 0.75 [current_design]
 repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Setup, with ideal clocks
+repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -39,6 +29,8 @@ report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
 
 write_db 3_place.odb
 write_def 3_place.def

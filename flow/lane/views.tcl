@@ -26,4 +26,39 @@ read_sdc views.sdc
 
 source $platform/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name lane_$corner -cell_name lane lane_$corner.lib
+write_timing_model -library_name lane_$corner -cell_name lane lane_$corner.model.lib
+
+# Ideal clock. write_timing_model times the clock pin through the unbuilt
+# tree even with ideal clocks, which gave 20 to 41 ns of clock tree path
+# on one unbuffered net. Those two arcs are dropped, so that the top sees
+# the lane's registers at the clock pin, as in every other stage before
+# the tree.
+set source [open lane_$corner.model.lib]
+set view [open lane_$corner.lib w]
+set depth 0
+set dropped 0
+foreach line [split [read $source] "\n"] {
+  if { $depth == 0 } {
+    if { [regexp {^\s*timing\(\) \{\s*$} $line] } {
+      set group [list $line]
+      set depth 1
+    } else {
+      puts $view $line
+    }
+    continue
+  }
+  lappend group $line
+  incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+  if { $depth == 0 } {
+    if { [regexp {timing_type : (min|max)_clock_tree_path;} [join $group "\n"]] } {
+      incr dropped
+    } else {
+      puts $view [join $group "\n"]
+    }
+  }
+}
+close $source
+close $view
+if { $dropped != 2 } {
+  utl::error FLW 3 "Expected two clock tree path arcs in the lane model, found $dropped"
+}

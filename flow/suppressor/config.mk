@@ -26,3 +26,7 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export SYNTH_HIERARCHICAL = 0
+
+# Clock gates ahead of flip-flop mapping, as in the lane
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export REMOVE_ABC_BUFFERS = 1

@@ -55,23 +55,36 @@ foreach box $lifted {
   odb::dbBlockage_create $block {*}$box
 }
 
-# Slew, capacitance and fanout
-repair_design
-
-# Buffers that repair put inside the fence join its group. Left out, the
+# Buffers that repair puts inside the fence join its group. Left out, the
 # legalizer must move them out of the exclusive fence, and group members
 # then found no site (DPL-0036).
-set fence [lindex [[$group getRegion] getBoundaries] 0]
-foreach inst [$block getInsts] {
-  if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
-    lassign [$inst getLocation] x y
-    if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
-      $group addInst $inst
+proc join_fence { group } {
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
+      lassign [$inst getLocation] x y
+      if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
+        $group addInst $inst
+      }
     }
   }
 }
+
+# Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter
+# than Liberty's, because weak gates and buffers were left on the long nets
+# across the die (2 ns of slew on a gate behind one lane's cfg_rdata).
+set_max_transition 0.75 [current_design]
+repair_design
+join_fence $group
+
 # Repeaters on long nets can land over a lane or in a corner without rows,
 # far from the nearest row, so the legalizer may move a cell across the die.
+detailed_placement -max_displacement {2000 3000}
+estimate_parasitics -placement
+
+# Setup, with ideal clocks
+repair_timing -setup -skip_last_gasp
+join_fence $group
 detailed_placement -max_displacement {2000 3000}
 check_placement -verbose
 estimate_parasitics -placement
@@ -82,6 +95,7 @@ report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 write_db 3_place.odb
 write_def 3_place.def

@@ -70,7 +70,8 @@
       "+test=profiles",
       "+test=phase",
       "+test=jitter",
-      "+test=reset_core",
+      "+test=carry",
+      "+test=reset_core +fresh=carry",
       "+test=reset_apb",
       "+test=apb",
       "+test=smoke"
