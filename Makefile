@@ -214,6 +214,7 @@ CI_OUT := build/signoff-ci
 CI_JOBS ?= 2
 STEP = /usr/bin/time -f "$@: %e s"
 CI_STEPS := test-model test-bench-lane test-bench-suppressor \
+            test-mutants-lane test-mutants-suppressor \
             test-floorplan-lane test-early-lane test-early-suppressor
 
 .PHONY: test $(CI_STEPS)
@@ -230,6 +231,13 @@ test-bench-lane:
 
 test-bench-suppressor:
 	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/suppressor
+
+# Mutants run the whole bench many times; survivors stand in signoff/pending
+test-mutants-lane:
+	$(STEP) $(SIGNOFF) run signoff/lane.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/lane.mutants
+
+test-mutants-suppressor:
+	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/suppressor.mutants
 
 test-floorplan-lane: $(LANE)/3_place.odb
 	$(STEP) $(PYTHON) scripts/check_floorplan.py lane $(LANE)/3_place.def
