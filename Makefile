@@ -55,11 +55,15 @@ LANE_PARAMS ?=
 LANE_ORFS := $(LANE)/orfs/results/ihp-sg13g2/lane/base
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-views
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gpl: $(LANE)/3_1_place_gp.odb
 lane-place: $(LANE)/3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/6_final.gds
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
 $(LANE)/stamps/synth: $(LANE_SOURCES) flow/synth.tcl flow/lane/config.mk flow/lane/sources.mk FORCE
@@ -109,22 +113,65 @@ $(LANE)/stamps/global_place: $(LANE)/2_floorplan.odb $(LANE)/1_synth.sdc flow/la
 $(LANE)/3_1_place_gp.odb: $(LANE)/stamps/global_place
 	$(call openroad_stage,lane,global_place.tcl,3_1_place_gp)
 
-$(LANE)/stamps/place: $(LANE)/3_1_place_gp.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/place.tcl FORCE
+$(LANE)/stamps/place: $(LANE)/3_1_place_gp.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/place.tcl \
+	  flow/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(LANE)/3_place.odb: $(LANE)/stamps/place
 	$(call openroad_stage,lane,place.tcl,3_place)
 
-$(LANE)/stamps/views: $(LANE)/3_place.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/views.tcl flow/lane/abstract.tcl FORCE
+$(LANE)/stamps/cts: $(LANE)/3_place.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/cts.tcl FORCE
 	$(stamp)
 
+$(LANE)/4_cts.odb: $(LANE)/stamps/cts
+	$(call openroad_stage,lane,cts.tcl,4_cts)
+
+$(LANE)/stamps/global_route: $(LANE)/4_cts.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/global_route.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_1_grt.odb: $(LANE)/stamps/global_route
+	$(call openroad_stage,lane,global_route.tcl,5_1_grt)
+
+$(LANE)/stamps/route: $(LANE)/5_1_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/route.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_route.odb: $(LANE)/stamps/route
+	$(call openroad_stage,lane,route.tcl,5_route)
+
+$(LANE)/stamps/final: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
+	$(stamp)
+
+$(LANE)/6_final.odb: $(LANE)/stamps/final
+	$(call openroad_stage,lane,final.tcl,6_final)
+
+# GDS: the stock KLayout merge of the routed DEF with the cells' and the
+# SRAM's layouts, run from ORFS's results folder, where its layer file
+# finds the LEFs.
+$(LANE)/6_final.gds: $(LANE)/6_final.odb
+	mkdir -p $(LANE_ORFS) $(LANE)/orfs/logs/ihp-sg13g2/lane/base
+	cp $(LANE)/6_final.def $(LANE_ORFS)/6_final.def
+	$(TIME) -o $(LANE)/logs/6_gds.time \
+	  $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk WORK_HOME=$(PROJECT_DIR)/$(LANE)/orfs \
+	  LANE_SOURCES="$(LANE_SOURCES)" ADDITIONAL_GDS=$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+	  do-gds > $(LANE)/logs/6_gds.out 2>&1 || { tail -5 $(LANE)/logs/6_gds.out; exit 1; }
+	cp $(LANE_ORFS)/6_final.gds $@
+	@echo "lane 6_gds: $$(cat $(LANE)/logs/6_gds.time)"
+
+# The top's views of the lane come from its routed database. With
+# LANE_VIEW_SOURCE=3_place.odb they come from the placed one, with an ideal
+# clock, so that the top can be placed before the lane is routed.
+LANE_VIEW_SOURCE ?= 6_final.odb
+$(LANE)/stamps/views: $(LANE)/$(LANE_VIEW_SOURCE) $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/views.tcl \
+	  flow/lane/abstract.tcl FORCE
+	$(call stamp,$(LANE_VIEW_SOURCE))
+
 $(LANE)/lane.lef: $(LANE)/stamps/views
-	$(call openroad_stage,lane,abstract.tcl,4_abstract)
+	$(call openroad_stage,lane,abstract.tcl,7_abstract,VIEW_SOURCE=$(LANE_VIEW_SOURCE))
 
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output.
 $(LANE)/lane_%.lib: $(LANE)/stamps/views
-	$(call openroad_stage,lane,views.tcl,4_view_$*,VIEW_CORNER=$*)
+	$(call openroad_stage,lane,views.tcl,7_view_$*,VIEW_CORNER=$* VIEW_SOURCE=$(LANE_VIEW_SOURCE))
 
 # ---------------------------------------------------------------------------
 # Top level
@@ -137,10 +184,15 @@ BLACK_BOX_VIEWS = $(LANE)/lane.lef $(LANE)/lane_slow_1p08V_125C.lib $(LANE)/lane
                   $(FRONTEND_VIEWS)/frontend.lef \
                   $(FRONTEND_VIEWS)/frontend_slow_1p08V_125C.lib $(FRONTEND_VIEWS)/frontend_fast_1p32V_m40C.lib
 
-.PHONY: suppressor-synth suppressor-floorplan suppressor-place
+.PHONY: suppressor-synth suppressor-floorplan suppressor-place suppressor-cts suppressor-grt suppressor-route \
+        suppressor-final
 suppressor-synth: $(TOP)/1_synth.v
 suppressor-floorplan: $(TOP)/2_floorplan.odb
 suppressor-place: $(TOP)/3_place.odb
+suppressor-cts: $(TOP)/4_cts.odb
+suppressor-grt: $(TOP)/5_1_grt.odb
+suppressor-route: $(TOP)/5_route.odb
+suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
 	  $(BLACK_BOX_VIEWS) FORCE
@@ -183,11 +235,70 @@ $(TOP)/stamps/pdn: $(TOP)/2_2_scan.odb flow/suppressor/setup.tcl flow/suppressor
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/pdn
 	$(call openroad_stage,suppressor,pdn.tcl,2_3_pdn)
 
-$(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/place.tcl FORCE
+$(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/place.tcl \
+	  flow/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call openroad_stage,suppressor,place.tcl,3_place)
+
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/cts.tcl FORCE
+	$(stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call openroad_stage,suppressor,cts.tcl,4_cts)
+
+$(TOP)/stamps/global_route: $(TOP)/4_cts.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl \
+	  flow/suppressor/global_route.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/global_route
+	$(call openroad_stage,suppressor,global_route.tcl,5_1_grt)
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/route.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call openroad_stage,suppressor,route.tcl,5_route)
+
+$(TOP)/stamps/final: $(TOP)/5_route.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
+	$(stamp)
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(call openroad_stage,suppressor,final.tcl,6_final)
+
+# GDS: the stock KLayout merge with the lane's GDS and the frontend's
+# placeholder
+FRONTEND_GDS := build/frontend/frontend.gds
+$(FRONTEND_GDS): views/frontend/draw_gds.py views/frontend/make_views.py
+	$${PYTHON_EXE:-python3} views/frontend/draw_gds.py $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds $(FRONTEND_GDS)
+	mkdir -p $(TOP_ORFS) $(TOP)/orfs/logs/ihp-sg13g2/suppressor/base
+	cp $(TOP)/6_final.def $(TOP_ORFS)/6_final.def
+	$(TIME) -o $(TOP)/logs/6_gds.time \
+	  $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/suppressor/config.mk WORK_HOME=$(PROJECT_DIR)/$(TOP)/orfs \
+	  SUPPRESSOR_SOURCES="$(SUPPRESSOR_SOURCES)" FRONTEND_VIEWS=$(abspath $(FRONTEND_VIEWS)) \
+	  LANE_VIEWS=$(PROJECT_DIR)/$(LANE) \
+	  ADDITIONAL_GDS="$(PROJECT_DIR)/$(LANE)/6_final.gds $(PROJECT_DIR)/$(FRONTEND_GDS)" \
+	  do-gds > $(TOP)/logs/6_gds.out 2>&1 || { tail -5 $(TOP)/logs/6_gds.out; exit 1; }
+	cp $(TOP_ORFS)/6_final.gds $@
+	@echo "suppressor 6_gds: $$(cat $(TOP)/logs/6_gds.time)"
+
+# ---------------------------------------------------------------------------
+# Scan flush of the routed netlists
+# ---------------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-lane scan-flush-suppressor
+scan-flush: scan-flush-lane scan-flush-suppressor
+
+scan-flush-lane: $(LANE)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py lane $(LANE)/6_final.v $(LANE)/scan_chains.txt \
+	  --work $(LANE)/scan_flush --jobs $(THREADS)
+
+scan-flush-suppressor: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py suppressor $(TOP)/6_final.v $(TOP)/scan_chains.txt \
+	  --lane-netlist $(LANE)/6_final.v --lane-chains $(LANE)/scan_chains.txt \
+	  --work $(TOP)/scan_flush --jobs $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Floorplan check
@@ -207,7 +318,8 @@ clean-suppressor:
 # ---------------------------------------------------------------------------
 # make test: model self-test, the specification and bench checks of both
 # levels, the lane through placement with its floorplan check, and early
-# sign-off of the placed lane and of the top's synthesized netlist. Every
+# sign-off of the placed lane and of the top's synthesized netlist on the
+# placed lane's views. Every
 # step prints its run time and stops the target when it fails.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff-ci
@@ -220,7 +332,7 @@ CI_STEPS := test-model test-bench-lane test-bench-suppressor \
 .PHONY: test $(CI_STEPS)
 test:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(CI_STEPS); \
+	$(MAKE) --no-print-directory $(CI_STEPS) LANE_VIEW_SOURCE=3_place.odb; \
 	echo "make test passed in $$(( $$(date +%s) - start )) s"
 
 test-model:

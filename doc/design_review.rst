@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the customer's requirements by reviewers who had
 no part in it, each looking for one kind of failure. A second reading of the
-plan found six more cases (rows 15 to 20). Each row gives the failing case,
+plan found six more cases (rows 15 to 20). Row 21 was found by the first
+synthesis, not by a review, and its fix has not yet had a review of its
+own. Each row gives the failing case,
 its severity, what the design does about it, and the test or run that covers
 it. Bench runs are named by their ``+test=`` plusarg (see
 :doc:`verification`).
@@ -136,7 +138,7 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        notched: every burst starts again from unity.
      - serious
      - Each band keeps the recent error power and a snapshot from its
-       burst's 16th block. At the delayed end a band commits if its error
+       burst's block ``2T + 16``. At the delayed end a band commits if its error
        fell or is under the threshold, and restores only if it grew.
      - bench ``carry`` (channel 2: committed gain read after each of four
        short bursts, falling from 0.42 to 0.12)
@@ -183,3 +185,17 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        together, so each gains word is read and written once a block: 68 of
        96 port cycles for both channels.
      - bench ``workload`` (``FIGURE cycles_per_sample`` at the full rate)
+   * - 21
+     - The plan sized a lane at 18,000 cells with 20% flops. The throughput
+       of one block per 96 cycles per channel needs about 20 multipliers, a
+       16-point transform with three 1,024-bit buffers and 14,600 flops a
+       lane, so the first synthesis gave 97,900 logic cells, over the size
+       limit of 54,000, and the planned 1.90 x 2.85 mm die could not hold
+       the lanes.
+     - serious
+     - Partly fixed: clock gates in synthesis and Booth multipliers bring the
+       lane to 79,700 logic cells; the die is re-derived at 3:2 for the real
+       lane (3.44 x 5.16 mm). The size limit is still missed and stays open;
+       closing it needs a transform and filter-bank architecture with fewer
+       buffers and shared multipliers.
+     - sign-off size check (open); floorplan check (outline, utilization)

@@ -1,6 +1,7 @@
-# Abstract of the placed lane for the top
+# Abstract of the lane for the top, from the routed database or the placed
+# one (VIEW_SOURCE)
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
-read_stage 3_place.odb
+read_stage [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final.odb" }]
 
 # The lane's signals own Metal1 to Metal5 over the whole outline, bar a
 # 1 um strip along the pin span for the top's pin access. TopMetal1 keeps

@@ -61,7 +61,10 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Turned SRAMs take their supply straight from the TopMetal1 straps above
 define_pdn_grid -name turned_sram -macro -cells $sram -orient {R90 R270} -grid_over_boundary \
   -voltage_domains CORE
-add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1}
+# Only Metal5 crosses the two middle SRAM columns, and full via arrays on
+# every bar took its tracks: global routing overflowed on Metal5 over them.
+# Two rows of cuts leave most of the tracks free.
+add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1} -max_rows 2
 
 # Gains SRAM in R0: Metal5 straps across its upright Metal4 bars
 define_pdn_grid -name gains_sram -macro -cells $sram -orient R0 -grid_over_boundary \

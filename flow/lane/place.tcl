@@ -6,6 +6,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use
 set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $sram_outputs]
+
+# Scan chains, stitched by location now that the pins are placed
+set ::scan_chain_domains {clk clk clk clk}
+set ::scan_chain_file scan_chains.txt
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter

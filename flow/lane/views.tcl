@@ -1,4 +1,6 @@
-# Timing model of the placed lane at one corner (VIEW_CORNER)
+# Timing model of the lane at one corner (VIEW_CORNER), from the routed
+# database with its clock tree, or from the placed one (VIEW_SOURCE) with
+# an ideal clock
 set platform $::env(PLATFORM_DIR)
 set sram RM_IHPSG13_1P_64x64_c2_bm_bist
 set corner $::env(VIEW_CORNER)
@@ -9,7 +11,9 @@ set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p2
 # corner's clock-to-output.
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $platform/lib/${sram}_$sram_corner.lib
-read_db 3_place.odb
+set view_source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final.odb" }]
+set routed [expr { $view_source == "6_final.odb" }]
+read_db $view_source
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # view is written from the constraints without it.
@@ -22,11 +26,26 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc views.sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name lane_$corner -cell_name lane lane_$corner.model.lib
+
+# The routed view keeps its clock tree arcs, which give the top's tree
+# builder and timing the lane's insertion delay.
+if { $routed } {
+  file rename -force lane_$corner.model.lib lane_$corner.lib
+  return
+}
 
 # Ideal clock. write_timing_model times the clock pin through the unbuilt
 # tree even with ideal clocks, which gave 20 to 41 ns of clock tree path

@@ -43,8 +43,15 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Pins follow the placed logic, within the edges and spans set at floorplan
 global_placement -skip_io -density 0.65
+
+# Scan chains by location, ahead of pin placement so that the scan pins
+# follow the chain ends
+set ::scan_chain_domains {clk clk clk pclk}
+set ::scan_chain_file scan_chains.txt
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Pins follow the placed logic, within the edges and spans set at floorplan
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 
 # Timing-driven placement
@@ -53,21 +60,6 @@ estimate_parasitics -placement
 
 foreach box $lifted {
   odb::dbBlockage_create $block {*}$box
-}
-
-# Buffers that repair puts inside the fence join its group. Left out, the
-# legalizer must move them out of the exclusive fence, and group members
-# then found no site (DPL-0036).
-proc join_fence { group } {
-  set fence [lindex [[$group getRegion] getBoundaries] 0]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
-      lassign [$inst getLocation] x y
-      if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
-        $group addInst $inst
-      }
-    }
-  }
 }
 
 # Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter
@@ -99,3 +91,4 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 
 write_db 3_place.odb
 write_def 3_place.def
+write_verilog 3_place.v

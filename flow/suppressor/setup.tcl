@@ -27,3 +27,18 @@ proc read_stage { odb } {
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Buffers that repair puts inside the fence join its group. Left out, the
+# legalizer must move them out of the exclusive fence, and group members
+# then found no site (DPL-0036).
+proc join_fence { group } {
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
+      lassign [$inst getLocation] x y
+      if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
+        $group addInst $inst
+      }
+    }
+  }
+}

@@ -2,6 +2,7 @@
   "top": "lane",
   "files": [
     "rtl/lane_pkg.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/analysis_bank.sv",
     "rtl/band_transform.sv",
     "rtl/clock_gate.sv",

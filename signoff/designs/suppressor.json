@@ -2,6 +2,7 @@
   "top": "suppressor",
   "files": [
     "rtl/lane_pkg.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/analysis_bank.sv",
     "rtl/apb_registers.sv",
     "rtl/band_transform.sv",

@@ -1,0 +1,55 @@
+# Top clock trees, then timing repair against the built trees
+source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
+read_stage 3_place.odb
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use $dont_use
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set group [$block findGroup top_logic]
+
+# Trees
+# The builder reads each lane's insertion delay from its view and hangs the
+# lanes' clock pins earlier by that much. Leaf clusters hold 8 sinks at
+# most, the kit's fanout limit.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+join_fence $group
+detailed_placement -max_displacement {2000 3000}
+estimate_parasitics -placement
+
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Port budgets follow the trees
+set ::clock_tree_built 1
+read_sdc 1_synth.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.06
+join_fence $group
+detailed_placement -max_displacement {2000 3000}
+check_placement -verbose
+estimate_parasitics -placement
+
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -fields {fanout cap slew} -digits 3
+
+write_db 4_cts.odb

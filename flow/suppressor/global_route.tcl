@@ -1,0 +1,54 @@
+# Top global route, repair on its parasitics, antenna repair
+source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
+set ::clock_tree_built 1
+read_stage 4_cts.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set group [$block findGroup top_logic]
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on global-route parasitics
+repair_design
+join_fence $group
+global_route -start_incremental
+detailed_placement -max_displacement {2000 3000}
+global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup_margin 0.05 -hold_margin 0.06 -skip_last_gasp
+join_fence $group
+global_route -start_incremental
+detailed_placement -max_displacement {2000 3000}
+global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file reports/antenna_grt.rpt
+estimate_parasitics -global_routing
+
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+write_db 5_1_grt.odb
