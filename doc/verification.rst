@@ -139,9 +139,13 @@ Runs
      - Back-to-back bursts with an 8-symbol and a 2-symbol guard.
      - Bursts at the update stage
    * - ``profiles``
-     - Mixed modulations from the profile queue, an empty queue, a late
-       entry, a missing burst, a full queue, the sticky bits.
-     - Burst profiles
+     - Channel 3: mixed modulations from the profile queue, an empty queue, a
+       late entry, a missing burst, a full queue, the sticky bits. Channel 6:
+       64-QAM bursts pushed with codes 5, 6 and 7, and two QPSK bursts whose
+       end marks are missing, so that the next start finishes them. The
+       short one restores some of its bands and the long one commits, and the
+       start that ends the short one has no entry.
+     - Burst profiles, Bursts at the update stage, Slicer
    * - ``phase``
      - On-time samples at even, then odd, then even sample numbers.
      - Error ring
@@ -170,14 +174,16 @@ Runs
      - ``presetn`` alone, described below.
      - Clocks, modes and resets; Configuration crossing; Frontend window
    * - ``apb``
-     - ``ID``, ``SCRATCH``, ``STATUS``; wait states (none in the ``pclk``
-       registers, one in the frontend window); ``slverr`` and read data 0 at
-       unmapped global addresses of both domains; ``MERGE_OVERFLOW``;
-       frontend writes and reads through the model, with exactly one port
-       cycle each; reset values and field widths of every lane's channel
-       registers; unlisted lane words, channel and lane-wide (0x49, 0x4E),
-       read 0 and ignore writes;
-       ``LANE_ID``; a gains fetch after clearing reads unity.
+     - ``ID``, ``SCRATCH``, ``STATUS``; writes to ``ID`` and ``STATUS``, which
+       are ignored and complete without an error; wait states (none in the
+       ``pclk`` registers, one in the frontend window); ``slverr`` and read
+       data 0 at unmapped global addresses of both domains;
+       ``MERGE_OVERFLOW``; frontend writes and reads through the model, with
+       exactly one port cycle each; reset values and field widths of every
+       lane's channel registers; ``LANE_ID`` ignores a write and
+       ``LANE_STATUS`` reads 0 after a write of ones; unlisted lane words,
+       channel and lane-wide (0x49, 0x4E), read 0 and ignore writes; a gains
+       fetch after clearing reads unity.
      - APB register map, Global registers, Frontend window, Lane registers,
        Memory clearing
    * - ``smoke``
@@ -300,6 +306,74 @@ Two frontend writes are cut the same way, and the model must then have seen
 either no write or exactly the interrupted one. The lanes keep running
 throughout, and every output of the case must match.
 
+Four-state run
+~~~~~~~~~~~~~~
+
+Verilator has two states, so an unknown value that a missing reset leaves
+behind is invisible to the bench. ``scripts/four_state.sh`` runs the top in
+Icarus Verilog (``iverilog -g2012``) with four-state values and no X forcing,
+with the kit's SRAM models and the frontend model as the bench uses them. It
+asserts both resets for 12 ``clk`` cycles, releases them off the clock edges,
+polls ``STATUS`` from the first ``pclk`` cycle after the release, then
+plays the first 2400 words of the ``smoke`` stream while it makes about 35
+APB accesses to the global registers, the frontend window, an unmapped
+address and every lane window (a ``GAIN_SELECT`` fetch included). It fails
+if any of these is X or Z at a sampled cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - sampled
+     - from
+   * - ``dm_valid``, ``dm_channel``, ``dm_on_time``, ``dm_burst_start``,
+       ``dm_burst_end``; every lane's ``in_valid``, ``out_valid``,
+       ``cfg_valid``, ``cfg_ready``; ``core_ready``
+     - every falling ``clk`` edge
+     - 82 ``clk`` cycles after ``rst_n`` is released (two synchronizer
+       stages and the 80 cycles before ``core_ready`` may rise)
+   * - ``dm_i``, ``dm_q`` while ``dm_valid`` is 1; a lane's other
+       ``in_*`` and ``out_*`` fields while its valid is 1; ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata`` while a ``cfg_valid`` is 1; ``cfg_rdata``
+       while its ``cfg_ready`` is 1
+     - as above
+     - as above
+   * - ``apb_ready``, ``apb_slverr``, the frontend's ``reg_sel`` and
+       ``reg_write``; ``reg_addr`` while ``reg_sel`` is 1; ``apb_rdata``
+       when a read completes
+     - every falling ``pclk`` edge
+     - 4 ``pclk`` cycles after ``presetn`` is released (its own
+       synchronizer and the bridge's two stages)
+
+``apb_rdata``, ``dm_i`` and ``dm_q`` are data and are judged only when
+they are valid, and ``scan_out`` is tied to 0 in the RTL. A run in which no
+sample reaches ``dm_*`` also fails, since it would show nothing.
+
+Icarus 13 cannot read the RTL as written. It stops at the nine unpacked
+array parameters of ``rtl/lane_pkg.sv`` ("sorry: unpacked array parameters
+are not supported yet", and packed array parameters likewise). With those
+turned into package variables in a scratch copy, elaboration stops at 21
+lines that select a part of an array element picked by a variable index,
+such as ``row_low[bin_next[1:0]][15:0]`` in ``band_transform`` (14 lines),
+``dft4_output`` (4), ``gain_update`` (2) and the assignment
+``term[digit][TERM_WIDTH-1] = ...`` in ``booth_multiplier`` ("Array index
+expressions must be constant here"). It also takes no package-qualified
+variable as an assignment target ("Syntax in assignment statement
+l-value"), which the frontend model uses for its counters. So the script has Yosys (``read_slang``,
+``proc``, ``pmuxtree``, ``bwmuxmap``) elaborate the RTL into plain Verilog
+and Icarus simulates that. ``pmuxtree`` and ``bwmuxmap`` leave ``?:``
+multiplexers, which pass an unknown select on as X instead of falling into
+a default branch, so the run is, if anything, more pessimistic than the
+RTL. The frontend model is copied with ``import bench_pkg::*`` and its
+counters named without the package prefix, and the script fails if that
+rewrite no longer applies.
+
+The run passes with 2623 ``clk`` and 979 ``pclk`` cycles judged and 400
+samples on ``dm_*``. With a copy of ``rtl/lane_merge.sv`` whose reset of
+``dm_channel`` is removed, given as ``scripts/four_state.sh OUT copy.sv``,
+it fails with ``FOUR-STATE FAIL: 203 unknown values``, the first at
+690.8 ns (``dm_channel``).
+
 Running the bench
 -----------------
 
@@ -319,16 +393,115 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
      tb/bench_pkg.sv tb/frontend_model.sv tb/suppressor_tb.sv
    obj_dir/Vsuppressor_tb +test=workload
 
-The twelve runs of the sign-off configuration took 34.9 s of simulation
-together when the sign-off ran them four at a time, the longest ``carry``
-(5.8 s) and ``reset_core`` with ``carry`` as its fresh case (5.0 s). Run
-alone, ``carry`` takes 6.7 s on a loaded machine.
+The twelve runs of the sign-off configuration took 22.1 s of simulation
+together when ``signoff run signoff/suppressor.toml --only lock,design,bench
+-j 3`` ran them three at a time, the longest ``reset_core`` with ``carry``
+as its fresh case (3.2 s) and ``carry`` (2.8 s).
 
 Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
 primitive included, so no model of our own is needed. ``+cases=DIR`` reads
 the cases from another folder. ``+case=NAME`` sets the first case of
 ``reset_core`` and the case of ``reset_apb``, and ``+fresh=NAME`` the case
 that ``reset_core`` runs after its reset.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/suppressor.toml --only coverage`` and the same for
+``signoff/lane.toml`` give, over the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``suppressor``
+     - 99.85% (2023 of 2026)
+     - 99.10% (662 of 668)
+   * - ``lane``
+     - 99.83% (1769 of 1772)
+     - 99.15% (581 of 586)
+
+The limit is 90% of each. The points left are the ``test_mode`` bypass of
+``reset_sync`` and of the bridge's reset (scan only), the branch of
+``analysis_bank`` for a shift of 0 (both of its shifts are above 0), the
+``default`` state of the lane's register handshake (no state code leads
+there), and two that no case reaches: a band error power above 255, and a
+burst-mark queue of the update stage that is pushed and popped in one cycle
+while it holds two marks.
+
+``signoff run ... --only mutants`` catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic at the lane, and 23 of 30 and 17 of
+20 at the top, where 26 of 30 are needed, so the top's mutant bar is not
+met. The lane's two survivors and the top's ten are listed below with our
+reasoning, which was worked out from the RTL and is no proof. Ten of them
+change only the cycle in which something happens, within the lag and
+throughput limits, or nothing at all at legal input rates, so we count them
+as equivalent at the ports. Two can change an output, but only in
+conditions that the bench cannot set up (the ``sat16`` clamp of the band
+transform and the fetch started by a write to 0x49), and they stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - mutant
+     - why no run fails
+   * - ``analysis_bank.sv:198``, bit 1 of ``read_offset`` inverted in the
+       read interlock
+     - A pass reads offsets 3, 2, 1, 0 last and in that order. The inverted
+       bit makes offsets 3 and 2 wait for more pair writes than they need,
+       and offsets 1 and 0 then find every pair written anyway, so the pass
+       reads the same words, up to two cycles later.
+   * - ``band_transform.sv:64``, the lower clamp of ``sat16`` at -65536
+       instead of -32768
+     - The forward transforms cannot leave 16 bits (the bounds under
+       Fixed-point shifts), and the synthesis transform exceeds them only
+       with band gains whose phases add the bands up, which the LMS loop
+       does not produce from any stimulus we can write.
+   * - ``sram_64x64.sv:20``, ``A_REN`` held at 1 in the gains memory
+     - Writes then also drive the written word on ``A_DOUT``. The gains
+       logic takes read data only two cycles after a read that it issued,
+       and reads and writes alternate, so the written word is never taken.
+   * - ``lane_registers.sv:176``, ``lane_wide`` ignored in the fetch
+       request
+     - A write to 0x49 then starts a fetch that nothing captures, because
+       the handshake does not wait for it. It shows only if the next
+       ``GAIN_SELECT`` write reaches the lane in the two cycles between the
+       stray fetch's grant and its answer, which the bench cannot time
+       through the asynchronous crossing.
+   * - ``gain_update.sv:495``, ``last_band_channel`` inverted
+     - The arbiter alternates between the two channels instead of finishing
+       one channel's block first. The channels use different words and
+       the order is free, so only the timing changes. The lag run measures
+       lane 0 alone, so the change in lane 2's lag was not measured.
+   * - ``gain_update.sv:419``, bit 1 of ``stage5_band`` held at 1 in
+       ``band_busy``
+     - Bands leave the transform in the fixed order 0, 4, 8, 12, 1, ... 15,
+       and with that order neither the real nor the mutated comparison is
+       ever true, so ``band_busy`` never acts.
+   * - ``synthesis_bank.sv:238``, bit 15 of ``~value_release`` inverted in
+       ``values_free``
+     - Values 15 and 0 are released together by the last group, so the
+       mutated term only keeps ``values_free`` low for one more cycle.
+   * - ``ingress_channel.sv:175``, ``entry_distance`` without reset
+     - An entry is read only while ``profile_count`` counts it, and every
+       counted entry was written by its push after the reset.
+   * - ``band_transform.sv:269``, ``job_end`` inverted
+     - The source buffer is marked free as soon as a forward job starts, but
+       the next block's sums cannot arrive before the job's 32 cycles are
+       over at the rated input spacing of 12 cycles a channel.
+   * - ``gain_update.sv:978``, ``fetch_done`` without reset
+     - Its next value comes from reset registers, so it is 0 after the first
+       clock edge in reset, while the rest of the lane is still in reset.
+   * - lane: ``lane.sv:83``, ``boundary_burst_end`` without reset
+     - It follows ``in_burst_end``, which the top holds at 0 in reset, and
+       samples are dropped during the 64 clearing cycles.
+   * - lane: ``band_transform.sv:230``, ``input_full_next`` ignored in
+       ``branch_ready``
+     - The next block's branch sums cannot arrive before the full input
+       buffer has been copied at the rated input spacing.
 
 Not covered
 -----------
@@ -338,6 +511,4 @@ The bench does not simulate scan shift, so the rule that ``reg_sel`` and
 simulation, which can read the model's counters. The frontend model has no
 delays, so the 4.0 ns output delay and 1.0 ns hold of ``reg_rdata`` are
 checked by timing analysis alone. ``MERGE_OVERFLOW`` and the ``LANE_STATUS``
-flags are only seen at 0, because no legal stream sets them. A write to a
-read-only global register is not tested, since the specification does not
-say whether it fails.
+flags are only seen at 0, because no legal stream sets them.

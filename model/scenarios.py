@@ -383,7 +383,10 @@ def profiles():
                 "entry for a burst that never comes, which expires at the next one (PROFILE_WINDOW = "
                 "128); a burst that "
                 "arrives before its entry's start; a clear of the sticky bits; and a push to a "
-                "full queue at the end.")
+                "full queue at the end. Channel 6: 64-QAM bursts pushed with codes 5, 6 and 7, "
+                "and a short and a long QPSK burst whose end marks are missing, so that the next "
+                "start finishes them (the short one restores, the long one commits); the start "
+                "that ends the short one has no entry.")
     channel = 3
     stream = case.channel(channel, 3300, 7)
     stream.add_tone(sg.band_centre(1), 400)
@@ -422,6 +425,42 @@ def profiles():
     # three pushes at the end: the queue takes two and drops the third
     for k in range(3):
         push(gap_after(6), firsts[6] + 1000 + 100 * k, sg.QPSK)
+
+    # channel 6: codes 5 to 7 slice as 64-QAM, and bursts whose end mark is
+    # missing are finished by the next start. The first one is too short for a
+    # snapshot, so the bands whose error is still high restore; the long one
+    # commits.
+    other = 6
+    stream = case.channel(other, 3300, 3)
+    stream.add_tone(sg.band_centre(9), 450)
+    coded = []
+    last = stream.add_burst(30, 80, sg.QPSK)
+    stream.end[last] = False
+    coded.append(stream.bursts[-1])
+    # no entry for this one, so it starts without adaptation
+    stream.add_burst(200, 60, sg.QPSK, phase=1)
+    stream.add_burst(500, 110, sg.QAM64)
+    coded.append(dict(stream.bursts[-1], modulation=5))
+    last = stream.add_burst(970, 200, sg.QPSK, phase=1)
+    stream.end[last] = False
+    coded.append(stream.bursts[-1])
+    stream.add_burst(1440, 110, sg.QAM64)
+    coded.append(dict(stream.bursts[-1], modulation=7))
+    stream.add_burst(1910, 110, sg.QAM64, phase=1)
+    coded.append(dict(stream.bursts[-1], modulation=6))
+    case.write(other, lm.MU, 4)
+
+    # entries pushed two at a time once the queue has emptied, so that no push
+    # is pending when the start without an entry looks at the queue
+    def push_other(cycle, burst):
+        case.write(other, lm.PROFILE_START, burst["first"] & 0xFFFF, cycle)
+        case.write(other, lm.PROFILE_PUSH, burst["modulation"], cycle)
+
+    push_other(-1, coded[0])
+    push_other(-1, coded[1])
+    for after, index in ((1, 2), (1, 3), (3, 4)):
+        push_other(case.cycle_of(other, coded[after]["first"]) + 1200, coded[index])
+    case.report_gain(other, 9)
     return case
 
 

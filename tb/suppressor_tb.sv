@@ -1169,6 +1169,12 @@ module suppressor_tb;
     expect_waits(1'b0, ADDRESS_ID, 0, "ID");
     expect_waits(1'b1, ADDRESS_SCRATCH, 0, "SCRATCH");
 
+    // Writes to ID and STATUS are ignored and complete without an error
+    apb_write_ok(ADDRESS_ID, 32'hFFFF_FFFF);
+    apb_write_ok(ADDRESS_STATUS, 32'h0000_0000);
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDRESS_STATUS, 32'd1, "STATUS after a write");
+
     // Unmapped global addresses in both domains
     apb_expect_error(1'b0, 12'h00C, "unmapped");
     apb_expect_error(1'b1, 12'h00C, "unmapped");
@@ -1202,6 +1208,10 @@ module suppressor_tb;
     for (int lane = 0; lane < 4; lane++) begin
       apb_expect(lane_address(lane, LANE_ID), LANE_ID_VALUE, $sformatf("LANE_ID of lane %0d", lane));
       apb_expect(lane_address(lane, LANE_STATUS), '0, $sformatf("LANE_STATUS of lane %0d", lane));
+      apb_write_ok(lane_address(lane, LANE_ID), 32'h0000_0000);
+      apb_write_ok(lane_address(lane, LANE_STATUS), 32'hFFFF_FFFF);
+      apb_expect(lane_address(lane, LANE_ID), LANE_ID_VALUE, $sformatf("LANE_ID of lane %0d after a write", lane));
+      apb_expect(lane_address(lane, LANE_STATUS), '0, $sformatf("LANE_STATUS of lane %0d after clearing", lane));
     end
     for (int channel = 0; channel < 8; channel++) begin
       apb_expect(channel_address(channel, CTRL), 32'd1, "CTRL after reset");
