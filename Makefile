@@ -132,7 +132,14 @@ $(LANE)/stamps/global_route: $(LANE)/4_cts.odb $(LANE)/1_synth.sdc flow/lane/set
 $(LANE)/5_1_grt.odb: $(LANE)/stamps/global_route
 	$(call openroad_stage,lane,global_route.tcl,5_1_grt)
 
-$(LANE)/stamps/route: $(LANE)/5_1_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/route.tcl FORCE
+$(LANE)/stamps/global_route_repair: $(LANE)/5_1_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl \
+	  flow/lane/global_route_repair.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_2_grt.odb: $(LANE)/stamps/global_route_repair
+	$(call openroad_stage,lane,global_route_repair.tcl,5_2_grt)
+
+$(LANE)/stamps/route: $(LANE)/5_2_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/route.tcl FORCE
 	$(stamp)
 
 $(LANE)/5_route.odb: $(LANE)/stamps/route
@@ -158,8 +165,9 @@ $(LANE)/6_final.gds: $(LANE)/6_final.odb
 	@echo "lane 6_gds: $$(cat $(LANE)/logs/6_gds.time)"
 
 # The top's views of the lane come from its routed database. With
-# LANE_VIEW_SOURCE=3_place.odb they come from the placed one, with an ideal
-# clock, so that the top can be placed before the lane is routed.
+# LANE_VIEW_SOURCE=5_1_grt.odb or 4_cts.odb they come from an earlier
+# stage with its tree, and with 3_place.odb with an ideal clock, so that
+# the top can go ahead while the lane is routed.
 LANE_VIEW_SOURCE ?= 6_final.odb
 $(LANE)/stamps/views: $(LANE)/$(LANE_VIEW_SOURCE) $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/views.tcl \
 	  flow/lane/abstract.tcl FORCE
@@ -359,3 +367,23 @@ test-early-lane: $(LANE)/3_place.odb
 
 test-early-suppressor: $(TOP)/1_synth.v lane-views
 	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/suppressor.early
+
+# ---------------------------------------------------------------------------
+# Own checks that signoff does not make
+# ---------------------------------------------------------------------------
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh build/four_state
+
+# Flat timing, and clock insertion and skew, over both levels with the
+# SPEFs that sign-off extracted
+FLAT_OUT := build/flat
+FLAT_INPUTS = --top-netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
+              --top-spef 'build/signoff/suppressor/parasitics/{corner}.spef' \
+              --lane-spef 'build/signoff/lane/parasitics/{corner}.spef'
+.PHONY: flat-timing clock-insertion
+flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	$(PYTHON) scripts/flat_timing.py timing $(FLAT_INPUTS) --out $(FLAT_OUT)/timing
+
+clock-insertion: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	$(PYTHON) scripts/flat_timing.py insertion $(FLAT_INPUTS) --out $(FLAT_OUT)/insertion

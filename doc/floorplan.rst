@@ -96,9 +96,9 @@ width, which leaves each channel column 276 um. ``H`` is rounded up to whole
 rows of 3.78 um, and the south strip ``H - 878.84`` is never made smaller
 than 120 um.
 
-For the present lane (``A = 1,654,315 um2``) this gives ``L = 3,681,778
-um2``, a core of 1,669.44 x 2,290.68 um and a die of 1,679.04 x 2,298.24
-um, with a south strip of 1,411.84 um. For the plan's estimate of 0.34 mm2
+For the present lane (``A = 1,558,673 um2``) this gives ``L = 3,485,081
+um2``, a core of 1,626.72 x 2,230.20 um and a die of 1,636.32 x 2,237.76
+um, with a south strip of 1,351.36 um. For the plan's estimate of 0.34 mm2
 of cells the same rule gives 913 um, close to the plan's 900 um.
 
 Pins
@@ -124,7 +124,9 @@ macro's width and ``VDDARRAY!`` over the other (0 to 18.9 um and 25.5 to
 at 12.2 um and another at 52.2 um from the west edge, with a VSS strap
 between them, land on both parts in either orientation, with about 5 um to
 spare on each side. A macro grid with only a Metal4 to TopMetal1 connection
-then drops stacked vias onto every bar that a strap crosses.
+then drops stacked vias onto every bar that a strap crosses. The vias are
+two cuts tall, because only Metal5 crosses the middle pair of SRAMs and full
+arrays on every bar took much of it.
 
 The cell columns get their own TopMetal1 pairs at a 75.6 um pitch, starting
 20 um clear of the SRAM straps. Metal5 straps, 2 um wide on a 52.92 um
@@ -135,20 +137,23 @@ The gains SRAM, whose Metal4 bars stand upright, takes Metal5 straps on a
 20 um pitch across them, and the TopMetal1 straps above pick them up.
 
 The top crosses the south lanes on TopMetal1 between these straps. Of the
-TopMetal1 tracks over a lane (736 on the present lane), a track is lost
+TopMetal1 tracks over a lane (717 on the present lane), a track is lost
 where a 1.64 um wire on it would come within 1.64 um of a strap. The check
 counts the free tracks and asks for at least 60%.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
-The top is placed against an abstract and a Liberty view of the placed
-lane at each corner. Until the lane's clock tree is built, the views are
-written with ideal clocks: ``write_timing_model`` times the clock pin
-through the unbuffered clock net even then (20 to 41 ns), so
-``flow/lane/views.tcl`` drops the two clock tree path arcs and the top
-times the lane's registers at its clock pin. Views from after the tree
-will carry its measured insertion.
+The top is built against an abstract and a Liberty view of the routed
+lane at each corner, each view written in a session of its own. Views from
+a database with the clock tree keep the two clock tree path arcs, which
+give the top's tree builder the lane's insertion delay. Views of the placed
+lane, which CI uses, are written with ideal clocks: ``write_timing_model``
+times the clock pin through the unbuffered clock net even then (20 to
+41 ns), so ``flow/lane/views.tcl`` drops those arcs and the top times the
+lane's registers at its clock pin. Such a view still carries the whole
+clock net's capacitance at the pin (10.7 pF), so the top's tree is built
+only against views with the tree.
 
 Top level
 ---------
@@ -160,18 +165,18 @@ The die follows from the lane's size, and the lane's width was chosen for
 it (see `Core size`_). With a 20 um edge margin and the lanes' origins on a
 9.12 um grid, on which the Metal2 and TopMetal1 tracks of the top and of the
 lane coincide, the column channel comes out between 31 and 40 um. For the
-present lane it is 35.52 um:
+present lane it is 32.64 um:
 
-``W = 27.36 + 1,679.04 + 35.52 + 1,679.04 + 20 = 3,440.96 um``
+``W = 27.36 + 1,636.32 + 32.64 + 1,636.32 + 20 = 3,352.64 um``
 
-rounded up to a site, 3,441.12 um. The band along the south edge is as tall
+rounded up to a site, 3,352.80 um. The band along the south edge is as tall
 as the frontend, its 25 um ring and 25 um of clearance (500 um, or more if
 the top-logic fence needs it). The rows of lanes follow, with a 37.8 um
 channel between them, and a 20 um margin at the north edge:
 
-``H = 502.74 + 2 x 2,298.24 + 37.8 + 20 = 5,157.02 um``
+``H = 502.74 + 2 x 2,237.76 + 37.8 + 20 = 5,036.06 um``
 
-rounded up to a row, 5,159.70 um, a ratio of 1.499. This is 17.8 mm2
+rounded up to a row, 5,038.74 um, a ratio of 1.503. This is 16.9 mm2
 against the plan's 5.4 mm2 (1.90 x 2.85 mm), because the lane holds about
 five times the plan's cells.
 

@@ -2,9 +2,12 @@ Runs
 ====
 
 Timing is at the slow corner with ideal clocks and placement parasitics
-until the clock tree is built. Area is the placement report's design area,
-macros included, or for synthesis the standard-cell area without ABC's
-buffers. No run has been routed yet, so overflow and DRC counts are empty.
+until the clock tree is built, then with propagated clocks, and from
+global routing on with its parasitics. Hold is the worst of the slow and
+fast corners once the tree is built. Area is the placement report's design
+area, macros included, or for synthesis the standard-cell area without
+ABC's buffers. Overflow is global routing's after its last round, or after
+ten rounds where marked.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +75,57 @@ buffers. No run has been routed yet, so overflow and DRC counts are empty.
      -
      - 15,800,293
      - :doc:`lane_placement`
+   * - lane, scan chains and two-row SRAM vias
+     - placement
+     - -0.205
+     - -0.705
+     - -0.648
+     -
+     -
+     - 1,931,883
+     -
+   * - lane, first clock tree
+     - clock tree
+     - -0.383
+     - -15.613
+     - +0.045
+     -
+     -
+     - 2,155,363
+     - :doc:`lane_clock_tree`
+   * - lane, small tree buffers, chained rebuffers removed
+     - clock tree
+     - -0.151
+     - -3.306
+     - +0.061
+     - 833 (ten rounds, stock adjustments); 132 (ten rounds, lower)
+     -
+     - 2,081,138
+     - :doc:`lane_clock_tree`, :doc:`lane_global_route`
+   * - lane with scan chains, same tree settings
+     - clock tree
+     - -0.187
+     - -0.521
+     - +0.058
+     -
+     -
+     - 2,105,899
+     - :doc:`lane_global_route`
+   * - lane, global route with lower adjustments
+     - global route
+     - -1.679
+     - -55.750
+     - +0.041
+     - 0
+     -
+     - 2,128,559
+     - :doc:`lane_global_route`
+   * - lane, repair after global route
+     - global route
+     - -1.223
+     - -28.796
+     - +0.060
+     - 0
+     -
+     - 2,135,053
+     - :doc:`lane_global_route`

@@ -37,7 +37,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
-# Antennas
+# Antennas. Diodes may go on the SRAM output nets too.
+unset_dont_touch [get_nets -of_objects $sram_outputs]
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file reports/antenna_grt.rpt

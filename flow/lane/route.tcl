@@ -1,7 +1,7 @@
 # Lane detailed route
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_1_grt.odb
+read_stage 5_2_grt.odb
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc reports/route_drc.rpt -output_maze reports/maze.log \

@@ -1,6 +1,6 @@
 # Timing model of the lane at one corner (VIEW_CORNER), from the routed
-# database with its clock tree, or from the placed one (VIEW_SOURCE) with
-# an ideal clock
+# database, or from an earlier one (VIEW_SOURCE): with the tree from
+# 4_cts.odb on, with an ideal clock from 3_place.odb
 set platform $::env(PLATFORM_DIR)
 set sram RM_IHPSG13_1P_64x64_c2_bm_bist
 set corner $::env(VIEW_CORNER)
@@ -12,7 +12,7 @@ set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p2
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $platform/lib/${sram}_$sram_corner.lib
 set view_source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final.odb" }]
-set routed [expr { $view_source == "6_final.odb" }]
+set with_tree [expr { $view_source != "3_place.odb" }]
 read_db $view_source
 
 # write_timing_model counts a port's driving cell into every arc, so the
@@ -26,58 +26,61 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
-if { $routed } {
+if { $with_tree } {
   set ::clock_tree_built 1
 }
 read_sdc views.sdc
 
+# Parasitics as far as the source goes: extracted, from global routes, or
+# estimated from placement
 source $platform/setRC.tcl
-if { $routed } {
+if { $with_tree } {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
+}
+switch $view_source {
+  6_final.odb { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  5_1_grt.odb { estimate_parasitics -global_routing }
+  default { estimate_parasitics -placement }
 }
 write_timing_model -library_name lane_$corner -cell_name lane lane_$corner.model.lib
 
-# The routed view keeps its clock tree arcs, which give the top's tree
+# A view with the tree keeps its clock tree arcs, which give the top's tree
 # builder and timing the lane's insertion delay.
-if { $routed } {
+if { $with_tree } {
   file rename -force lane_$corner.model.lib lane_$corner.lib
-  return
-}
-
-# Ideal clock. write_timing_model times the clock pin through the unbuilt
-# tree even with ideal clocks, which gave 20 to 41 ns of clock tree path
-# on one unbuffered net. Those two arcs are dropped, so that the top sees
-# the lane's registers at the clock pin, as in every other stage before
-# the tree.
-set source [open lane_$corner.model.lib]
-set view [open lane_$corner.lib w]
-set depth 0
-set dropped 0
-foreach line [split [read $source] "\n"] {
-  if { $depth == 0 } {
-    if { [regexp {^\s*timing\(\) \{\s*$} $line] } {
-      set group [list $line]
-      set depth 1
-    } else {
-      puts $view $line
+} else {
+  # Ideal clock. write_timing_model times the clock pin through the unbuilt
+  # tree even with ideal clocks, which gave 20 to 41 ns of clock tree path
+  # on one unbuffered net. Those two arcs are dropped, so that the top sees
+  # the lane's registers at the clock pin, as in every other stage before
+  # the tree.
+  set source [open lane_$corner.model.lib]
+  set view [open lane_$corner.lib w]
+  set depth 0
+  set dropped 0
+  foreach line [split [read $source] "\n"] {
+    if { $depth == 0 } {
+      if { [regexp {^\s*timing\(\) \{\s*$} $line] } {
+        set group [list $line]
+        set depth 1
+      } else {
+        puts $view $line
+      }
+      continue
     }
-    continue
-  }
-  lappend group $line
-  incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
-  if { $depth == 0 } {
-    if { [regexp {timing_type : (min|max)_clock_tree_path;} [join $group "\n"]] } {
-      incr dropped
-    } else {
-      puts $view [join $group "\n"]
+    lappend group $line
+    incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+    if { $depth == 0 } {
+      if { [regexp {timing_type : (min|max)_clock_tree_path;} [join $group "\n"]] } {
+        incr dropped
+      } else {
+        puts $view [join $group "\n"]
+      }
     }
   }
-}
-close $source
-close $view
-if { $dropped != 2 } {
-  utl::error FLW 3 "Expected two clock tree path arcs in the lane model, found $dropped"
+  close $source
+  close $view
+  if { $dropped != 2 } {
+    utl::error FLW 3 "Expected two clock tree path arcs in the lane model, found $dropped"
+  }
 }

@@ -9,11 +9,13 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set group [$block findGroup top_logic]
 
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# The lane's settings. At 0.65 and 0.5 on Metal2 and Metal3 the top still
+# overflowed after 26 extra rounds.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose
