@@ -33,7 +33,7 @@ endef
 
 # OpenROAD stage: $(call openroad_stage,LEVEL,SCRIPT,LOG)
 define openroad_stage
-	@mkdir -p build/$(1)/logs
+	@mkdir -p build/$(1)/logs build/$(1)/reports
 	cd build/$(1) && PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	  $(TIME) -o logs/$(3).time $(OPENROAD) -exit -no_init -threads $(THREADS) -log logs/$(3).log \
 	  $(PROJECT_DIR)/flow/$(1)/$(2) > logs/$(3).out 2>&1 || { tail -5 logs/$(3).out; exit 1; }

@@ -195,7 +195,29 @@ it. Bench runs are named by their ``+test=`` plusarg (see
      - serious
      - Partly fixed: clock gates in synthesis and Booth multipliers bring the
        lane to 79,700 logic cells; the die is re-derived at 3:2 for the real
-       lane (3.44 x 5.16 mm). The size limit is still missed and stays open;
+       lane (3.35 x 5.04 mm). The size limit is still missed and stays open;
        closing it needs a transform and filter-bank architecture with fewer
        buffers and shared multipliers.
      - sign-off size check (open); floorplan check (outline, utilization)
+   * - 22
+     - The two synthesis SRAMs stand back to back in the middle of the
+       lane's north half, 784 um tall, and only Metal5 crosses them. Nets
+       between the two channel columns that the global router cannot fit
+       there go round the wall, up to 2 mm long, and repair on them moves
+       other nets round it in turn.
+     - serious
+     - Open. The lane routes with no global overflow, but 0.3 to 1.2 ns of
+       setup is lost on detoured nets. The next floorplan leaves a routing
+       channel between the two SRAMs or moves one of them.
+     - lane global route (run record); sign-off slack and routing
+   * - 23
+     - Clock insertion of 5.1 ns from the top's ``clk`` port to every
+       register does not fit the present sizes: the lane's own tree takes
+       3.4 ns at the slow corner over its 1.6 x 2.2 mm, and the top's trunk
+       across the 3.4 x 5.0 mm die adds more before the lanes' clock pins.
+     - serious
+     - Open. The top's first tree puts its registers 3.8 to 8.5 ns after the
+       port. Both trees must be shortened: fewer balancing buffers in the
+       lane, and a buffered trunk of its own at the top that reaches the
+       lanes' clock pins early.
+     - top clock tree (run record); ``scripts/flat_timing.py insertion``

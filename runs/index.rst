@@ -129,3 +129,21 @@ ten rounds where marked.
      -
      - 2,135,053
      - :doc:`lane_global_route`
+   * - top on the lane's views from global routing
+     - placement
+     - +0.041
+     - 0
+     - -0.673
+     -
+     -
+     - 15,030,645
+     - :doc:`top_clock_tree`
+   * - top, first tree
+     - clock tree
+     - -1.180
+     - -4.409
+     - +0.060
+     - overflow left after 50 rounds (stopped)
+     -
+     - 15,056,639
+     - :doc:`top_clock_tree`
