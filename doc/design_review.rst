@@ -206,18 +206,30 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        there go round the wall, up to 2 mm long, and repair on them moves
        other nets round it in turn.
      - serious
-     - Open. The lane routes with no global overflow, but 0.3 to 1.2 ns of
-       setup is lost on detoured nets. The next floorplan leaves a routing
+     - Open. The lane routes with no global overflow, but setup misses by
+       0.93 ns at sign-off, and its worst endpoint is the one that global
+       routing showed on a net taken round the wall. The next floorplan leaves a routing
        channel between the two SRAMs or moves one of them.
      - lane global route (run record); sign-off slack and routing
    * - 23
      - Clock insertion of 5.1 ns from the top's ``clk`` port to every
-       register does not fit the present sizes: the lane's own tree takes
-       3.4 ns at the slow corner over its 1.6 x 2.2 mm, and the top's trunk
+       register does not fit the present sizes: the routed lane's own tree
+       takes 2.3 ns at the slow corner over its 1.6 x 2.2 mm, and the top's trunk
        across the 3.4 x 5.0 mm die adds more before the lanes' clock pins.
      - serious
-     - Open. The top's first tree puts its registers 3.8 to 8.5 ns after the
-       port. Both trees must be shortened: fewer balancing buffers in the
+     - Open. The top's tree on the routed lane's views puts its registers
+       3.24 to 7.15 ns after the port. Both trees must be shortened: fewer balancing buffers in the
        lane, and a buffered trunk of its own at the top that reaches the
        lanes' clock pins early.
      - top clock tree (run record); ``scripts/flat_timing.py insertion``
+   * - 24
+     - A register behind a clock gate whose asynchronous reset comes from a
+       reset synchronizer is not cleared in simulation when the
+       synchronizer's output starts at 0: the reset pin sees no falling edge
+       and the gated clock no rising one. Silicon clears it by level, but
+       the bench from a random start reads the register's random value
+       (``SCRATCH`` after reset, in the ``apb`` run of the netlist runs).
+     - moderate
+     - Open. Enabling each such clock gate while its reset is asserted would
+       let simulation agree with silicon.
+     - sign-off gatesim (two of the random starts)

@@ -147,3 +147,12 @@ ten rounds where marked.
      -
      - 15,056,639
      - :doc:`top_clock_tree`
+   * - top tree on the routed lane's views
+     - clock tree
+     - -0.115
+     - -0.115
+     - +0.061
+     -
+     -
+     - 15,051,732
+     - :doc:`top_clock_tree`

@@ -56,6 +56,18 @@ from the top's mean arrival of 8.4 ns. Hold was repaired at both corners.
      - 15,030,645
      - 15,056,639
 
+On the routed lane's views
+--------------------------
+
+Once the lane was routed, its views (2.32 ns of insertion at the slow
+corner, against 3.44 ns from global routing) were written and the top was
+placed and given its tree again with the committed flow's defaults. The
+top's registers then sat 3.24 to 7.15 ns after the port, setup after
+repair was -0.115 ns (TNS -0.115 ns) and hold +0.061 ns, on 15,051,732 um2.
+The insertion is shorter by the lane's 1.1 ns but still misses the target,
+and the spread of 3.9 ns shows that the builder balanced the top's own
+registers against the lanes' registers through long delay chains.
+
 Global routing
 --------------
 

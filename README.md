@@ -26,8 +26,8 @@ with its figure.
 
 The figures come from the flow, RTL and bench of commit 61edd75, run on
 this machine: the lane from synthesis to sign-off, and the top to its
-clock tree on the lane's views from global routing
-(`LANE_VIEW_SOURCE=5_1_grt.odb`). The RTL and the bench have not changed
+clock tree, first on the lane's views from global routing
+(`LANE_VIEW_SOURCE=5_1_grt.odb`), then on the routed lane's views. The RTL and the bench have not changed
 since. Runs are listed in `runs/index.rst`; `build/` is not committed.
 
 | target | limit | result | run |
@@ -49,15 +49,17 @@ since. Runs are listed in `runs/index.rst`; `build/` is not committed.
 | lane timing after the tree, slow corner | met at sign-off | WNS -0.187 ns, TNS -0.521 ns, hold +0.058 ns (placement parasitics) | lane clock tree |
 | lane timing at global route | met at sign-off | WNS -1.223 ns, TNS -28.8 ns, hold +0.060 ns, no overflow | lane global route |
 | lane clock arrival at its registers | inside 0.8 ns of skew | 2.51 to 3.23 ns (0.72 ns), placement parasitics | lane clock tree |
-| clock insertion from the top's `clk` port | at most 5.1 ns, skew at most 0.8 ns | top registers 3.8 to 8.5 ns after the top's tree, **missed** | top clock tree |
+| clock insertion from the top's `clk` port | at most 5.1 ns, skew at most 0.8 ns | top registers 3.24 to 7.15 ns after the top's tree on the routed lane's views (3.80 to 8.55 ns on its views from global routing), **missed** | top clock tree |
 | lane routing and antennas | no violation | routed with 0 router violations and 0 antenna violations; `signoff` routing and antenna pass | lane detailed route, `signoff` layout run |
-| lane DRC and LVS (kit decks) | clean | LANE_DECKS | `signoff` decks run |
+| lane DRC and LVS (kit decks) | clean | LVS passes; DRC LANE_DRC | `signoff` decks run |
+| bench on the lane's synthesized and routed netlists | every run passes from three random starts and from all ones | 22 of 24 items; the `apb` run fails from two random starts on the top's `SCRATCH` after reset, **missed** | `signoff --only gatesim` |
 | lane setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | setup -0.927 ns at slow (77 endpoints), hold -0.047 ns at fast (5 SRAM inputs), **missed** | `signoff` timing run |
 | lane slew, capacitance, fanout | Liberty's and the SDC's limits | SRAM outputs up to 609 fF against 64 fF, slews on SRAM inputs up to 1.69 ns, 8 gated-clock roots at fanout 16, **missed** | `signoff` timing run |
 | lane clock tree | clock-pin slew at most 150 ps (typical) | latency 2.81 ns mean, skew 0.77 ns, port skew 0.39 ns; slew 314 ps on 5 pins, **missed** | `signoff` timing run |
 | lane static IR drop | at most 1% | 0.14% (1.67 mV) at 105.6 mW on the workload | `signoff` layout run |
 | lane equivalence, RTL match, structure, crossings | pass | pass | `signoff` logic run |
 | lane scan flush on the routed netlist | every chain shifts | 4 chains of 3,640 and 3,639 flops pass | `make scan-flush-lane` |
+| lane views for the top | LEF with the TopMetal1 straps as drawn, Liberty one corner a session | written from the routed lane; insertion 2.32, 1.48 and 1.02 ns at the slow, typical and fast corners | `make lane-views` |
 | top routing and sign-off | `signoff` passes | not reached: global routing still overflows after the tree | top clock tree |
 | flat timing across both levels | no negative slack | not run: needs the routed top | |
 
@@ -98,6 +100,10 @@ make four-state scan-flush flat-timing clock-insertion   # our own checks
 python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
+
+`make test` took 58 minutes in a clean clone here with 4 threads and 4
+jobs, on a machine busy with routing, of which 38 went to the mutants of
+both levels; CI runs it with 8 threads and 12 jobs.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
