@@ -387,3 +387,17 @@ flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 
 clock-insertion: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	$(PYTHON) scripts/flat_timing.py insertion $(FLAT_INPUTS) --out $(FLAT_OUT)/insertion
+
+# ---------------------------------------------------------------------------
+# Whole sign-off: both levels to GDS, signoff on each, then our own checks.
+# Every step runs, and the target fails if any of them failed.
+# ---------------------------------------------------------------------------
+.PHONY: signoff
+signoff: lane-final lane-views suppressor-final check-floorplan
+	status=0; \
+	$(SIGNOFF) run signoff/lane.toml -j $(CI_JOBS) --out build/signoff/lane || status=1; \
+	$(SIGNOFF) run signoff/suppressor.toml -j $(CI_JOBS) --out build/signoff/suppressor || status=1; \
+	for check in scan-flush four-state flat-timing clock-insertion; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

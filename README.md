@@ -12,7 +12,7 @@ register block with its bridge to the frontend's register port.
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete, the bench passes and coverage is above its limit at both
 levels. The lane is routed to its GDS with no router or antenna violation,
-and its sign-off run passes the logic, layout and power checks but misses
+and its sign-off runs pass the logic, layout, power, DRC and LVS checks but miss
 setup by 0.93 ns, hold by 0.05 ns and several electrical limits around its
 SRAMs. The top is placed and has a clock tree, but its global route still
 overflows and its clock insertion misses the 5.1 ns target, so none of the
@@ -27,8 +27,8 @@ with its figure.
 The figures come from the flow, RTL and bench of commit 61edd75, run on
 this machine: the lane from synthesis to sign-off, and the top to its
 clock tree, first on the lane's views from global routing
-(`LANE_VIEW_SOURCE=5_1_grt.odb`), then on the routed lane's views. The RTL and the bench have not changed
-since. Runs are listed in `runs/index.rst`; `build/` is not committed.
+(`LANE_VIEW_SOURCE=5_1_grt.odb`), then on the routed lane's views. The
+RTL and the bench have not changed since. Runs are listed in `runs/index.rst`; `build/` is not committed.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -42,16 +42,16 @@ since. Runs are listed in `runs/index.rst`; `build/` is not committed.
 | top size | at most 36,000 cells (24,000 planned) | 2,243, met | `signoff --only size` |
 | die outline | near 3:2 | 3,352.80 x 5,038.74 um (16.9 mm2), 1.503, met | top floorplan |
 | lane utilization | 53% +- 2 | 52.4% at placement, met | `scripts/check_floorplan.py`, lane placement with scan chains |
-| top-logic utilization | 57% +- 3 | 58.5% at placement, met | `scripts/check_floorplan.py`, top placement |
+| top-logic utilization | 57% +- 3 | 57.6% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 37.80 um between rows, met | `scripts/check_floorplan.py` |
-| placed timing, slow corner, scan and clock gates in | WNS no worse than -0.36 ns | lane -0.205 ns, top +0.041 ns, met | placement of both levels |
+| placed timing, slow corner, scan and clock gates in | WNS no worse than -0.36 ns | lane -0.205 ns, top +0.017 ns, met | placement of both levels |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | 4 x 3,640 flops a lane; top 251, 251, 250 (`clk`), 135 (`pclk`); flush passes on the placed netlists | `flow/scan_stitch.tcl`, `scripts/scan_flush.py` |
 | lane timing after the tree, slow corner | met at sign-off | WNS -0.187 ns, TNS -0.521 ns, hold +0.058 ns (placement parasitics) | lane clock tree |
 | lane timing at global route | met at sign-off | WNS -1.223 ns, TNS -28.8 ns, hold +0.060 ns, no overflow | lane global route |
-| lane clock arrival at its registers | inside 0.8 ns of skew | 2.51 to 3.23 ns (0.72 ns), placement parasitics | lane clock tree |
+| lane clock skew at its registers | at most 0.8 ns | 0.77 ns at the slow corner, extracted, met | `signoff` timing run |
 | clock insertion from the top's `clk` port | at most 5.1 ns, skew at most 0.8 ns | top registers 3.24 to 7.15 ns after the top's tree on the routed lane's views (3.80 to 8.55 ns on its views from global routing), **missed** | top clock tree |
 | lane routing and antennas | no violation | routed with 0 router violations and 0 antenna violations; `signoff` routing and antenna pass | lane detailed route, `signoff` layout run |
-| lane DRC and LVS (kit decks) | clean | LVS passes; DRC LANE_DRC | `signoff` decks run |
+| lane DRC and LVS (kit decks) | clean | DRC and LVS pass on the lane's GDS (72 and 27 minutes) | `signoff` decks run |
 | bench on the lane's synthesized and routed netlists | every run passes from three random starts and from all ones | 22 of 24 items; the `apb` run fails from two random starts on the top's `SCRATCH` after reset, **missed** | `signoff --only gatesim` |
 | lane setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | setup -0.927 ns at slow (77 endpoints), hold -0.047 ns at fast (5 SRAM inputs), **missed** | `signoff` timing run |
 | lane slew, capacitance, fanout | Liberty's and the SDC's limits | SRAM outputs up to 609 fF against 64 fF, slews on SRAM inputs up to 1.69 ns, 8 gated-clock roots at fanout 16, **missed** | `signoff` timing run |
@@ -95,7 +95,7 @@ make test            # what CI runs: model self-test, bench and mutants, lane to
 make place           # both levels through placement
 make lane-final      # the lane to its GDS (about two hours on 8 threads)
 make suppressor-final
-make signoff         # every level to GDS, the full sign-off and our own checks
+make signoff         # every level to GDS, signoff on each and our own checks (the top does not reach GDS yet)
 make four-state scan-flush flat-timing clock-insertion   # our own checks
 python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
