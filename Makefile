@@ -379,8 +379,8 @@ four-state:
 # SPEFs that sign-off extracted
 FLAT_OUT := build/flat
 FLAT_INPUTS = --top-netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
-              --top-spef 'build/signoff/suppressor/parasitics/{corner}.spef' \
-              --lane-spef 'build/signoff/lane/parasitics/{corner}.spef'
+              --top-spef 'build/signoff/suppressor/parasitics/{corner_name}.spef' \
+              --lane-spef 'build/signoff/lane/parasitics/{corner_name}.spef'
 .PHONY: flat-timing clock-insertion
 flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	$(PYTHON) scripts/flat_timing.py timing $(FLAT_INPUTS) --out $(FLAT_OUT)/timing

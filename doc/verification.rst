@@ -503,6 +503,164 @@ transform and the fetch started by a write to 0x49), and they stay open.
      - The next block's branch sums cannot arrive before the full input
        buffer has been copied at the rated input spacing.
 
+Scan flush
+----------
+
+``scan_replace`` leaves every scan flop's ``SCE`` and ``SCD`` unconnected,
+and the RTL ties ``scan_out`` to 0. ``flow/scan_stitch.tcl`` stitches the
+chains by location after global placement. Each flop's clock is traced back
+to its port, and each domain is cut into strips of near-equal flop count,
+one a chain. A chain runs away from the scan pins through one half of its
+strip in serpentine bands and comes back through the other half. The first
+stage of every ``sync_cell`` and ``reset_sync`` is followed directly by its
+own second stage, so no chain ends on it and its output reaches nothing
+outside the synchronizer. The script joins ``SCE`` to the buffered
+``scan_en``, moves each ``scan_out`` from its tie cell to the last flop,
+and writes ``scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops
+   * - ``lane``
+     - 0 to 3
+     - ``clk``
+     - 3,640, 3,639, 3,639, 3,639
+   * - ``suppressor``
+     - 0 to 2
+     - ``clk``
+     - 251, 251, 250
+   * - ``suppressor``
+     - 3
+     - ``pclk``
+     - 135
+   * - ``suppressor``
+     - 4k + 4 to 4k + 7
+     - ``clk``
+     - the chains of lane k
+
+``scripts/scan_flush.py`` first checks that every scan flop of the netlist
+is in exactly one chain, because a flop left out of all chains changes no
+chain's length. It then simulates the netlist in Verilator from random
+initial states, with cell models made from the kit's Liberty by Yosys
+``read_liberty``, our own model of ``sg13g2_slgcp_1``, and stubs that
+drive 0 for the SRAM and the frontend. With ``test_mode`` and ``scan_en``
+at 1, every chain shifts a marker, its own chain number and then 0011, and
+passes when ``scan_out`` shows each bit exactly its length later. At the
+top the lanes' netlist is read as well, and the run fails if ``reg_sel`` or
+``reg_write`` is ever 1.
+
+Both placed netlists passed (builds of 87 s for the lane and 162 s for the
+top), and so did the routed lane's netlist (``make scan-flush-lane``, 69
+s). A chain list with one flop missing and a netlist with one ``SCD`` tied
+low each made the run fail. A top netlist whose ``reg_sel`` was taken from
+its flop ahead of the ``test_mode`` gate also failed, on an earlier version
+of the script that was not run again. The flush has no delays, so shift
+timing is left to the ``shift`` mode of the timing sign-off, and it does
+not test capture. The lane's ``scan_out`` comes straight from the last
+flop of each chain, with no register next to the pins.
+
+Flat timing and clock insertion
+-------------------------------
+
+``signoff`` times each level on its own, and the top sees each lane only
+through its Liberty view. Two rules of the specification's timing budgets
+need the whole design at once: timing across both levels with extracted
+parasitics, and the insertion delay and skew of ``clk`` down to every
+register of the lanes and the frontend. ``scripts/flat_timing.py`` checks
+both in OpenSTA, one session for each mode and corner.
+
+Each session reads the kit's Liberty for its corner, the standard cells and
+the 64x64 SRAM, together with the frontend's own view. The top's netlist
+and the lane's netlist are then linked flat, so that ``u_lane0`` to
+``u_lane3`` are the lane's gates and the frontend stays a black box. The
+top's SPEF is read first, and after it the lane's SPEF once for every lane
+instance (``read_spef -path u_laneN``). OpenSTA then joins each lane's port
+nets to the top nets that they continue. The order matters, because a top
+SPEF read later replaces those nets and leaves the lane's side of every
+boundary net without parasitics. The mode's constraints are read last with
+``clock_tree_built`` set, and every clock is propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - modes
+     - corners
+     - fails when
+   * - ``timing``
+     - ``func``, ``shift``
+     - slow (1.08 V, 125 C), fast (1.32 V, -40 C; SRAM at -55 C)
+     - any setup, hold, recovery, removal or path-delay slack is negative
+   * - ``insertion``
+     - ``func``
+     - slow; fast is printed and not judged
+     - the latest ``clk`` arrival at a sink exceeds 5.1 ns, or the latest
+       minus the earliest exceeds 0.8 ns
+
+The sinks of ``clk`` are every flop and SRAM clock pin that the clock
+reaches, in the top and in all four lanes, and the frontend's registers.
+The frontend is a black box, so its registers count as its ``clk`` pin's
+arrival plus 1.4 ns. Clock gates are not sinks, and registers on ``pclk``
+are counted apart. The arrival of a sink is the latest arrival of the
+``clk`` edge that clocks it, with the propagated tree, the parasitics and
+the 5% late derate of the constraints. The report lists the minimum,
+maximum and mean for each level and kind of sink, the ten latest and ten
+earliest sinks, and every sink in ``insertion_CORNER.rpt``.
+
+For the timing check, each session prints the worst negative slack and the
+total negative slack for setup and hold, and the worst path of each path
+group that passes through a lane's port. Its report file
+(``MODE_CORNER.rpt``) holds the ten worst endpoints of each group, over all
+and across the lane boundaries, with the worst path in full.
+
+A check that cannot read its inputs fails. A session stops with ``FLAT
+FAIL`` and the wrapper exits with 1 when a netlist, SPEF, Liberty or
+constraint file is missing, when one of their readers prints a warning or
+an error (a net or pin that the netlist does not have, for example), when
+the link leaves a cell undefined, or when it does not find the four lanes
+and one frontend. A driver with loads that has no parasitics, or only some
+of them, also fails the session. Drivers without loads (the clock tree's
+dummy loads, and inputs that the design does not read such as
+``apb_addr[1:0]``) have no net to extract and are counted apart. A crash, a
+time-out (one hour a session by default) or a session with no verdict line
+fails as well.
+
+The final inputs are the routed netlists that the flow writes and the SPEF
+that sign-off extracts for each level and corner:
+
+.. code-block:: sh
+
+   python3 scripts/flat_timing.py timing \
+     --top-netlist build/suppressor/6_final.v --lane-netlist build/lane/6_final.v \
+     --top-spef 'build/signoff/suppressor/parasitics/{corner_name}.spef' \
+     --lane-spef 'build/signoff/lane/parasitics/{corner_name}.spef' \
+     --out build/flat/timing
+   python3 scripts/flat_timing.py insertion ... --out build/flat/insertion
+
+``{corner_name}`` stands for the kit corner of ``slow`` or ``fast``
+(``slow_1p08V_125C``, ``fast_1p32V_m40C``), as sign-off names its SPEF
+files; ``make flat-timing`` and ``make clock-insertion`` give these paths. On two threads a timing
+session of the placed design took 231 to 276 s and an insertion session
+about two minutes, so the two checks take about 22 minutes together. The
+timer prints ``Warning 1010`` (no common period between ``clk`` and
+``pclk``) while it searches the crossings, which the constraints bound with
+``set_max_delay``. That warning is expected and does not fail a session.
+
+The two checks were seen to fail on bad inputs. A lane SPEF path that does
+not exist stops the session at once. A lane SPEF with one net renamed stops
+it on the reader's warning (``net bogus_net_x not found``), and one with a
+net left out stops it on the annotation count. The insertion check passes
+with limits of 30 and 20 ns on the placed databases with estimated
+parasitics and fails on the specification's.
+
+Neither check has run on the routed design yet, because the top is not
+routed. On the placed databases with estimated parasitics both failed,
+because the top's tree there was far from balanced.
+
 Not covered
 -----------
 

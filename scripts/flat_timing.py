@@ -20,8 +20,12 @@ BANNER = re.compile(r"(OpenSTA \d|License GPL|This is free software|under certai
 VERDICT = re.compile(r"(FLAT (PASS|FAIL)|INSERTION (PASS|INFO))")
 
 
+# Kit corner names, as sign-off names its SPEF files
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
 def corner_path(pattern, corner):
-    return pattern.replace("{corner}", corner)
+    return pattern.replace("{corner_name}", CORNER_NAMES[corner]).replace("{corner}", corner)
 
 
 def run_session(script, name, environment, out, threads, timeout):
@@ -55,8 +59,8 @@ def main():
     parser.add_argument("check", choices=["timing", "insertion"])
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="path, with {corner} for slow or fast")
-    parser.add_argument("--lane-spef", required=True, help="path, with {corner} for slow or fast")
+    parser.add_argument("--top-spef", required=True, help="path, with {corner} for slow or fast, or {corner_name} for the kit corner")
+    parser.add_argument("--lane-spef", required=True, help="path, with {corner} for slow or fast, or {corner_name} for the kit corner")
     parser.add_argument("--out", required=True, help="folder for logs and reports")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
