@@ -156,3 +156,12 @@ ten rounds where marked.
      -
      - 15,051,732
      - :doc:`top_clock_tree`
+   * - lane, detailed route, fill and GDS; sign-off
+     - GDS
+     - -0.927 (sign-off, extracted)
+     - -19.16
+     - -0.047 (fast)
+     - 0
+     - 0 (router); kit DRC and LVS clean
+     - 1,883,102 cells and 252,446 of SRAM (sign-off)
+     - :doc:`lane_route`
