@@ -101,9 +101,9 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`make test` took 58 minutes in a clean clone here with 4 threads and 4
-jobs, on a machine busy with routing, of which 38 went to the mutants of
-both levels; CI runs it with 8 threads and 12 jobs.
+`.ci/run` took 42 minutes in a clean clone here (commit 1d55fda, 8
+threads and 12 jobs), of which 23 went to the mutants of both levels, so it
+is well over the 20 minutes we aim at.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
