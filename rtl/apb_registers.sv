@@ -131,9 +131,12 @@ module apb_registers (
   logic [31:0] scratch;
   logic        scratch_clk;
 
+  // The gate stays open in reset, so that the reset value is clocked in even
+  // where the reset synchronizer's output never falls (a simulator's random
+  // start at 0)
   clock_gate u_scratch_gate (
     .clk         (pclk),
-    .enable      (accept & apb_write & scratch_hit),
+    .enable      ((accept & apb_write & scratch_hit) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (scratch_clk)
   );
