@@ -17,6 +17,61 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -repair_clock_nets
+
+# Clock buffers over the fanout limit
+# The builder left the root buffers of eight gated clocks driving 16
+# registers each, against Liberty's fanout of 8. Each such buffer gets a twin
+# on the same input, which takes the half of the sinks on one side, so both
+# halves keep the same depth.
+set clock_splits 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set source_net [[$inst findITerm A] getNet]
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if { [$sink isInputSignal] } {
+      lappend sinks $sink
+    }
+  }
+  if { [llength $sinks] <= 8 || [llength [$source_net getITerms]] >= 8 } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex [[$sink getInst] getLocation] 0]
+    lappend ys [lindex [[$sink getInst] getLocation] 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }
+  }} $axis] $sinks]
+  set moved [lrange $ordered [expr { [llength $ordered] / 2 }] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $source_net
+  [$twin findITerm X] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    $sink disconnect
+    $sink connect $twin_net
+    incr sum_x [lindex [[$sink getInst] getLocation] 0]
+    incr sum_y [lindex [[$sink getInst] getLocation] 1]
+  }
+  $twin setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $twin setPlacementStatus PLACED
+  incr clock_splits
+}
+global_connect
+puts "Clock buffers split: $clock_splits"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -38,22 +93,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 
-# Repair can string buffers one behind another on a side path and then
-# fail on that path (17 in a row cost 1.8 ns on one product bit). Chained
-# rebuffers are removed and the paths repaired again without buffering.
-set chained {}
-foreach inst [$block getInsts] {
-  if { [string match rebuffer* [$inst getName]] } {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if { $driver != "NULL" && [string match rebuffer* [[$driver getInst] getName]] } {
-      lappend chained [$inst getName]
-    }
-  }
-}
-puts "Chained rebuffers removed: [llength $chained]"
-if { [llength $chained] > 0 } {
-  remove_buffers {*}$chained
-}
+remove_chained_rebuffers
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.06

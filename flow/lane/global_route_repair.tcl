@@ -25,7 +25,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_again.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup_margin 0.05 -hold_margin 0.06 -skip_last_gasp
+repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp
+if { [remove_chained_rebuffers] > 0 } {
+  estimate_parasitics -global_routing
+  repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp -skip_buffering
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_again.rpt

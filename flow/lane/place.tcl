@@ -13,6 +13,39 @@ set ::scan_chain_file scan_chains.txt
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 estimate_parasitics -placement
 
+# Tie cells and read buffers beside their SRAM pins
+# Global placement left tie cells of the synthesis SRAMs' BIST inputs 380 um
+# from their pins, with 1.7 ns of slew at the pins. Every cell that shares a
+# net with one SRAM pin and nothing else goes back to its pin, and detailed
+# placement puts it at the nearest free site outside the halo.
+set block [ord::get_db_block]
+set moved 0
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getName] != $sram } {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell == $macro } {
+        continue
+      }
+      if { [string match sg13g2_tie* [[$cell getMaster] getName]] || [string match sram_read_buffer_* [$cell getName]] } {
+        set box [$pin getBBox]
+        $cell setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        incr moved
+      }
+    }
+  }
+}
+puts "Cells moved to SRAM pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter
 # than Liberty's, because weak gates were left on long nets: one
 # sg13g2_a21oi_1 drove 400 um at 1.18 ns of slew and cost 1 ns on the

@@ -19,3 +19,24 @@ proc read_stage { odb } {
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Repair can string buffers one behind another on a side path and then fail
+# on that path (17 in a row cost 1.8 ns on one product bit, 51 in a row
+# 0.93 ns on a scan input after global routing). All but the first of each
+# chain are removed, and the paths are repaired again without buffering.
+proc remove_chained_rebuffers {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match rebuffer* [$inst getName]] } {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if { $driver != "NULL" && [string match rebuffer* [[$driver getInst] getName]] } {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+  puts "Chained rebuffers removed: [llength $chained]"
+  if { [llength $chained] > 0 } {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
