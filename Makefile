@@ -347,10 +347,10 @@ test-model:
 	$(STEP) $(PYTHON) -m pytest -q model/test_model.py
 
 test-bench-lane:
-	$(STEP) $(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane
+	$(STEP) $(SIGNOFF) run signoff/lane.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/lane
 
 test-bench-suppressor:
-	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/suppressor
+	$(STEP) $(SIGNOFF) run signoff/suppressor.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/suppressor
 
 # Mutants run the whole bench many times; survivors stand in signoff/pending
 test-mutants-lane:

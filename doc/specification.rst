@@ -642,3 +642,18 @@ from the bumps to the lane pins and the top's cells, and 1% (12 mV) inside a
 lane, from its TopMetal1 pins to its cells. Core ``VDD`` and ``VSS`` enter
 at flip-chip bumps on TopMetal2 on a 200 um grid that leaves out the
 frontend and its ring; this is the package assumption.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. From then on an
+RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason. The last change before the freeze
+opened the clock gate of ``SCRATCH`` during reset, because the gate-level
+``apb`` run read the register's random start after reset.
+
+The die outline follows from the utilization targets: a lane core of
+1,626.72 x 2,230.20 um at 53% beside its SRAMs, and a top-logic region at
+57% in the 500 um band. The die is 3,352.80 um wide and 5,038.74 um tall
+(16.89 mm2, a ratio of 1.503), and the floorplan scripts compute it from
+the synthesized netlists, so it moves only if the RTL does.

@@ -25,18 +25,14 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Repair on global-route parasitics
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp
-if { [remove_chained_rebuffers] > 0 } {
-  estimate_parasitics -global_routing
-  repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp -skip_buffering
-}
 global_route -start_incremental
+repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing

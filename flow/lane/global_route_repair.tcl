@@ -12,6 +12,15 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Chained rebuffers from the first stage's repair. They are removed before
+# any route is loaded, since removing them with global routes in memory
+# crashed the router (GlobalRouter::removeNet), and the design is routed
+# globally again.
+estimate_parasitics -placement
+remove_chained_rebuffers
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file reports/congestion_again.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 
@@ -19,18 +28,15 @@ report_worst_slack -max -digits 3
 # middle SRAM columns came out up to 2 mm long, with 4 ns of slew behind a
 # sg13g2_nand2_1 (WNS -0.572 ns before, -1.679 after). Slew and timing are
 # repaired again on those routes.
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_again.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp
-if { [remove_chained_rebuffers] > 0 } {
-  estimate_parasitics -global_routing
-  repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp -skip_buffering
-}
+# No new buffers on setup paths here, so that no chain comes back
 global_route -start_incremental
+repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp -skip_buffering
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_again.rpt
 estimate_parasitics -global_routing

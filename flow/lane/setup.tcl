@@ -35,8 +35,10 @@ proc remove_chained_rebuffers {} {
     }
   }
   puts "Chained rebuffers removed: [llength $chained]"
-  if { [llength $chained] > 0 } {
-    remove_buffers {*}$chained
+  # One buffer a call: with global routes loaded, a call that merged nets
+  # of adjacent buffers crashed the router (GlobalRouter::removeNet).
+  foreach name $chained {
+    remove_buffers $name
   }
   return [llength $chained]
 }
