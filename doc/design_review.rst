@@ -230,6 +230,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        the bench from a random start reads the register's random value
        (``SCRATCH`` after reset, in the ``apb`` run of the netlist runs).
      - moderate
-     - Open. Enabling each such clock gate while its reset is asserted would
-       let simulation agree with silicon.
+     - Fixed for ``SCRATCH``, the only such register whose reset value the
+       bench reads: its clock gate is enabled while its reset is asserted.
+       The top's bench passes; the netlist runs are to be repeated on the
+       next sign-off run of the lane.
      - sign-off gatesim (two of the random starts)

@@ -93,24 +93,36 @@ from = ["u_crossing.access_rdata"]
 reason = "held until the next access; the APB side takes it when the synchronized acknowledge completes the transfer"
 
 # Power at the bump sites (specification, Timing budgets): a 200 um grid
-# from (100, 100) um, VDD rows at y = 100 + 400k and VSS rows at
-# y = 300 + 400k, with no bump on the frontend or its ring.
+# from (100, 100) um over the whole die, VDD rows at y = 100 + 400k and VSS
+# rows at y = 300 + 400k, with no bump on the frontend or its ring. Each
+# point lies on the centre line of the nearest TopMetal2 strap of its net.
 [power]
 sources.VDD = [
-  ["TopMetal2", 700.0, 100.0], ["TopMetal2", 900.0, 100.0], ["TopMetal2", 1100.0, 100.0], ["TopMetal2", 1300.0, 100.0], ["TopMetal2", 1500.0, 100.0], ["TopMetal2", 1700.0, 100.0],
-  ["TopMetal2", 100.0, 500.0], ["TopMetal2", 300.0, 500.0], ["TopMetal2", 500.0, 500.0], ["TopMetal2", 700.0, 500.0], ["TopMetal2", 900.0, 500.0], ["TopMetal2", 1100.0, 500.0], ["TopMetal2", 1300.0, 500.0], ["TopMetal2", 1500.0, 500.0], ["TopMetal2", 1700.0, 500.0],
-  ["TopMetal2", 100.0, 900.0], ["TopMetal2", 300.0, 900.0], ["TopMetal2", 500.0, 900.0], ["TopMetal2", 700.0, 900.0], ["TopMetal2", 900.0, 900.0], ["TopMetal2", 1100.0, 900.0], ["TopMetal2", 1300.0, 900.0], ["TopMetal2", 1500.0, 900.0], ["TopMetal2", 1700.0, 900.0],
-  ["TopMetal2", 100.0, 1300.0], ["TopMetal2", 300.0, 1300.0], ["TopMetal2", 500.0, 1300.0], ["TopMetal2", 700.0, 1300.0], ["TopMetal2", 900.0, 1300.0], ["TopMetal2", 1100.0, 1300.0], ["TopMetal2", 1300.0, 1300.0], ["TopMetal2", 1500.0, 1300.0], ["TopMetal2", 1700.0, 1300.0],
-  ["TopMetal2", 100.0, 1700.0], ["TopMetal2", 300.0, 1700.0], ["TopMetal2", 500.0, 1700.0], ["TopMetal2", 700.0, 1700.0], ["TopMetal2", 900.0, 1700.0], ["TopMetal2", 1100.0, 1700.0], ["TopMetal2", 1300.0, 1700.0], ["TopMetal2", 1500.0, 1700.0], ["TopMetal2", 1700.0, 1700.0],
-  ["TopMetal2", 100.0, 2100.0], ["TopMetal2", 300.0, 2100.0], ["TopMetal2", 500.0, 2100.0], ["TopMetal2", 700.0, 2100.0], ["TopMetal2", 900.0, 2100.0], ["TopMetal2", 1100.0, 2100.0], ["TopMetal2", 1300.0, 2100.0], ["TopMetal2", 1500.0, 2100.0], ["TopMetal2", 1700.0, 2100.0],
-  ["TopMetal2", 100.0, 2500.0], ["TopMetal2", 300.0, 2500.0], ["TopMetal2", 500.0, 2500.0], ["TopMetal2", 700.0, 2500.0], ["TopMetal2", 900.0, 2500.0], ["TopMetal2", 1100.0, 2500.0], ["TopMetal2", 1300.0, 2500.0], ["TopMetal2", 1500.0, 2500.0], ["TopMetal2", 1700.0, 2500.0],
+  ["TopMetal2", 700.0, 110.5], ["TopMetal2", 900.0, 110.5], ["TopMetal2", 1100.0, 110.5], ["TopMetal2", 1300.0, 110.5], ["TopMetal2", 1500.0, 110.5], ["TopMetal2", 1700.0, 110.5], ["TopMetal2", 1900.0, 110.5], ["TopMetal2", 2100.0, 110.5], ["TopMetal2", 2300.0, 110.5], ["TopMetal2", 2500.0, 110.5], ["TopMetal2", 2700.0, 110.5], ["TopMetal2", 2900.0, 110.5], ["TopMetal2", 3100.0, 110.5], ["TopMetal2", 3300.0, 110.5],
+  ["TopMetal2", 100.0, 510.5], ["TopMetal2", 300.0, 510.5], ["TopMetal2", 500.0, 510.5], ["TopMetal2", 700.0, 510.5], ["TopMetal2", 900.0, 510.5], ["TopMetal2", 1100.0, 510.5], ["TopMetal2", 1300.0, 510.5], ["TopMetal2", 1500.0, 510.5], ["TopMetal2", 1700.0, 510.5], ["TopMetal2", 1900.0, 510.5], ["TopMetal2", 2100.0, 510.5], ["TopMetal2", 2300.0, 510.5], ["TopMetal2", 2500.0, 510.5], ["TopMetal2", 2700.0, 510.5], ["TopMetal2", 2900.0, 510.5], ["TopMetal2", 3100.0, 510.5], ["TopMetal2", 3300.0, 510.5],
+  ["TopMetal2", 100.0, 910.5], ["TopMetal2", 300.0, 910.5], ["TopMetal2", 500.0, 910.5], ["TopMetal2", 700.0, 910.5], ["TopMetal2", 900.0, 910.5], ["TopMetal2", 1100.0, 910.5], ["TopMetal2", 1300.0, 910.5], ["TopMetal2", 1500.0, 910.5], ["TopMetal2", 1700.0, 910.5], ["TopMetal2", 1900.0, 910.5], ["TopMetal2", 2100.0, 910.5], ["TopMetal2", 2300.0, 910.5], ["TopMetal2", 2500.0, 910.5], ["TopMetal2", 2700.0, 910.5], ["TopMetal2", 2900.0, 910.5], ["TopMetal2", 3100.0, 910.5], ["TopMetal2", 3300.0, 910.5],
+  ["TopMetal2", 100.0, 1310.5], ["TopMetal2", 300.0, 1310.5], ["TopMetal2", 500.0, 1310.5], ["TopMetal2", 700.0, 1310.5], ["TopMetal2", 900.0, 1310.5], ["TopMetal2", 1100.0, 1310.5], ["TopMetal2", 1300.0, 1310.5], ["TopMetal2", 1500.0, 1310.5], ["TopMetal2", 1700.0, 1310.5], ["TopMetal2", 1900.0, 1310.5], ["TopMetal2", 2100.0, 1310.5], ["TopMetal2", 2300.0, 1310.5], ["TopMetal2", 2500.0, 1310.5], ["TopMetal2", 2700.0, 1310.5], ["TopMetal2", 2900.0, 1310.5], ["TopMetal2", 3100.0, 1310.5], ["TopMetal2", 3300.0, 1310.5],
+  ["TopMetal2", 100.0, 1710.5], ["TopMetal2", 300.0, 1710.5], ["TopMetal2", 500.0, 1710.5], ["TopMetal2", 700.0, 1710.5], ["TopMetal2", 900.0, 1710.5], ["TopMetal2", 1100.0, 1710.5], ["TopMetal2", 1300.0, 1710.5], ["TopMetal2", 1500.0, 1710.5], ["TopMetal2", 1700.0, 1710.5], ["TopMetal2", 1900.0, 1710.5], ["TopMetal2", 2100.0, 1710.5], ["TopMetal2", 2300.0, 1710.5], ["TopMetal2", 2500.0, 1710.5], ["TopMetal2", 2700.0, 1710.5], ["TopMetal2", 2900.0, 1710.5], ["TopMetal2", 3100.0, 1710.5], ["TopMetal2", 3300.0, 1710.5],
+  ["TopMetal2", 100.0, 2110.5], ["TopMetal2", 300.0, 2110.5], ["TopMetal2", 500.0, 2110.5], ["TopMetal2", 700.0, 2110.5], ["TopMetal2", 900.0, 2110.5], ["TopMetal2", 1100.0, 2110.5], ["TopMetal2", 1300.0, 2110.5], ["TopMetal2", 1500.0, 2110.5], ["TopMetal2", 1700.0, 2110.5], ["TopMetal2", 1900.0, 2110.5], ["TopMetal2", 2100.0, 2110.5], ["TopMetal2", 2300.0, 2110.5], ["TopMetal2", 2500.0, 2110.5], ["TopMetal2", 2700.0, 2110.5], ["TopMetal2", 2900.0, 2110.5], ["TopMetal2", 3100.0, 2110.5], ["TopMetal2", 3300.0, 2110.5],
+  ["TopMetal2", 100.0, 2510.5], ["TopMetal2", 300.0, 2510.5], ["TopMetal2", 500.0, 2510.5], ["TopMetal2", 700.0, 2510.5], ["TopMetal2", 900.0, 2510.5], ["TopMetal2", 1100.0, 2510.5], ["TopMetal2", 1300.0, 2510.5], ["TopMetal2", 1500.0, 2510.5], ["TopMetal2", 1700.0, 2510.5], ["TopMetal2", 1900.0, 2510.5], ["TopMetal2", 2100.0, 2510.5], ["TopMetal2", 2300.0, 2510.5], ["TopMetal2", 2500.0, 2510.5], ["TopMetal2", 2700.0, 2510.5], ["TopMetal2", 2900.0, 2510.5], ["TopMetal2", 3100.0, 2510.5], ["TopMetal2", 3300.0, 2510.5],
+  ["TopMetal2", 100.0, 2910.5], ["TopMetal2", 300.0, 2910.5], ["TopMetal2", 500.0, 2910.5], ["TopMetal2", 700.0, 2910.5], ["TopMetal2", 900.0, 2910.5], ["TopMetal2", 1100.0, 2910.5], ["TopMetal2", 1300.0, 2910.5], ["TopMetal2", 1500.0, 2910.5], ["TopMetal2", 1700.0, 2910.5], ["TopMetal2", 1900.0, 2910.5], ["TopMetal2", 2100.0, 2910.5], ["TopMetal2", 2300.0, 2910.5], ["TopMetal2", 2500.0, 2910.5], ["TopMetal2", 2700.0, 2910.5], ["TopMetal2", 2900.0, 2910.5], ["TopMetal2", 3100.0, 2910.5], ["TopMetal2", 3300.0, 2910.5],
+  ["TopMetal2", 100.0, 3310.5], ["TopMetal2", 300.0, 3310.5], ["TopMetal2", 500.0, 3310.5], ["TopMetal2", 700.0, 3310.5], ["TopMetal2", 900.0, 3310.5], ["TopMetal2", 1100.0, 3310.5], ["TopMetal2", 1300.0, 3310.5], ["TopMetal2", 1500.0, 3310.5], ["TopMetal2", 1700.0, 3310.5], ["TopMetal2", 1900.0, 3310.5], ["TopMetal2", 2100.0, 3310.5], ["TopMetal2", 2300.0, 3310.5], ["TopMetal2", 2500.0, 3310.5], ["TopMetal2", 2700.0, 3310.5], ["TopMetal2", 2900.0, 3310.5], ["TopMetal2", 3100.0, 3310.5], ["TopMetal2", 3300.0, 3310.5],
+  ["TopMetal2", 100.0, 3710.5], ["TopMetal2", 300.0, 3710.5], ["TopMetal2", 500.0, 3710.5], ["TopMetal2", 700.0, 3710.5], ["TopMetal2", 900.0, 3710.5], ["TopMetal2", 1100.0, 3710.5], ["TopMetal2", 1300.0, 3710.5], ["TopMetal2", 1500.0, 3710.5], ["TopMetal2", 1700.0, 3710.5], ["TopMetal2", 1900.0, 3710.5], ["TopMetal2", 2100.0, 3710.5], ["TopMetal2", 2300.0, 3710.5], ["TopMetal2", 2500.0, 3710.5], ["TopMetal2", 2700.0, 3710.5], ["TopMetal2", 2900.0, 3710.5], ["TopMetal2", 3100.0, 3710.5], ["TopMetal2", 3300.0, 3710.5],
+  ["TopMetal2", 100.0, 4110.5], ["TopMetal2", 300.0, 4110.5], ["TopMetal2", 500.0, 4110.5], ["TopMetal2", 700.0, 4110.5], ["TopMetal2", 900.0, 4110.5], ["TopMetal2", 1100.0, 4110.5], ["TopMetal2", 1300.0, 4110.5], ["TopMetal2", 1500.0, 4110.5], ["TopMetal2", 1700.0, 4110.5], ["TopMetal2", 1900.0, 4110.5], ["TopMetal2", 2100.0, 4110.5], ["TopMetal2", 2300.0, 4110.5], ["TopMetal2", 2500.0, 4110.5], ["TopMetal2", 2700.0, 4110.5], ["TopMetal2", 2900.0, 4110.5], ["TopMetal2", 3100.0, 4110.5], ["TopMetal2", 3300.0, 4110.5],
+  ["TopMetal2", 100.0, 4510.5], ["TopMetal2", 300.0, 4510.5], ["TopMetal2", 500.0, 4510.5], ["TopMetal2", 700.0, 4510.5], ["TopMetal2", 900.0, 4510.5], ["TopMetal2", 1100.0, 4510.5], ["TopMetal2", 1300.0, 4510.5], ["TopMetal2", 1500.0, 4510.5], ["TopMetal2", 1700.0, 4510.5], ["TopMetal2", 1900.0, 4510.5], ["TopMetal2", 2100.0, 4510.5], ["TopMetal2", 2300.0, 4510.5], ["TopMetal2", 2500.0, 4510.5], ["TopMetal2", 2700.0, 4510.5], ["TopMetal2", 2900.0, 4510.5], ["TopMetal2", 3100.0, 4510.5], ["TopMetal2", 3300.0, 4510.5],
+  ["TopMetal2", 100.0, 4910.5], ["TopMetal2", 300.0, 4910.5], ["TopMetal2", 500.0, 4910.5], ["TopMetal2", 700.0, 4910.5], ["TopMetal2", 900.0, 4910.5], ["TopMetal2", 1100.0, 4910.5], ["TopMetal2", 1300.0, 4910.5], ["TopMetal2", 1500.0, 4910.5], ["TopMetal2", 1700.0, 4910.5], ["TopMetal2", 1900.0, 4910.5], ["TopMetal2", 2100.0, 4910.5], ["TopMetal2", 2300.0, 4910.5], ["TopMetal2", 2500.0, 4910.5], ["TopMetal2", 2700.0, 4910.5], ["TopMetal2", 2900.0, 4910.5], ["TopMetal2", 3100.0, 4910.5], ["TopMetal2", 3300.0, 4910.5],
 ]
 sources.VSS = [
-  ["TopMetal2", 700.0, 300.0], ["TopMetal2", 900.0, 300.0], ["TopMetal2", 1100.0, 300.0], ["TopMetal2", 1300.0, 300.0], ["TopMetal2", 1500.0, 300.0], ["TopMetal2", 1700.0, 300.0],
-  ["TopMetal2", 100.0, 700.0], ["TopMetal2", 300.0, 700.0], ["TopMetal2", 500.0, 700.0], ["TopMetal2", 700.0, 700.0], ["TopMetal2", 900.0, 700.0], ["TopMetal2", 1100.0, 700.0], ["TopMetal2", 1300.0, 700.0], ["TopMetal2", 1500.0, 700.0], ["TopMetal2", 1700.0, 700.0],
-  ["TopMetal2", 100.0, 1100.0], ["TopMetal2", 300.0, 1100.0], ["TopMetal2", 500.0, 1100.0], ["TopMetal2", 700.0, 1100.0], ["TopMetal2", 900.0, 1100.0], ["TopMetal2", 1100.0, 1100.0], ["TopMetal2", 1300.0, 1100.0], ["TopMetal2", 1500.0, 1100.0], ["TopMetal2", 1700.0, 1100.0],
-  ["TopMetal2", 100.0, 1500.0], ["TopMetal2", 300.0, 1500.0], ["TopMetal2", 500.0, 1500.0], ["TopMetal2", 700.0, 1500.0], ["TopMetal2", 900.0, 1500.0], ["TopMetal2", 1100.0, 1500.0], ["TopMetal2", 1300.0, 1500.0], ["TopMetal2", 1500.0, 1500.0], ["TopMetal2", 1700.0, 1500.0],
-  ["TopMetal2", 100.0, 1900.0], ["TopMetal2", 300.0, 1900.0], ["TopMetal2", 500.0, 1900.0], ["TopMetal2", 700.0, 1900.0], ["TopMetal2", 900.0, 1900.0], ["TopMetal2", 1100.0, 1900.0], ["TopMetal2", 1300.0, 1900.0], ["TopMetal2", 1500.0, 1900.0], ["TopMetal2", 1700.0, 1900.0],
-  ["TopMetal2", 100.0, 2300.0], ["TopMetal2", 300.0, 2300.0], ["TopMetal2", 500.0, 2300.0], ["TopMetal2", 700.0, 2300.0], ["TopMetal2", 900.0, 2300.0], ["TopMetal2", 1100.0, 2300.0], ["TopMetal2", 1300.0, 2300.0], ["TopMetal2", 1500.0, 2300.0], ["TopMetal2", 1700.0, 2300.0],
-  ["TopMetal2", 100.0, 2700.0], ["TopMetal2", 300.0, 2700.0], ["TopMetal2", 500.0, 2700.0], ["TopMetal2", 700.0, 2700.0], ["TopMetal2", 900.0, 2700.0], ["TopMetal2", 1100.0, 2700.0], ["TopMetal2", 1300.0, 2700.0], ["TopMetal2", 1500.0, 2700.0], ["TopMetal2", 1700.0, 2700.0],
+  ["TopMetal2", 700.0, 290.5], ["TopMetal2", 900.0, 290.5], ["TopMetal2", 1100.0, 290.5], ["TopMetal2", 1300.0, 290.5], ["TopMetal2", 1500.0, 290.5], ["TopMetal2", 1700.0, 290.5], ["TopMetal2", 1900.0, 290.5], ["TopMetal2", 2100.0, 290.5], ["TopMetal2", 2300.0, 290.5], ["TopMetal2", 2500.0, 290.5], ["TopMetal2", 2700.0, 290.5], ["TopMetal2", 2900.0, 290.5], ["TopMetal2", 3100.0, 290.5], ["TopMetal2", 3300.0, 290.5],
+  ["TopMetal2", 100.0, 690.5], ["TopMetal2", 300.0, 690.5], ["TopMetal2", 500.0, 690.5], ["TopMetal2", 700.0, 690.5], ["TopMetal2", 900.0, 690.5], ["TopMetal2", 1100.0, 690.5], ["TopMetal2", 1300.0, 690.5], ["TopMetal2", 1500.0, 690.5], ["TopMetal2", 1700.0, 690.5], ["TopMetal2", 1900.0, 690.5], ["TopMetal2", 2100.0, 690.5], ["TopMetal2", 2300.0, 690.5], ["TopMetal2", 2500.0, 690.5], ["TopMetal2", 2700.0, 690.5], ["TopMetal2", 2900.0, 690.5], ["TopMetal2", 3100.0, 690.5], ["TopMetal2", 3300.0, 690.5],
+  ["TopMetal2", 100.0, 1090.5], ["TopMetal2", 300.0, 1090.5], ["TopMetal2", 500.0, 1090.5], ["TopMetal2", 700.0, 1090.5], ["TopMetal2", 900.0, 1090.5], ["TopMetal2", 1100.0, 1090.5], ["TopMetal2", 1300.0, 1090.5], ["TopMetal2", 1500.0, 1090.5], ["TopMetal2", 1700.0, 1090.5], ["TopMetal2", 1900.0, 1090.5], ["TopMetal2", 2100.0, 1090.5], ["TopMetal2", 2300.0, 1090.5], ["TopMetal2", 2500.0, 1090.5], ["TopMetal2", 2700.0, 1090.5], ["TopMetal2", 2900.0, 1090.5], ["TopMetal2", 3100.0, 1090.5], ["TopMetal2", 3300.0, 1090.5],
+  ["TopMetal2", 100.0, 1490.5], ["TopMetal2", 300.0, 1490.5], ["TopMetal2", 500.0, 1490.5], ["TopMetal2", 700.0, 1490.5], ["TopMetal2", 900.0, 1490.5], ["TopMetal2", 1100.0, 1490.5], ["TopMetal2", 1300.0, 1490.5], ["TopMetal2", 1500.0, 1490.5], ["TopMetal2", 1700.0, 1490.5], ["TopMetal2", 1900.0, 1490.5], ["TopMetal2", 2100.0, 1490.5], ["TopMetal2", 2300.0, 1490.5], ["TopMetal2", 2500.0, 1490.5], ["TopMetal2", 2700.0, 1490.5], ["TopMetal2", 2900.0, 1490.5], ["TopMetal2", 3100.0, 1490.5], ["TopMetal2", 3300.0, 1490.5],
+  ["TopMetal2", 100.0, 1890.5], ["TopMetal2", 300.0, 1890.5], ["TopMetal2", 500.0, 1890.5], ["TopMetal2", 700.0, 1890.5], ["TopMetal2", 900.0, 1890.5], ["TopMetal2", 1100.0, 1890.5], ["TopMetal2", 1300.0, 1890.5], ["TopMetal2", 1500.0, 1890.5], ["TopMetal2", 1700.0, 1890.5], ["TopMetal2", 1900.0, 1890.5], ["TopMetal2", 2100.0, 1890.5], ["TopMetal2", 2300.0, 1890.5], ["TopMetal2", 2500.0, 1890.5], ["TopMetal2", 2700.0, 1890.5], ["TopMetal2", 2900.0, 1890.5], ["TopMetal2", 3100.0, 1890.5], ["TopMetal2", 3300.0, 1890.5],
+  ["TopMetal2", 100.0, 2290.5], ["TopMetal2", 300.0, 2290.5], ["TopMetal2", 500.0, 2290.5], ["TopMetal2", 700.0, 2290.5], ["TopMetal2", 900.0, 2290.5], ["TopMetal2", 1100.0, 2290.5], ["TopMetal2", 1300.0, 2290.5], ["TopMetal2", 1500.0, 2290.5], ["TopMetal2", 1700.0, 2290.5], ["TopMetal2", 1900.0, 2290.5], ["TopMetal2", 2100.0, 2290.5], ["TopMetal2", 2300.0, 2290.5], ["TopMetal2", 2500.0, 2290.5], ["TopMetal2", 2700.0, 2290.5], ["TopMetal2", 2900.0, 2290.5], ["TopMetal2", 3100.0, 2290.5], ["TopMetal2", 3300.0, 2290.5],
+  ["TopMetal2", 100.0, 2690.5], ["TopMetal2", 300.0, 2690.5], ["TopMetal2", 500.0, 2690.5], ["TopMetal2", 700.0, 2690.5], ["TopMetal2", 900.0, 2690.5], ["TopMetal2", 1100.0, 2690.5], ["TopMetal2", 1300.0, 2690.5], ["TopMetal2", 1500.0, 2690.5], ["TopMetal2", 1700.0, 2690.5], ["TopMetal2", 1900.0, 2690.5], ["TopMetal2", 2100.0, 2690.5], ["TopMetal2", 2300.0, 2690.5], ["TopMetal2", 2500.0, 2690.5], ["TopMetal2", 2700.0, 2690.5], ["TopMetal2", 2900.0, 2690.5], ["TopMetal2", 3100.0, 2690.5], ["TopMetal2", 3300.0, 2690.5],
+  ["TopMetal2", 100.0, 3090.5], ["TopMetal2", 300.0, 3090.5], ["TopMetal2", 500.0, 3090.5], ["TopMetal2", 700.0, 3090.5], ["TopMetal2", 900.0, 3090.5], ["TopMetal2", 1100.0, 3090.5], ["TopMetal2", 1300.0, 3090.5], ["TopMetal2", 1500.0, 3090.5], ["TopMetal2", 1700.0, 3090.5], ["TopMetal2", 1900.0, 3090.5], ["TopMetal2", 2100.0, 3090.5], ["TopMetal2", 2300.0, 3090.5], ["TopMetal2", 2500.0, 3090.5], ["TopMetal2", 2700.0, 3090.5], ["TopMetal2", 2900.0, 3090.5], ["TopMetal2", 3100.0, 3090.5], ["TopMetal2", 3300.0, 3090.5],
+  ["TopMetal2", 100.0, 3490.5], ["TopMetal2", 300.0, 3490.5], ["TopMetal2", 500.0, 3490.5], ["TopMetal2", 700.0, 3490.5], ["TopMetal2", 900.0, 3490.5], ["TopMetal2", 1100.0, 3490.5], ["TopMetal2", 1300.0, 3490.5], ["TopMetal2", 1500.0, 3490.5], ["TopMetal2", 1700.0, 3490.5], ["TopMetal2", 1900.0, 3490.5], ["TopMetal2", 2100.0, 3490.5], ["TopMetal2", 2300.0, 3490.5], ["TopMetal2", 2500.0, 3490.5], ["TopMetal2", 2700.0, 3490.5], ["TopMetal2", 2900.0, 3490.5], ["TopMetal2", 3100.0, 3490.5], ["TopMetal2", 3300.0, 3490.5],
+  ["TopMetal2", 100.0, 3890.5], ["TopMetal2", 300.0, 3890.5], ["TopMetal2", 500.0, 3890.5], ["TopMetal2", 700.0, 3890.5], ["TopMetal2", 900.0, 3890.5], ["TopMetal2", 1100.0, 3890.5], ["TopMetal2", 1300.0, 3890.5], ["TopMetal2", 1500.0, 3890.5], ["TopMetal2", 1700.0, 3890.5], ["TopMetal2", 1900.0, 3890.5], ["TopMetal2", 2100.0, 3890.5], ["TopMetal2", 2300.0, 3890.5], ["TopMetal2", 2500.0, 3890.5], ["TopMetal2", 2700.0, 3890.5], ["TopMetal2", 2900.0, 3890.5], ["TopMetal2", 3100.0, 3890.5], ["TopMetal2", 3300.0, 3890.5],
+  ["TopMetal2", 100.0, 4290.5], ["TopMetal2", 300.0, 4290.5], ["TopMetal2", 500.0, 4290.5], ["TopMetal2", 700.0, 4290.5], ["TopMetal2", 900.0, 4290.5], ["TopMetal2", 1100.0, 4290.5], ["TopMetal2", 1300.0, 4290.5], ["TopMetal2", 1500.0, 4290.5], ["TopMetal2", 1700.0, 4290.5], ["TopMetal2", 1900.0, 4290.5], ["TopMetal2", 2100.0, 4290.5], ["TopMetal2", 2300.0, 4290.5], ["TopMetal2", 2500.0, 4290.5], ["TopMetal2", 2700.0, 4290.5], ["TopMetal2", 2900.0, 4290.5], ["TopMetal2", 3100.0, 4290.5], ["TopMetal2", 3300.0, 4290.5],
+  ["TopMetal2", 100.0, 4690.5], ["TopMetal2", 300.0, 4690.5], ["TopMetal2", 500.0, 4690.5], ["TopMetal2", 700.0, 4690.5], ["TopMetal2", 900.0, 4690.5], ["TopMetal2", 1100.0, 4690.5], ["TopMetal2", 1300.0, 4690.5], ["TopMetal2", 1500.0, 4690.5], ["TopMetal2", 1700.0, 4690.5], ["TopMetal2", 1900.0, 4690.5], ["TopMetal2", 2100.0, 4690.5], ["TopMetal2", 2300.0, 4690.5], ["TopMetal2", 2500.0, 4690.5], ["TopMetal2", 2700.0, 4690.5], ["TopMetal2", 2900.0, 4690.5], ["TopMetal2", 3100.0, 4690.5], ["TopMetal2", 3300.0, 4690.5],
 ]

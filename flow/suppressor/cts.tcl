@@ -11,11 +11,14 @@ set group [$block findGroup top_logic]
 # Trees
 # The builder reads each lane's insertion delay from its view and hangs the
 # lanes' clock pins earlier by that much. Leaf clusters hold 8 sinks at
-# most, the kit's fanout limit.
+# most, the kit's fanout limit. The trees get no non-default rule. With
+# the builder's rule (TopMetal1 at 3.28 um spacing) on 105 clock nets, one
+# trunk took 300 routing units of a column-channel gcell at global routing,
+# and the router dropped the rule from clk, pclk and their trunks anyway.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 join_fence $group
 detailed_placement -max_displacement {2000 3000}

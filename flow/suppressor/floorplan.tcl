@@ -4,7 +4,34 @@ source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $lane_views/lane.lef
+
+# Lane abstract without its TopMetal1 obstruction. write_abstract_lef merges
+# the lane's TopMetal1 straps into three blockages over 85% of the lane,
+# which leaves the top about 84 TopMetal1 tracks across each lane instead of
+# the 430 or so between the straps, and global routing then overflows over
+# the lanes and in the column channel. The straps are the lane's only
+# TopMetal1 shapes and stand in the abstract as its supply pins, so we
+# read a copy with that one layer dropped from the obstruction.
+set source [open $lane_views/lane.lef]
+set abstract [open lane_abstract.lef w]
+set in_obstruction 0
+set dropped 0
+foreach line [split [read $source] \n] {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obstruction 1
+  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
+    set in_obstruction 0
+    set dropped 0
+  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+    set dropped [expr { $layer == "TopMetal1" }]
+  }
+  if { !$dropped } {
+    puts $abstract $line
+  }
+}
+close $source
+close $abstract
+read_lef lane_abstract.lef
 read_lef $frontend_views/frontend.lef
 read_verilog 1_synth.v
 link_design suppressor
@@ -79,10 +106,14 @@ set region_y2 [snap_up [expr { $region_y1 + $region_height }] $row_height]
 # trimmed at its east end to the exact area.
 set region_x2 [snap_up [expr { $region_x1 + $region_area / ($region_y2 - $region_y1) }] $site_width]
 set band_top [snap_up [expr { max($region_y2 + 20.0, $ring_north + $keep_out) }] $row_height]
-set north_lane_y [snap_up [expr { $band_top + $lane_height + $channel }] $row_height]
-if { $north_lane_y - $band_top - $lane_height > $channel } {
-  set north_lane_y [snap_down [expr { $band_top + $lane_height + $channel }] $row_height]
-}
+
+# The north lanes sit on the Metal3 and Metal5 track grid (0.42 um) rather
+# than on whole rows, which makes the channel between the lane rows 39.9 um
+# instead of 37.8. Lane 2's pins, the north-edge port buffers and their
+# repeaters all meet in this channel, and global routing lacked horizontal
+# tracks there (56 gcells over after 100 rounds at 37.8 um, all between
+# x = 1400 and 1660 um).
+set north_lane_y [snap_down [expr { $band_top + $lane_height + $channel }] 0.42]
 set die_height [snap_up [expr { $north_lane_y + $lane_height + $margin }] $row_height]
 puts [format "Top cell area %.0f um2 with scan flops, lane %.2f x %.2f um" \
   $cell_area $lane_width $lane_height]
@@ -203,6 +234,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   }
   odb::dbObstruction_create $block $tech_layer $frontend_east $bottom [lindex $ring 2] $frontend_north
 }
+
+# No cells in the column channel. Repeaters, timing buffers and port
+# buffers on the nets to the north lanes and the north edge were legalized
+# into it, which pinned those nets to its 32 um of vertical tracks (about
+# 530 nets through it at global routing) instead of letting them cross the
+# lanes on TopMetal1. Its rows stay, so that the grid keeps its rails there.
+odb::dbBlockage_create $block [ord::microns_to_dbu $west_lane_right] [ord::microns_to_dbu $band_top] \
+  [ord::microns_to_dbu $east_lane_x] [ord::microns_to_dbu [expr { $north_lane_y + $lane_height }]]
 
 # Top-logic fence in the band
 set region [odb::dbRegion_create $block top_logic]

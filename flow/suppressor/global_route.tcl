@@ -4,18 +4,29 @@ set ::clock_tree_built 1
 read_stage 4_cts.odb
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set group [$block findGroup top_logic]
 
-# The lane's settings. At 0.65 and 0.5 on Metal2 and Metal3 the top still
-# overflowed after 26 extra rounds.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# Layers. The global router gives its top layer no capacity over a block
+# whose lower layers are all obstructed, so with TopMetal1 on top no net
+# could cross a lane (2D vertical capacity 0 over every lane gcell, and
+# TopMetal1 guides only in the column channel). TopMetal2 is therefore
+# in the range with all of its capacity taken away, which leaves it to the
+# grid.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
+
+# The top is mostly empty, and what congestion is left lies in the row
+# channel and over the lanes, where Metal5 and TopMetal1 carry most of it.
+# The lane's adjustments (0.3 on Metal2 and Metal3, 0.1 above) took that
+# capacity away for nothing, so they are lower here and none on Metal5 and
+# TopMetal1.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment TopMetal2 1.0
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose

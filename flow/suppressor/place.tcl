@@ -54,6 +54,43 @@ source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 # Pins follow the placed logic, within the edges and spans set at floorplan
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 
+# North-edge pins spread evenly over their 400 um span, in the order that
+# place_pins gave them. Their nets come down on TopMetal1 over the north
+# lanes, one track each between the straps, and place_pins had packed half
+# of them into the span's west 80 um, which global routing could not leave
+# through the 20 um margin.
+set die [$block getDieArea]
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if { [$box yMax] == [$die yMax] } {
+        lappend north_pins [list [$box xMin] [$bterm getName] [$box getDX] [$box getDY]]
+      }
+    }
+  }
+}
+set north_pins [lsort -integer -index 0 $north_pins]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "lane" } {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set west_column_right [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMax }]]
+set east_column_left [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMin }]]
+set span_west [expr { [ord::dbu_to_microns [expr { ($west_column_right + $east_column_left) / 2 }]] - 195.0 }]
+set step [expr { 390.0 / [llength $north_pins] }]
+set index 0
+foreach pin $north_pins {
+  lassign $pin x name width height
+  set x [expr { round(($span_west + ($index + 0.5) * $step) / 0.48) * 0.48 }]
+  place_pin -pin_name $name -layer [expr { $index % 2 ? "Metal4" : "Metal2" }] \
+    -location [list $x [ord::dbu_to_microns [$die yMax]]] \
+    -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]] -force_to_die_boundary
+  incr index
+}
+
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density 0.65
 estimate_parasitics -placement

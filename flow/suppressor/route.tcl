@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 read_stage 5_1_grt.odb
 set_propagated_clock [all_clocks]
 
+# Signals stay on Metal2 to TopMetal1. Global routing had TopMetal2 in its
+# range only to open TopMetal1 over the lanes.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -output_drc reports/route_drc.rpt -output_maze reports/maze.log \
   -droute_end_iter 64 -or_seed 42 -verbose 1
 

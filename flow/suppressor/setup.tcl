@@ -24,6 +24,16 @@ proc read_stage { odb } {
   read_sdc 1_synth.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
+
+  # Long vertical nets cross the lanes on TopMetal1, the only vertical layer
+  # that the lane leaves free. At the platform's lower-metal figures,
+  # repair buffered every net to a north lane or the north edge, and the
+  # legalizer put those 475 repeaters in the column channel, whose vertical
+  # tracks could not carry the 286 nets that cross the south lanes. Vertical
+  # signal wire is therefore estimated at the kit's TopMetal1 figures
+  # (0.021 ohm/sq, 1.64 um wide).
+  set_wire_rc -signal -h_resistance 2.07259E-03 -h_capacitance 1.73072E-04 \
+    -v_resistance 1.28E-05 -v_capacitance 1.11E-04
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
