@@ -171,12 +171,14 @@ present lane it is 32.64 um:
 
 rounded up to a site, 3,352.80 um. The band along the south edge is as tall
 as the frontend, its 25 um ring and 25 um of clearance (500 um, or more if
-the top-logic fence needs it). The rows of lanes follow, with a 37.8 um
-channel between them, and a 20 um margin at the north edge:
+the top-logic fence needs it). The rows of lanes follow, with a channel of
+at most 40 um between them, and a 20 um margin at the north edge:
 
 ``H = 502.74 + 2 x 2,237.76 + 37.8 + 20 = 5,036.06 um``
 
-rounded up to a row, 5,038.74 um, a ratio of 1.503. This is 16.9 mm2
+rounded up to a row, 5,038.74 um, a ratio of 1.503. The north lanes stand on
+the 0.42 um track grid rather than on a row, which makes the channel between
+the rows 39.9 um and gave the global route room at the north lanes' pins. This is 16.9 mm2
 against the plan's 5.4 mm2 (1.90 x 2.85 mm), because the lane holds about
 five times the plan's cells.
 
@@ -200,7 +202,11 @@ Lanes and channels
 The lanes stand in R0 in two rows, lanes 0 and 1 to the south, with lane 0
 over the frontend. The nets to the north lanes cross the south lanes on
 TopMetal1 and drop to the north lanes' pins in the channel between the rows.
-The north-edge nets for the band come down the column channel.
+The north-edge nets for the band come down the column channel. The column
+channel carries a placement blockage over its whole length but keeps its
+rows, so that the grid's rails stay whole. Repeaters legalized into it had
+pinned their nets to its 32 um of vertical tracks, where they should cross
+the lanes on TopMetal1 (see the top's global-route run record).
 
 Top logic
 ~~~~~~~~~
@@ -212,9 +218,9 @@ flops, and its east end is trimmed to that area, since whole rows would move
 it in steps of about 4%. Tie cells join the fence's group with the cells that they tie, and so
 do the repair buffers that land inside it, because the legalizer otherwise
 finds no site for them. Port buffers and the other repair buffers go in the 20
-um strip under the south lanes or in the channels. Rows exist only in the band
-east of the ring, in the channel between the rows and in the column channel,
-so every cell of the top lies in one of them.
+um strip under the south lanes or in the channel between the rows. Rows exist
+only in the band east of the ring, in the channel between the rows and in the
+column channel, so every cell of the top lies in one of them.
 
 Pins
 ~~~~

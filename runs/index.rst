@@ -165,3 +165,21 @@ ten rounds where marked.
      - 0 (router); kit DRC and LVS clean
      - 1,883,102 cells and 252,446 of SRAM (sign-off)
      - :doc:`lane_route`
+   * - top, global-route floorplan changes, tree on the first routed lane's views
+     - global route
+     - -0.084 (after the tree)
+     - -0.319
+     - -1.177 (fast)
+     - 37 after 50 rounds (stage stops)
+     -
+     -
+     - :doc:`top_global_route`
+   * - lane, second route: SRAM read buffers, ties at their pins, clock splits, rebuffer chains removed
+     - detailed route (2 violations left at the 45th iteration)
+     - -0.548 (global route)
+     - -11.6
+     - +0.082
+     - 0
+     - 2 (router, not finished)
+     - 2,147,817
+     - :doc:`lane_route2`
