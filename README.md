@@ -71,6 +71,15 @@ in `runs/index.rst`; `build/` is not committed.
 | top routing and sign-off | `signoff` passes | not reached: global routing still overflows | |
 | flat timing across both levels | no negative slack | not run: needs the routed top | |
 
+## Known weaknesses
+
+- The lane's `scan_out` comes straight from the last flop of each chain, with no register next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends.
+- The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
+- The lane abstract merges its TopMetal1 straps into three blockages; the top reads a copy with that obstruction removed, made at its floorplan stage.
+- There is no post-route ECO step: the one tried on the first routed lane failed in detailed routing (see `runs/lane_route2.rst`).
+- `report_clock_skew` misreads the lane's skew (1.1 ns where the registers' arrivals spread by less), so the skew figures come from sign-off.
+- CI takes 39 minutes, against the 20 we aim at.
+
 ## Layout of the repository
 
 | folder | contents |
