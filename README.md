@@ -77,7 +77,7 @@ in `runs/index.rst`; `build/` is not committed.
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
 - The lane abstract merges its TopMetal1 straps into three blockages; the top reads a copy with that obstruction removed, made at its floorplan stage.
 - There is no post-route ECO step: the one tried on the first routed lane failed in detailed routing (see `runs/lane_route2.rst`).
-- `report_clock_skew` misreads the lane's skew (1.1 ns where the registers' arrivals spread by less), so the skew figures come from sign-off.
+- `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - CI takes 39 minutes, against the 20 we aim at.
 
 ## Layout of the repository
