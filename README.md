@@ -33,7 +33,7 @@ with its figure.
 ## Targets against results
 
 The lane's figures come from the flow and RTL of commit b768a14 (the lane
-from synthesis to its second route and sign-off), the top's from the flow
+from synthesis through its second global route and into detailed routing), the top's from the flow
 of commit 1b5a53a (the top to its global route, on the first routed lane's
 views), and the bench, coverage and mutant figures from a clean run of
 `.ci/run` at commit b768a14. Where a row names the first route, its figure
@@ -44,7 +44,7 @@ in `runs/index.rst`; `build/` is not committed.
 |---|---|---|---|
 | throughput (`bench_cycles_per_sample`) | at most 6 cycles a sample | 6, met | bench, `workload` run |
 | lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
-| bench | every run passes | 12 of 12 runs, 16 of 16 items at each level | `signoff --only lock,design,bench` |
+| bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.15%, met | `signoff --only coverage`, in `make test` |
 | mutants caught, all modules | at least 85% | lane 29 of 30, met; top 23 of 30 (77%), **missed** | `signoff --only mutants` |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, commit 61edd75 |
