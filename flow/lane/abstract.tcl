@@ -18,4 +18,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     [expr { [$die yMin] + $strip }]
 }
 
-write_abstract_lef lane.lef
+# No bloat: by default write_abstract_lef merges the TopMetal1 straps, and
+# the gaps between them, into three blockages over 85% of the lane, which
+# leaves the top no TopMetal1 tracks to cross it. With no bloat each strap
+# stands in the obstruction as drawn, and Metal1 to Metal5 stay covered by
+# the blockages above.
+write_abstract_lef -bloat_factor 0 lane.lef

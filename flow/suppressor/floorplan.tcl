@@ -5,33 +5,9 @@ source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
-# Lane abstract without its TopMetal1 obstruction. write_abstract_lef merges
-# the lane's TopMetal1 straps into three blockages over 85% of the lane,
-# which leaves the top about 84 TopMetal1 tracks across each lane instead of
-# the 430 or so between the straps, and global routing then overflows over
-# the lanes and in the column channel. The straps are the lane's only
-# TopMetal1 shapes and stand in the abstract as its supply pins, so we
-# read a copy with that one layer dropped from the obstruction.
-set source [open $lane_views/lane.lef]
-set abstract [open lane_abstract.lef w]
-set in_obstruction 0
-set dropped 0
-foreach line [split [read $source] \n] {
-  if { [regexp {^\s*OBS\s*$} $line] } {
-    set in_obstruction 1
-  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
-    set in_obstruction 0
-    set dropped 0
-  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
-    set dropped [expr { $layer == "TopMetal1" }]
-  }
-  if { !$dropped } {
-    puts $abstract $line
-  }
-}
-close $source
-close $abstract
-read_lef lane_abstract.lef
+# The lane's abstract holds its TopMetal1 straps as drawn, so the top
+# crosses the lane on TopMetal1 between them.
+read_lef $lane_views/lane.lef
 read_lef $frontend_views/frontend.lef
 read_verilog 1_synth.v
 link_design suppressor
@@ -72,7 +48,7 @@ set channel 40.0
 set row_height 3.78
 set site_width 0.48
 
-# Lane origins sit on a 9.12 um grid, where the Metal2 and TopMetal1 tracks
+# Lane origins sit on a 9.12 um grid, where the Metal1 to Metal5 x tracks
 # of the top and of the lane coincide, so the column channel comes out at
 # 40 um or a little less.
 set lane_grid 9.12
@@ -92,7 +68,7 @@ set die_width [snap_up [expr { $east_lane_x + $lane_width + $margin }] $site_wid
 # 20 um strip under the south lanes for their pin access and repeaters, and
 # stays clear of the ring.
 set utilization 0.57
-set placement_growth 1.04
+set placement_growth 1.10
 set ring_east [expr { $frontend_width + $keep_out }]
 set ring_north [expr { $frontend_height + $keep_out }]
 set region_x1 [snap_up $ring_east $site_width]
@@ -133,7 +109,10 @@ make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 at its width plus spacing (1.64 + 1.64 um): at the kit's 2.28 um
+# pitch the global router counted 44% more tracks than fit, and a detailed
+# route on that pitch ended with 179 TopMetal1 shorts.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Signals up to TopMetal1, TopMetal2 for power only
