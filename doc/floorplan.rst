@@ -144,6 +144,13 @@ counts the free tracks and asks for at least 60%.
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
+The abstract (``flow/lane/abstract.tcl``) blocks Metal1 to Metal5 over
+the whole lane, bar a 1 um strip along the pin span, and keeps each
+TopMetal1 strap as drawn: ``write_abstract_lef`` runs with no bloat, since
+by default it merged the straps and the gaps between them into three
+blockages over 85% of the lane and left the top no TopMetal1 track across
+it.
+
 The top is built against an abstract and a Liberty view of the routed
 lane at each corner, each view written in a session of its own. Views from
 a database with the clock tree keep the two clock tree path arcs, which
@@ -163,8 +170,8 @@ Die
 
 The die follows from the lane's size, and the lane's width was chosen for
 it (see `Core size`_). With a 20 um edge margin and the lanes' origins on a
-9.12 um grid, on which the Metal2 and TopMetal1 tracks of the top and of the
-lane coincide, the column channel comes out between 31 and 40 um. For the
+9.12 um grid, on which the x tracks of Metal1 to Metal5 of the top and of
+the lane coincide, the column channel comes out between 31 and 40 um. For the
 present lane it is 32.64 um:
 
 ``W = 27.36 + 1,636.32 + 32.64 + 1,636.32 + 20 = 3,352.64 um``
@@ -201,7 +208,10 @@ Lanes and channels
 
 The lanes stand in R0 in two rows, lanes 0 and 1 to the south, with lane 0
 over the frontend. The nets to the north lanes cross the south lanes on
-TopMetal1 and drop to the north lanes' pins in the channel between the rows.
+TopMetal1 and drop to the north lanes' pins in the channel between the rows. The
+top's TopMetal1 tracks lie at 3.28 um, the layer's width and spacing,
+rather than at the kit's 2.28 um pitch, on which the global router counted
+more tracks than fit and a detailed route ended with TopMetal1 shorts.
 The north-edge nets for the band come down the column channel. The column
 channel carries a placement blockage over its whole length but keeps its
 rows, so that the grid's rails stay whole. Repeaters legalized into it had
@@ -213,7 +223,7 @@ Top logic
 
 The top's own cells are fenced into an exclusive region in the band, from the
 east side of the ring to the east margin and up from the south margin. Its
-height gives 57% utilization for 1.04 times the synthesized area with scan
+height gives 57% utilization for 1.10 times the synthesized area with scan
 flops, and its east end is trimmed to that area, since whole rows would move
 it in steps of about 4%. Tie cells join the fence's group with the cells that they tie, and so
 do the repair buffers that land inside it, because the legalizer otherwise

@@ -2,7 +2,7 @@
 source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
 read_stage 3_place.odb
 
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 set_dont_use $dont_use
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -13,8 +13,9 @@ set group [$block findGroup top_logic]
 # could cross a lane (2D vertical capacity 0 over every lane gcell, and
 # TopMetal1 guides only in the column channel). TopMetal2 is therefore
 # in the range with all of its capacity taken away, which leaves it to the
-# grid.
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
+# grid. The clock trees stay on Metal5 and TopMetal1, as their wire is
+# estimated in the tree stage.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal5-TopMetal2
 
 # The top is mostly empty, and what congestion is left lies in the row
 # channel and over the lanes, where Metal5 and TopMetal1 carry most of it.
@@ -29,6 +30,11 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 set_global_routing_layer_adjustment TopMetal2 1.0
 
 pin_access
+# With the north pins spread (placement stage), five rounds leave no
+# overflow. Before that, 50 rounds left about a hundred gcells one track
+# over and had sent nets round detours of several millimetres on the lower
+# layers (1.38 pF on one net to lane 3, WNS -5.655 ns against -0.199 ns
+# after five rounds).
 global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -49,8 +55,14 @@ detailed_placement -max_displacement {2000 3000}
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
-# Antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas. Should the incremental route inside the repair stop
+# (GRT-0232, as it did while overflow was left), the new diodes are taken
+# out again and the repair after detailed routing carries it alone.
+set before [antenna_cells $block]
+if { [catch { repair_antennas -iterations 5 -ratio_margin 30 } message] } {
+  remove_new_antenna_cells $block $before
+  puts "Antenna repair at global route stopped: $message"
+}
 check_placement -verbose
 check_antennas -report_file reports/antenna_grt.rpt
 estimate_parasitics -global_routing

@@ -54,11 +54,15 @@ source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 # Pins follow the placed logic, within the edges and spans set at floorplan
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 
-# North-edge pins spread evenly over their 400 um span, in the order that
-# place_pins gave them. Their nets come down on TopMetal1 over the north
-# lanes, one track each between the straps, and place_pins had packed half
-# of them into the span's west 80 um, which global routing could not leave
-# through the 20 um margin.
+# North-edge pins. clk and pclk stand over the column channel, where their
+# trunks come down. The others are spread over two spans, over the west
+# part of lane 2 and over lane 3, each stopping 340 um short of the lane's
+# east edge, in the order that place_pins gave them. Their nets come down
+# on TopMetal1 over the lanes, one track each between the straps. Spread
+# over 400 um above the column channel, they met lane 2's pin nets and the
+# column channel's nets in one corner (x 1,400 to 1,700 um, y 2,400 to
+# 3,100 um), where the global route overflowed on all layers and the
+# detailed route left over 400 shorts, most of them on TopMetal1.
 set die [$block getDieArea]
 set north_pins {}
 foreach bterm [$block getBTerms] {
@@ -77,17 +81,52 @@ foreach inst [$block getInsts] {
     lappend lane_boxes [$inst getBBox]
   }
 }
-set west_column_right [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMax }]]
-set east_column_left [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMin }]]
-set span_west [expr { [ord::dbu_to_microns [expr { ($west_column_right + $east_column_left) / 2 }]] - 195.0 }]
-set step [expr { 390.0 / [llength $north_pins] }]
+set west_column_right [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMax }]]]
+set east_column_left [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMin }]]]
+set west_column_left [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMin }]]]
+set east_column_right [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMax }]]]
+set middle [expr { ($west_column_right + $east_column_left) / 2.0 }]
+set spans [list [list [expr { $west_column_left + 300.0 }] [expr { $west_column_right - 340.0 }]] \
+                [list [expr { $east_column_left + 40.0 }] [expr { $east_column_right - 340.0 }]]]
+set centre {clk pclk}
+set spread {}
+foreach pin $north_pins {
+  if { [lsearch -exact $centre [lindex $pin 1]] < 0 } {
+    lappend spread $pin
+  }
+}
+set span_length 0.0
+foreach span $spans {
+  set span_length [expr { $span_length + [lindex $span 1] - [lindex $span 0] }]
+}
+set step [expr { $span_length / [llength $spread] }]
+proc place_north_pin { pin x index die } {
+  lassign $pin x_old name width height
+  place_pin -pin_name $name -layer [expr { $index % 2 ? "Metal4" : "Metal2" }] \
+    -location [list [expr { round($x / 0.48) * 0.48 }] [ord::dbu_to_microns [$die yMax]]] \
+    -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]] -force_to_die_boundary
+}
 set index 0
 foreach pin $north_pins {
-  lassign $pin x name width height
-  set x [expr { round(($span_west + ($index + 0.5) * $step) / 0.48) * 0.48 }]
-  place_pin -pin_name $name -layer [expr { $index % 2 ? "Metal4" : "Metal2" }] \
-    -location [list $x [ord::dbu_to_microns [$die yMax]]] \
-    -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]] -force_to_die_boundary
+  set name [lindex $pin 1]
+  set position [lsearch -exact $centre $name]
+  if { $position >= 0 } {
+    place_north_pin $pin [expr { $middle + ($position - 0.5) * 10.0 }] $index $die
+    incr index
+  }
+}
+set position [expr { 0.5 * $step }]
+foreach pin $spread {
+  set offset $position
+  foreach span $spans {
+    lassign $span west east
+    if { $offset < $east - $west } {
+      break
+    }
+    set offset [expr { $offset - ($east - $west) }]
+  }
+  place_north_pin $pin [expr { $west + $offset }] $index $die
+  set position [expr { $position + $step }]
   incr index
 }
 

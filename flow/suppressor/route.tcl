@@ -10,10 +10,19 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -output_drc reports/route_drc.rpt -output_maze reports/maze.log \
   -droute_end_iter 64 -or_seed 42 -verbose 1
 
-# Antenna repair, then the changed nets again
+# Antenna repair, then the changed nets again. Its incremental global
+# route can stop on the overflow that the global route left (GRT-0232);
+# the diodes of a round that stopped are taken out again, and the routed
+# database stands as it was.
+set block [ord::get_db_block]
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
-  repair_antennas -ratio_margin 10
+  set before [antenna_cells $block]
+  if { [catch { repair_antennas -ratio_margin 10 } message] } {
+    remove_new_antenna_cells $block $before
+    puts "Antenna repair stopped after $rounds rounds: $message"
+    break
+  }
   detailed_route -output_drc reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
   incr rounds
 }

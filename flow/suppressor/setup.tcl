@@ -34,6 +34,15 @@ proc read_stage { odb } {
   # (0.021 ohm/sq, 1.64 um wide).
   set_wire_rc -signal -h_resistance 2.07259E-03 -h_capacitance 1.73072E-04 \
     -v_resistance 1.28E-05 -v_capacitance 1.11E-04
+
+  # The clock trees are routed on Metal5 across and TopMetal1 up and down
+  # (set_routing_layers -clock in the tree and routing stages), and
+  # estimated at those layers' figures. At the platform's clock figure
+  # (2.49 ohm/um, a lower metal) a 3.9 mm trunk took 2 ns and the builder
+  # balanced the rest against it: the top's registers sat 4.0 to 9.7 ns
+  # after the clk port.
+  set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 8.57431E-05 \
+    -v_resistance 1.28E-05 -v_capacitance 1.11E-04
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -49,6 +58,24 @@ proc join_fence { group } {
       if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
         $group addInst $inst
       }
+    }
+  }
+}
+
+# Antenna diodes, and taking out those that a stopped repair left behind
+proc antenna_cells { block } {
+  set names {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+proc remove_new_antenna_cells { block before } {
+  foreach name [antenna_cells $block] {
+    if { [lsearch -exact $before $name] < 0 } {
+      odb::dbInst_destroy [$block findInst $name]
     }
   }
 }
