@@ -58,6 +58,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
+# Inputs that the design does not read (interface document, APB3 slave)
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "registers are word-aligned, so byte address bits 1:0 are ignored; a transfer starts on apb_sel and ends on the slave's registered apb_ready, so apb_enable is not read"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

@@ -153,9 +153,13 @@ set core_y $core_margin_y
 set core_right [expr { $die_width - $core_margin_x }]
 set west_lane_right [expr { $west_lane_x + $lane_width }]
 set row_channel_y [expr { $band_top + $lane_height }]
+# The row that would meet a south lane's edge is left out on both sides of
+# the row channel's lanes: its rail, centred on the lane's edge, overlapped
+# the lane's Metal1 blockage (two shorts at sign-off).
+set rail_clearance 1.0
 set row_boxes [list \
-  [list $region_x1 $core_y $core_right $band_top] \
-  [list $core_x $row_channel_y $core_right $north_lane_y] \
+  [list $region_x1 $core_y $core_right [expr { $band_top - $rail_clearance }]] \
+  [list $core_x [expr { $row_channel_y + $rail_clearance }] $core_right $north_lane_y] \
   [list $west_lane_right $band_top $east_lane_x $row_channel_y] \
   [list $west_lane_right $north_lane_y $east_lane_x [expr { $north_lane_y + $lane_height }]]]
 foreach row [$block getRows] {

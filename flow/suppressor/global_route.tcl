@@ -40,15 +40,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global-route parasitics
-repair_design
+# Repair on global-route parasitics. Sign-off's extraction read up to 22%
+# more capacitance on long nets than these estimates (734 fF against a
+# 600 fF limit), and 0.11 ns less hold at the fast corner on lane outputs,
+# so repair keeps margins of 30% and 0.2 ns.
+repair_design -slew_margin 30 -cap_margin 30
 join_fence $group
 global_route -start_incremental
 detailed_placement -max_displacement {2000 3000}
 global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup_margin 0.05 -hold_margin 0.06 -skip_last_gasp
+repair_timing -setup_margin 0.2 -hold_margin 0.2 -skip_last_gasp
 join_fence $group
 global_route -start_incremental
 detailed_placement -max_displacement {2000 3000}

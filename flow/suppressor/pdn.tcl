@@ -65,6 +65,7 @@ set ring_east [expr { [$frontend_box xMax] + [ord::microns_to_dbu 25.0] }]
 set metal3 [[ord::get_db_tech] findLayer Metal3]
 set via3 [[ord::get_db_tech] findVia Via3_YX]
 set cut_pitch [ord::microns_to_dbu 1.0]
+set stub_boxes {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
@@ -96,6 +97,7 @@ foreach net_name {VDD VSS} {
           utl::error FLW 2 "No Metal4 $net_name strap east of the keep-out ring for the frontend pin at y [ord::dbu_to_microns $y1]"
         }
         odb::dbSBox_create $stub_wire $metal3 $x1 $y1 [$target xMax] $y2 STRIPE
+        lappend stub_boxes [list $net_name $x1 $y1 [$target xMax] $y2]
         set x [expr { ([$target xMin] + [$target xMax]) / 2 }]
         for {set y [expr { $y1 + $cut_pitch }]} {$y < $y2} {incr y $cut_pitch} {
           odb::dbSBox_create $stub_wire $via3 $x $y STRIPE
@@ -103,6 +105,25 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+}
+
+# A stub passes the other net's Metal4 straps, where the rails' via stacks
+# land on Metal2 and Metal3 (a VDD to VSS short at sign-off). Those stacks
+# inside a stub's span are taken out; the rails keep the stacks on the
+# other straps.
+foreach stub $stub_boxes {
+  lassign $stub net_name x1 y1 x2 y2
+  set other [$block findNet [expr { $net_name == "VDD" ? "VSS" : "VDD" }]]
+  set removed 0
+  foreach wire [$other getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "Frontend $net_name stub: $removed via stacks of [$other getName] taken out"
 }
 
 # AVDD and AVSS: layout pins on the frontend's own pins at the west edge
