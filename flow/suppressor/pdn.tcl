@@ -108,22 +108,29 @@ foreach net_name {VDD VSS} {
 }
 
 # A stub passes the other net's Metal4 straps, where the rails' via stacks
-# land on Metal2 and Metal3 (a VDD to VSS short at sign-off). Those stacks
-# inside a stub's span are taken out; the rails keep the stacks on the
-# other straps.
+# land on Metal2 and Metal3 (a VDD to VSS short at sign-off). The vias of
+# those stacks up to Metal4 inside a stub's span are taken out; the rails
+# keep the stacks on the other straps, and the straps their vias above.
 foreach stub $stub_boxes {
   lassign $stub net_name x1 y1 x2 y2
   set other [$block findNet [expr { $net_name == "VDD" ? "VSS" : "VDD" }]]
   set removed 0
   foreach wire [$other getSWires] {
     foreach box [$wire getWires] {
-      if { [$box isVia] && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+      if { ![$box isVia] || [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2 } {
+        continue
+      }
+      set via [$box getTechVia]
+      if { $via == "NULL" } {
+        set via [$box getBlockVia]
+      }
+      if { [lsearch {Metal1 Metal2 Metal3} [[$via getBottomLayer] getName]] >= 0 } {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
-  puts "Frontend $net_name stub: $removed via stacks of [$other getName] taken out"
+  puts "Frontend $net_name stub: $removed vias of [$other getName] taken out"
 }
 
 # AVDD and AVSS: layout pins on the frontend's own pins at the west edge
