@@ -206,10 +206,12 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        there go round the wall, up to 2 mm long, and repair on them moves
        other nets round it in turn.
      - serious
-     - Open. The lane routes with no global overflow, but setup misses by
-       0.93 ns at sign-off, and its worst endpoint is the one that global
-       routing showed on a net taken round the wall. The next floorplan leaves a routing
-       channel between the two SRAMs or moves one of them.
+     - Open. The lane routes with no global overflow. The first route missed
+       setup by 0.93 ns at sign-off on a net that global routing had taken
+       round the wall; the second route misses it by 1.05 ns on 20
+       endpoints in ``u_transform1``, behind a ``sg13g2_buf_1`` that drives
+       301 fF. The next floorplan leaves a routing channel between the two
+       SRAMs or moves one of them.
      - lane global route (run record); sign-off slack and routing
    * - 23
      - Clock insertion of 5.1 ns from the top's ``clk`` port to every
@@ -232,6 +234,6 @@ it. Bench runs are named by their ``+test=`` plusarg (see
      - moderate
      - Fixed for ``SCRATCH``, the only such register whose reset value the
        bench reads: its clock gate is enabled while its reset is asserted.
-       The top's bench passes; the netlist runs are to be repeated on the
-       next sign-off run of the lane.
+       The top's bench passes, and so do the gate-level runs of both
+       levels on their synthesized and routed netlists.
      - sign-off gatesim (two of the random starts)

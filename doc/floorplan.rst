@@ -199,7 +199,9 @@ TopMetal2. The east part of the ring is left open only in straight corridors
 on the layer of each east-face pin, 0.5 um beyond the pin on either side.
 The ring has no rows. The frontend's ``VDD`` and ``VSS`` pins on its east
 face are reached by straight Metal3 stubs through these corridors to the
-first Metal4 strap of their net east of the ring. ``AVDD`` and ``AVSS`` are
+first Metal4 strap of their net east of the ring. Where a stub passes a Metal4
+strap of the other net, the vias from the rails up to that strap are left
+out under the stub, since their Metal2 and Metal3 pads shorted it. ``AVDD`` and ``AVSS`` are
 layout pins on the frontend's own TopMetal2 pins at the west edge and stay
 separate nets.
 
@@ -230,15 +232,25 @@ do the repair buffers that land inside it, because the legalizer otherwise
 finds no site for them. Port buffers and the other repair buffers go in the 20
 um strip under the south lanes or in the channel between the rows. Rows exist
 only in the band east of the ring, in the channel between the rows and in the
-column channel, so every cell of the top lies in one of them.
+column channel, so every cell of the top lies in one of them. The row that
+would meet a south lane's edge is left out on both sides, since its rail,
+centred on that edge, overlapped the lane's Metal1 blockage.
 
 Pins
 ~~~~
 
 ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*`` and
-``test_mode`` lie on the north edge within 200 um of the column channel's
-centre line. The ``dm_*`` pins lie on the east edge beside the fence, next
-to their registers.
+``test_mode`` lie on the north edge. ``clk`` and ``pclk`` stand over the
+column channel, where their trunks come down. The others are spread evenly,
+in the order that ``place_pins`` gives them, over two spans: from 300 um
+east of lane 2's west edge to 340 um short of its east edge, and from 40 um
+east of lane 3's west edge to 340 um short of its east edge. Their nets come
+down on TopMetal1 over the lanes, clear of the lanes' pin spans. Spread
+over 400 um above the column channel, they had met lane 2's pin nets and
+the column channel's nets in one corner, where global routing overflowed
+and detailed routing left TopMetal1 shorts (see the top's route record).
+The ``dm_*`` pins lie on the east edge beside the fence, next to their
+registers.
 
 Power grid
 ~~~~~~~~~~

@@ -183,3 +183,48 @@ ten rounds where marked.
      - 2 (router, not finished)
      - 2,147,817
      - :doc:`lane_route2`
+   * - lane, second route again from the same global route; sign-off
+     - GDS
+     - -1.046 (sign-off, extracted)
+     - -4.09
+     - -0.023 (fast)
+     - 0
+     - 0 (router, 0 antenna); kit LVS clean, DRC DECKS_LANE_ROW
+     - 1,895,861 cells and 252,446 of SRAM (sign-off)
+     - :doc:`lane_route2`
+   * - top, straps as drawn, TopMetal1 at 3.28 um, clock on Metal5 and TopMetal1 (first routed lane's views)
+     - global route
+     - -5.655 (50 rounds), -0.199 (5 rounds)
+     -
+     -
+     - 102 (50 rounds), 535 (5 rounds)
+     - 441 after 4 iterations, 161 after 23 (trials)
+     -
+     - :doc:`top_route`
+   * - top, north pins spread (first routed lane's views)
+     - global route
+     - -0.360
+     - -0.360
+     - +0.061
+     - 0 after 5 rounds
+     -
+     -
+     - :doc:`top_route`
+   * - top, first full run on the second route's views (commit 3658836); sign-off
+     - GDS
+     - -0.094 (sign-off, extracted)
+     - -0.120
+     - -0.108 (fast)
+     - 0
+     - 0 (router, 0 antenna); 3 shorts at sign-off
+     -
+     - :doc:`top_route`
+   * - top, rows clear of the lanes, stub vias, repair margins (commit bf53959); sign-off
+     - GDS
+     - +0.020 (sign-off, extracted)
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0 (router, 0 antenna); DECKS_TOP_ROW
+     - 15,034,949 (global route, lanes included)
+     - :doc:`top_route`

@@ -64,12 +64,17 @@ iteration. The stages are not in the flow, and the lane has no ECO step.
 
 Detailed routing on 8 threads took 12 minutes for pin access and then came
 down from 60,083 violations to 2 within 20 iterations, where it stayed to
-the 45th, the last before this commit. The second route therefore has no
-database, GDS or sign-off yet, and the sign-off figures in the README and
-in ``signoff/pending`` remain the first route's. The global route already
-shows two fanout misses that sign-off will count: a repair buffer
-(``fanout44549``) drives 21 sinks and a clock buffer (``clkbuf_7_101_0_clk_regs``)
-9, both added by repair after the tree.
+the 45th; that run was stopped to land. Run again from the same global
+route (flow of commit b768a14, same seed), it reached no violation at the
+24th iteration. Antenna checking then found 63 pins on 57 nets over the
+limit; three rounds of diodes and detailed routing brought that to 6, 1
+and 0 (each round reruns pin access, about 12 minutes). The route stage
+took 8,257 s in all; DRC of the route: 0 router violations, 0 antenna
+violations.
+
+The two fanout misses that the global route showed (a repair buffer with
+21 sinks, a clock buffer with 9) were antenna diodes on their nets, which
+sign-off does not count as fanout, and they did not come back.
 
 .. list-table::
    :header-rows: 1
@@ -78,5 +83,63 @@ shows two fanout misses that sign-off will count: a repair buffer
      - router violations after each iteration
    * - first route
      - 61,920, 26,621, 24,313, 963, 150, 53, 25, 12, 12, 0
-   * - this run, to the 45th iteration
+   * - this run, stopped at the 45th iteration
      - 60,083, 25,344, ..., 1,358, 398, 253, ..., 122, 118, 109, ..., 26, 4, ..., 2
+   * - this run again
+     - 60,083, ..., 1,358, ..., 183, 138, 122, ..., 73, 69, ..., 4, 4, 4, ..., 0 (24th)
+
+Sign-off of the second route
+----------------------------
+
+``signoff run signoff/lane.toml`` in four groups (layout and timing, logic,
+gatesim, decks), on the routed lane of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first route (commit 61edd75)
+     - second route
+   * - setup, func/slow (ns)
+     - -0.927, 77 endpoints
+     - -1.046, 20 endpoints, TNS -4.09
+   * - hold, fast (ns)
+     - -0.047
+     - -0.023, 4 SRAM ``A_DIN`` pins
+   * - SRAM output load
+     - up to 609 fF against 64 fF
+     - passes
+   * - slew misses
+     - 73 at slow, up to 1.69 ns
+     - 7 at slow, up to 0.79 ns (``A_DIN`` of ``u_synthesis0``'s SRAM)
+   * - capacitance misses
+     -
+     - 1, 338 fF against 300 fF
+   * - clock fanout
+     - 8 gated roots at 16
+     - passes
+   * - clock-pin slew at typical (ps)
+     - 313.8 on 5 pins
+     - 191.6 on 25 pins
+   * - clock latency mean / skew at slow (ns)
+     - 2.81 / 0.77
+     - 2.82 / 0.67
+   * - gate-level bench (synthesized and routed netlists)
+     - 22 of 24, ``apb`` failing
+     - passes
+   * - power on the workload, IR drop
+     - 105.6 mW, 0.14%
+     - 104.6 mW, 0.21% (2.56 mV)
+   * - placed cells, utilization (sign-off's figure)
+     -
+     - 102,577, 59.2%
+
+The worst setup path now runs inside ``u_transform1``: a ``sg13g2_buf_1``
+from placement repair drives 301 fF at 1.9 ns of slew into
+``bin_x_i[7]``, and the path also carries a 0.67 ns hold delay cell on
+``engine_job_v``. Setup was -0.548 ns at global route and -1.046 ns
+extracted; the lane has no post-route ECO step to mend it.
+``scan_in[0]``, ``scan_out[1]`` and ``scan_out[2]`` meet logic with no
+buffer, which the electrical check now reports (``scan_out`` comes straight
+from the last flop of each chain). The scan flush passes on this netlist (4
+chains of 3,640 and 3,639 flops).
