@@ -50,8 +50,14 @@ proc part_of { name } {
 set sinks {}
 set other_clock 0
 set unclocked {}
+set frontend_name [get_full_name $frontends]
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  # The frontend's Liberty has registers, so its clock pin comes back here;
+  # it is counted once, below, with its internal 1.4 ns.
+  if { [get_full_name [get_cells -of_objects $pin]] eq $frontend_name } {
+    continue
+  }
   set found [arrivals $pin]
   if { ![dict exists $found clk] } {
     if { [dict size $found] > 0 } {
