@@ -219,10 +219,12 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        takes 2.3 ns at the slow corner over its 1.6 x 2.2 mm, and the top's trunk
        across the 3.4 x 5.0 mm die adds more before the lanes' clock pins.
      - serious
-     - Open. The top's tree on the routed lane's views puts its registers
-       3.24 to 7.15 ns after the port. Both trees must be shortened: fewer balancing buffers in the
-       lane, and a buffered trunk of its own at the top that reaches the
-       lanes' clock pins early.
+     - Open. With the top's tree estimated and routed on Metal5 and
+       TopMetal1, flat insertion at the slow corner is 5.45 ns with 1.23 ns
+       of skew (it had been up to 9.7 ns); the fast corner passes. The
+       lanes' own trees take 2.3 ns and spread 0.7 ns, and lane 3's clock pin
+       comes 0.25 ns after the others. The lane's tree still needs fewer
+       balancing buffers and a smaller spread.
      - top clock tree (run record); ``scripts/flat_timing.py insertion``
    * - 24
      - A register behind a clock gate whose asynchronous reset comes from a

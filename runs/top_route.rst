@@ -148,3 +148,44 @@ in all), repairs at global route with 30% slew and capacitance margins and
 
 The lanes' inputs have no antenna data in the abstract, so sign-off's
 antenna check notes that it skipped them.
+
+Flat timing and clock insertion
+-------------------------------
+
+``make flat-timing`` and ``make clock-insertion`` read both levels' final
+netlists, with sign-off's SPEF of the top and of the lane on each lane
+instance, in OpenSTA, one mode and corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS, func / shift (ns)
+     - -1.051 / +4.804
+     - +2.857 / +6.402
+   * - hold WNS, func / shift (ns)
+     - +0.046 / +0.046
+     - -0.024 / -0.024
+   * - ``clk`` insertion, latest sink (ns)
+     - 5.452 (limit 5.1)
+     - 2.599
+   * - skew over all 59,001 sinks (ns)
+     - 1.227 (limit 0.8)
+     - 0.736
+   * - top's registers (752): earliest to latest (ns)
+     - 4.420 to 4.709
+     - 1.863 to 2.031
+   * - frontend, clock pin plus 1.4 ns (ns)
+     - 4.225
+     - 2.599
+   * - lanes' flops, mean (ns): lanes 0, 1, 2, 3
+     - 4.825, 4.900, 4.849, 5.094
+     - 2.047, 2.051, 2.053, 2.236
+
+The failing timing paths are the lane's own (the same endpoints and
+slack as the lane's sign-off); the paths between the levels pass. The
+first insertion run also counted the frontend's bare clock pin (2.825 ns)
+as a flop, since its Liberty has registers, which made the skew 2.627 ns;
+the check now counts that pin once, with its 1.4 ns.
