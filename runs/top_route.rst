@@ -184,8 +184,10 @@ instance, in OpenSTA, one mode and corner a session.
      - 4.825, 4.900, 4.849, 5.094
      - 2.047, 2.051, 2.053, 2.236
 
-The failing timing paths are the lane's own (the same endpoints and
-slack as the lane's sign-off); the paths between the levels pass. The
+The worst timing paths are the lane's own (the same endpoints and slack
+as the lane's sign-off). The report lists only the worst endpoints of
+each group, so the paths between the levels are judged by the top's
+sign-off on the lane's views, where they pass. The
 first insertion run also counted the frontend's bare clock pin (2.825 ns)
 as a flop, since its Liberty has registers, which made the skew 2.627 ns;
 the check now counts that pin once, with its 1.4 ns.

@@ -57,7 +57,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane: 7 SRAM-input slews up to 0.79 ns against 0.595, one net 338 fF against 300, three scan ports without a buffer, **missed**; top: 8 pins over capacitance at slow (worst 405.7 fF against 300 on a north-edge output's port buffer), **missed** | `signoff` timing runs |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | top: 112 ps, skew 0.32 ns, met; lane: skew 0.67 ns, but slew 191.6 ps on 25 pins, **missed** | `signoff` timing runs |
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.452 ns, skew 1.227 ns, **missed** (the lanes' own trees spread 0.70 ns, lane 3's pin arrives 0.25 ns after the others, the top's registers spread 0.29 ns); fast: 2.599 ns, skew 0.736 ns, met | `make clock-insertion` |
-| flat timing across both levels | no negative slack | setup -1.051 ns (func, slow) and hold -0.024 ns (fast), both on the lanes' own paths, the same as the lane's sign-off; the paths between the levels pass, **missed** | `make flat-timing` |
+| flat timing across both levels | no negative slack | setup -1.051 ns (func, slow) and hold -0.024 ns (fast), the worst paths are the lanes' own, the same as the lane's sign-off (the top's sign-off times the paths between the levels on the lane's views and passes them), **missed** | `make flat-timing` |
 | static IR drop | 2% top, 1% lane | top 1.52% (18.3 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
 | power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 104.6 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
