@@ -189,7 +189,7 @@ ten rounds where marked.
      - -4.09
      - -0.023 (fast)
      - 0
-     - 0 (router, 0 antenna); kit LVS clean, DRC DECKS_LANE_ROW
+     - 0 (router, 0 antenna); kit DRC and LVS clean
      - 1,895,861 cells and 252,446 of SRAM (sign-off)
      - :doc:`lane_route2`
    * - top, straps as drawn, TopMetal1 at 3.28 um, clock on Metal5 and TopMetal1 (first routed lane's views)

@@ -130,6 +130,9 @@ gatesim, decks), on the routed lane of this run:
    * - power on the workload, IR drop
      - 105.6 mW, 0.14%
      - 104.6 mW, 0.21% (2.56 mV)
+   * - DRC, LVS (kit decks; SRAMs as black boxes)
+     - clean, clean
+     - clean (density not checked; 90 minutes), clean (28 minutes)
    * - placed cells, utilization (sign-off's figure)
      -
      - 102,577, 59.2%

@@ -17,9 +17,12 @@ synthesis to GDS with the committed flow: the lane's second route with no
 router or antenna violation, the top's first route (four lanes and the
 frontend placeholder) likewise. The gate-level bench passes on both
 levels' synthesized and routed netlists, and the scan flush on both
-routed netlists. The top's sign-off passes timing (setup +0.020 ns, hold
-+0.007 ns), IR drop, routing, equivalence and crossings; it misses
-capacitance on the port buffers of north-edge outputs. The lane misses
+routed netlists, and the lane's DRC and LVS are clean. The top's
+sign-off passes timing (setup +0.020 ns, hold +0.007 ns), IR drop,
+routing, equivalence and crossings; it misses capacitance on the port
+buffers of north-edge outputs, and its LVS waits on the lane's own
+sign-off. Flat, the clock reaches its last register 5.45 ns after the port
+at the slow corner, against 5.1 ns, with 1.23 ns of skew. The lane misses
 setup by 1.05 ns on 20 endpoints, hold by 0.023 ns on 4 SRAM inputs, and a
 few slew, capacitance and clock-slew limits, and it is far larger than
 planned; the top misses its mutant bar. Every open item stands in
@@ -33,7 +36,7 @@ The lane's figures come from its second route, built with the lane flow
 and RTL of commit b768a14 (its views with the abstract of commit 1208d8b);
 the top's from the top flow of commit bf53959 on those views; sign-off
 figures from `signoff run` on those databases. The bench, coverage and
-mutant figures come from a clean run of `.ci/run` at commit b768a14. Runs
+mutant figures come from a clean run of `.ci/run` at commit 1489942. Runs
 are listed in `runs/index.rst`; `build/` is not committed.
 
 | target | limit | result | run |
@@ -61,7 +64,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 | static IR drop | 2% top, 1% lane | top 1.52% (18.3 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
 | power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 104.6 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: LVS passes, DECKS_LANE; top: DECKS_TOP | `signoff --only decks` |
+| DRC and LVS | clean | lane: DRC and LVS pass (the SRAMs black boxes; density not checked), met; top: DECKS_TOP | `signoff --only decks` |
 
 ## Known weaknesses
 
@@ -73,7 +76,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 - The top's tree spreads its own registers over about 1 ns (placement estimate), more than the 0.8 ns of skew allowed over the flat design.
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - The top's DRC decks need over 10 GB each; with three at once beside the lane's, the machine ran out of memory, so the top's decks run with two jobs.
-- CI takes 39 minutes, against the 20 we aim at.
+- CI takes 41 minutes, against the 20 we aim at.
 
 ## Layout of the repository
 
@@ -112,9 +115,10 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`.ci/run` took 39 minutes in a clean clone here (commit b768a14, 8
-threads and 12 jobs), of which 23 went to the mutants of both levels and 4
-to the bench and coverage, so it is well over the 20 minutes we aim at.
+`.ci/run` took 41 minutes in a clean clone here (commit 1489942, 8
+threads and 12 jobs, beside the top's DRC run), of which 24 went to the
+mutants of both levels and 4 to the bench and coverage, so it is well over
+the 20 minutes we aim at.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
