@@ -191,3 +191,18 @@ sign-off on the lane's views, where they pass. The
 first insertion run also counted the frontend's bare clock pin (2.825 ns)
 as a flop, since its Liberty has registers, which made the skew 2.627 ns;
 the check now counts that pin once, with its 1.4 ns.
+
+DRC and LVS
+-----------
+
+The first decks' run on the top's GDS, with three jobs beside the lane's
+decks, was stopped by the machine running out of memory: the kernel killed
+one KLayout DRC deck at about 10 GB. Run again with two jobs, LVS took 25
+minutes and passed 11 of its 12 items: it takes the lane macro as not
+shown clean until the lane passes a whole sign-off run of its own (or its
+SPICE netlist is given). ``AVDD`` and ``AVSS`` stay apart, and the
+frontend is a black box with no transistors drawn. Of the DRC, the well
+rules (46 minutes) and the front-end rules (60 minutes, up to 17.6 GB)
+found no violation; the back-end rules had run 8 times as long as the
+lane's at the same point and were not finished when this record was
+written.
