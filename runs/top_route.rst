@@ -200,8 +200,8 @@ decks, was stopped by the machine running out of memory: the kernel killed
 one KLayout DRC deck at about 10 GB. Run again with two jobs, LVS took 25
 minutes and passed 11 of its 12 items: it takes the lane macro as not
 shown clean until the lane passes a whole sign-off run of its own (or its
-SPICE netlist is given). ``AVDD`` and ``AVSS`` stay apart, and the
-frontend is a black box with no transistors drawn. Of the DRC, the well
+SPICE netlist is given). The frontend is a black box with no transistors
+drawn. Of the DRC, the well
 rules (46 minutes) and the front-end rules (60 minutes, up to 17.6 GB)
 found no violation; the back-end rules had run 8 times as long as the
 lane's at the same point and were not finished when this record was
