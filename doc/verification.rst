@@ -554,8 +554,10 @@ top the lanes' netlist is read as well, and the run fails if ``reg_sel`` or
 ``reg_write`` is ever 1.
 
 Both placed netlists passed (builds of 87 s for the lane and 162 s for the
-top), and so did the routed lane's netlist (``make scan-flush-lane``, 69
-s). A chain list with one flop missing and a netlist with one ``SCD`` tied
+top), and so did the routed netlists: the lane's first and second routes
+(``make scan-flush-lane``, 69 and 72 s) and the routed top with the
+routed lanes (``make scan-flush-suppressor``, 176 s), all 20 chains, with
+``reg_sel`` and ``reg_write`` held at 0. A chain list with one flop missing and a netlist with one ``SCD`` tied
 low each made the run fail. A top netlist whose ``reg_sel`` was taken from
 its flop ahead of the ``test_mode`` gate also failed, on an earlier version
 of the script that was not run again. The flush has no delays, so shift
@@ -657,9 +659,17 @@ net left out stops it on the annotation count. The insertion check passes
 with limits of 30 and 20 ns on the placed databases with estimated
 parasitics and fails on the specification's.
 
-Neither check has run on the routed design yet, because the top is not
-routed. On the placed databases with estimated parasitics both failed,
-because the top's tree there was far from balanced.
+On the placed databases with estimated parasitics both failed, because the
+top's tree there was far from balanced. On the routed netlists (the lane's
+second route, the top's first) with sign-off's SPEFs, the timing check
+fails on the lanes' own paths (setup -1.051 ns in ``func`` at slow, hold
+-0.024 ns at fast), the same endpoints and slack as the lane's sign-off,
+and the insertion check fails at slow with 5.452 ns and 1.227 ns of skew
+(2.599 ns and 0.736 ns at fast). Its first run there also counted the
+frontend's bare clock pin as a flop, since the frontend's Liberty has
+registers and ``all_registers`` returns its clock pin, which set the skew
+to 2.627 ns; the check now counts that pin once, with its 1.4 ns. The
+figures are in the top's route record.
 
 Not covered
 -----------
