@@ -73,7 +73,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 - There is no post-route ECO step: the one tried on the first routed lane failed in detailed routing (see `runs/lane_route2.rst`), so the lane's last setup and hold misses stand.
 - The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top, and the top puts no diodes beside them.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the capacitance misses at the top come from there.
-- The top's tree spreads its own registers over about 1 ns (placement estimate), more than the 0.8 ns of skew allowed over the flat design.
+- The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns.
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - The top's DRC decks need over 10 GB each; with three at once beside the lane's, the machine ran out of memory, so the top's decks run with two jobs.
 - CI takes 41 minutes, against the 20 we aim at.
