@@ -225,6 +225,6 @@ ten rounds where marked.
      - 0
      - +0.007 (fast)
      - 0
-     - 0 (router, 0 antenna); kit DRC: well and front-end rules clean, back-end not finished; LVS 11 of 12 (lane macro)
+     - 0 (router, 0 antenna); kit DRC errored (memory); its finished tables: 6 Via3 violations at the frontend stubs; LVS 11 of 12 (lane macro)
      - 15,034,949 (global route, lanes included)
      - :doc:`top_route`

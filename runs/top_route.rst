@@ -201,8 +201,13 @@ one KLayout DRC deck at about 10 GB. Run again with two jobs, LVS took 25
 minutes and passed 11 of its 12 items: it takes the lane macro as not
 shown clean until the lane passes a whole sign-off run of its own (or its
 SPICE netlist is given). The frontend is a black box with no transistors
-drawn. Of the DRC, the well
-rules (46 minutes) and the front-end rules (60 minutes, up to 17.6 GB)
-found no violation; the back-end rules had run 8 times as long as the
-lane's at the same point and were not finished when this record was
-written.
+drawn. The DRC run errored: the
+machine ran out of memory again and killed the kit's maximal deck at
+22.5 GB. The main deck's tables finished: the well rules (46 minutes) and
+the front-end rules (60 minutes, up to 17.6 GB) found no violation, and
+the back-end rules (49 minutes, 12.3 GB) found 3 ``V3.a`` and 3 ``V3.b``
+violations, all at the Via3 cuts of the frontend's ``VDD`` stubs (x 637.4
+and 662.6 um, where the stubs cross a ``VSS`` strap and land on their
+``VDD`` strap), and 20,480 ``metal1_pin_Offgrid`` markers, which the lane's
+tables do not have. Sign-off did not judge these tables, since its run
+had errored.

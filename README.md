@@ -64,7 +64,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 | static IR drop | 2% top, 1% lane | top 1.52% (18.3 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
 | power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 104.6 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: DRC and LVS pass (the SRAMs black boxes; density not checked), met; top: well and front-end rules clean, back-end rules not finished at this commit; LVS 11 of 12 items, the lane macro taken as not shown clean until the lane passes its own sign-off, **open** | `signoff --only decks` |
+| DRC and LVS | clean | lane: DRC and LVS pass (the SRAMs black boxes; density not checked), met; top: the DRC run errored (the machine's memory: the maximal deck killed at 22.5 GB), and its finished tables hold 6 Via3 violations at the frontend's VDD stubs and 20,480 `metal1_pin_Offgrid` markers; LVS 11 of 12 items, the lane macro taken as not shown clean until the lane passes its own sign-off, **open** | `signoff --only decks` |
 
 ## Known weaknesses
 
