@@ -75,7 +75,8 @@ are listed in `runs/index.rst`; `build/` is not committed.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the capacitance misses at the top come from there.
 - The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns.
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's DRC decks need over 10 GB each; with three at once beside the lane's, the machine ran out of memory, so the top's decks run with two jobs.
+- The top's DRC needs more memory than this machine had free: the kit's maximal deck was killed at 22.5 GB even with two jobs, beside the lane's decks and flat timing, so the top's DRC has no verdict; it needs a run on its own.
+- The frontend's `VDD` stubs leave Via3 cuts that break V3.a and V3.b (6 in the main deck's tables), where they cross a `VSS` strap and where they land on their own strap.
 - CI takes 41 minutes, against the 20 we aim at.
 
 ## Layout of the repository
