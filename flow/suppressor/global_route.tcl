@@ -29,6 +29,49 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_global_routing_layer_adjustment TopMetal2 1.0
 
+# Antenna diodes at the lanes' edges. The lane's abstract has no antenna
+# data, so neither the gates behind a lane's inputs nor the top's gates
+# on a lane's outputs are seen by the antenna check and repair. A diode
+# goes beside each lane input and beside each gate input that a lane
+# drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_sites {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "lane" } {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net == "NULL" || [$net isSpecial] || [[$term getMTerm] getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$term isInputSignal] } {
+      lappend diode_sites [list $net $term]
+    } elseif { [$term isOutputSignal] } {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+          lappend diode_sites [list $net $load]
+        }
+      }
+    }
+  }
+}
+set count 0
+foreach site $diode_sites {
+  lassign $site net term
+  set diode [odb::dbInst_create $block $diode_master "lane_diode_$count"]
+  [$diode findITerm A] connect $net
+  set box [$term getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  incr count
+}
+puts "Diodes at the lanes' edges: $count"
+global_connect
+join_fence $group
+detailed_placement -max_displacement {2000 3000}
+check_placement -verbose
+
 pin_access
 # With the north pins spread (placement stage), five rounds leave no
 # overflow. Before that, 50 rounds left about a hundred gcells one track

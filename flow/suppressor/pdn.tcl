@@ -66,6 +66,38 @@ set metal3 [[ord::get_db_tech] findLayer Metal3]
 set via3 [[ord::get_db_tech] findVia Via3_YX]
 set cut_pitch [ord::microns_to_dbu 1.0]
 set stub_boxes {}
+
+# The rails' own Via3 arrays on a strap stay, and a stub's cut keeps the
+# cut spacing (0.22 um) from them. Cuts laid over them at the plain pitch
+# overlapped or stood 10 nm apart (V3.a and V3.b at sign-off).
+set cut_keepout [ord::microns_to_dbu [expr { 0.095 + 0.22 }]]
+set rail_cuts {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getTechVia]
+      if { $via == "NULL" } {
+        set via [$box getBlockVia]
+      }
+      if { [[$via getBottomLayer] getName] == "Metal3" } {
+        lappend rail_cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc clear_of_rail_cuts { x y } {
+  foreach cut $::rail_cuts {
+    lassign $cut x1 y1 x2 y2
+    if { $x + $::cut_keepout > $x1 && $x - $::cut_keepout < $x2
+         && $y + $::cut_keepout > $y1 && $y - $::cut_keepout < $y2 } {
+      return 0
+    }
+  }
+  return 1
+}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
@@ -100,7 +132,9 @@ foreach net_name {VDD VSS} {
         lappend stub_boxes [list $net_name $x1 $y1 [$target xMax] $y2]
         set x [expr { ([$target xMin] + [$target xMax]) / 2 }]
         for {set y [expr { $y1 + $cut_pitch }]} {$y < $y2} {incr y $cut_pitch} {
-          odb::dbSBox_create $stub_wire $via3 $x $y STRIPE
+          if { [clear_of_rail_cuts $x $y] } {
+            odb::dbSBox_create $stub_wire $via3 $x $y STRIPE
+          }
         }
       }
     }

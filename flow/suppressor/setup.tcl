@@ -25,6 +25,15 @@ proc read_stage { odb } {
   unset_case_analysis [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
 
+  # Capacitance of the upper layers as extracted. Fitted over the 965 nets
+  # longer than 400 um of the first top route, extraction gives 0.212,
+  # 0.170 and 0.112 fF/um on Metal4, Metal5 and TopMetal1. The platform
+  # has 0.166 and 0.086 fF/um for the first two and nothing for TopMetal1,
+  # so repair left long north-edge nets up to 35% over their limit.
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 2.12E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.70E-04
+  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.12E-04
+
   # Long vertical nets cross the lanes on TopMetal1, the only vertical layer
   # that the lane leaves free. At the platform's lower-metal figures,
   # repair buffered every net to a north lane or the north edge, and the
@@ -41,7 +50,7 @@ proc read_stage { odb } {
   # (2.49 ohm/um, a lower metal) a 3.9 mm trunk took 2 ns and the builder
   # balanced the rest against it: the top's registers sat 4.0 to 9.7 ns
   # after the clk port.
-  set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 8.57431E-05 \
+  set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 1.70E-04 \
     -v_resistance 1.28E-05 -v_capacitance 1.11E-04
 }
 
