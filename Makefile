@@ -55,7 +55,7 @@ LANE_PARAMS ?=
 LANE_ORFS := $(LANE)/orfs/results/ihp-sg13g2/lane/base
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-views
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gpl: $(LANE)/3_1_place_gp.odb
@@ -63,6 +63,7 @@ lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_route.odb
+lane-eco: $(LANE)/5_3_eco.odb
 lane-final: $(LANE)/6_final.gds
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
@@ -145,6 +146,15 @@ $(LANE)/stamps/route: $(LANE)/5_2_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tc
 $(LANE)/5_route.odb: $(LANE)/stamps/route
 	$(call openroad_stage,lane,route.tcl,5_route)
 
+# Post-route ECO on extracted parasitics. It is not in the lane's chain:
+# its reroute lost more than its repair gained (runs/eco.rst).
+$(LANE)/stamps/eco: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco.tcl flow/eco_common.tcl \
+	  FORCE
+	$(stamp)
+
+$(LANE)/5_3_eco.odb: $(LANE)/stamps/eco
+	$(call openroad_stage,lane,eco.tcl,5_3_eco)
+
 $(LANE)/stamps/final: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
 	$(stamp)
 
@@ -192,7 +202,7 @@ BLACK_BOX_VIEWS = $(LANE)/lane.lef $(LANE)/lane_slow_1p08V_125C.lib $(LANE)/lane
                   $(FRONTEND_VIEWS)/frontend.lef \
                   $(FRONTEND_VIEWS)/frontend_slow_1p08V_125C.lib $(FRONTEND_VIEWS)/frontend_fast_1p32V_m40C.lib
 
-.PHONY: suppressor-synth suppressor-floorplan suppressor-place suppressor-cts suppressor-grt suppressor-route \
+.PHONY: suppressor-synth suppressor-floorplan suppressor-place suppressor-cts suppressor-grt suppressor-route suppressor-eco \
         suppressor-final
 suppressor-synth: $(TOP)/1_synth.v
 suppressor-floorplan: $(TOP)/2_floorplan.odb
@@ -200,6 +210,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
+suppressor-eco: $(TOP)/5_4_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -269,7 +280,22 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP)/1_synth.sdc flow/suppressor/setup
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call openroad_stage,suppressor,route.tcl,5_route)
 
-$(TOP)/stamps/final: $(TOP)/5_route.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
+# Post-route ECO on extracted parasitics
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco.tcl \
+	  flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(call openroad_stage,suppressor,eco.tcl,5_3_eco,ECO_ROUND=1)
+
+$(TOP)/stamps/eco2: $(TOP)/5_3_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco.tcl \
+	  flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_4_eco.odb: $(TOP)/stamps/eco2
+	$(call openroad_stage,suppressor,eco.tcl,5_4_eco,ECO_ROUND=2)
+
+$(TOP)/stamps/final: $(TOP)/5_4_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
