@@ -133,8 +133,10 @@ Runs
      - Sample word, Lane processing
    * - ``tone``
      - A tone at a band centre converges from unity below 0.1, and a band
-       pinned at a raised notch floor returns above 0.9.
-     - Gain update, Loop delay
+       pinned at a raised notch floor returns above 0.9. The ``clamp`` case
+       follows, with four full-scale blocks that drive the synthesis
+       transform's output past both 16-bit bounds.
+     - Gain update, Loop delay, Transform
    * - ``guard``
      - Back-to-back bursts with an 8-symbol and a 2-symbol guard.
      - Bursts at the update stage
@@ -394,7 +396,7 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
    obj_dir/Vsuppressor_tb +test=workload
 
 The twelve runs of the sign-off configuration took 22.1 s of simulation
-together when ``signoff run signoff/suppressor.toml --only lock,design,bench
+(before the ``clamp`` case was added to ``tone``) together when ``signoff run signoff/suppressor.toml --only lock,design,bench
 -j 3`` ran them three at a time, the longest ``reset_core`` with ``carry``
 as its fresh case (3.2 s) and ``carry`` (2.8 s).
 
@@ -432,15 +434,57 @@ burst-mark queue of the update stage that is pushed and popped in one cycle
 while it holds two marks.
 
 ``signoff run ... --only mutants`` catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic at the lane, and 23 of 30 and 17 of
-20 at the top, where 26 of 30 are needed, so the top's mutant bar is not
-met. The lane's two survivors and the top's ten are listed below with our
-reasoning, which was worked out from the RTL and is no proof. Ten of them
-change only the cycle in which something happens, within the lag and
-throughput limits, or nothing at all at legal input rates, so we count them
-as equivalent at the ports. Two can change an output, but only in
-conditions that the bench cannot set up (the ``sat16`` clamp of the band
-transform and the fetch started by a write to 0x49), and they stay open.
+modules and 19 of 20 in control logic at the lane, and 25 of 30 and 17 of
+20 at the top, where 26 of 30 are needed, so the top's mutant bar is still
+missed by one. The top's figures come from ``signoff run
+signoff/suppressor.toml --only mutants -j 3`` on the bench and cases of this
+document. Two checks were added for survivors of the earlier run, which
+caught 23 of 30:
+
+* The ``tone`` run plays a second case, ``clamp``, after ``tone``. Channel 6
+  has band 11 notched and committed by a QPSK burst under a tone, and then
+  four blocks of full-scale samples whose signs drive the real or the
+  imaginary part of the synthesis transform's output above 32767 or below
+  -32768, one block for each (specification, Transform, step 4). With one
+  band near the floor the transform's output reaches about +-38,450, well
+  past the bounds of Fixed-point shifts, which hold only for unity gains or
+  a tone. It catches the ``band_transform.sv:64`` mutant. Yosys puts that
+  mutant on the constant 0x7FFF of the upper clamp of ``result_q``, which
+  becomes 0xFFFF, although the mutant's text names the line of the lower
+  clamp.
+* After every scripted ``GAIN_SELECT`` fetch and its five reads, the data
+  runs write the lane-wide word 0x49 of the same lane (its low bits are
+  those of ``GAIN_SELECT``), wait 0 to 9 ``pclk`` cycles, fetch the same
+  band again and read the five words, which must equal those of
+  ``checks.apb`` (Lane registers: unlisted words ignore writes, and the
+  fetched copy changes only with a ``GAIN_SELECT`` write). The repeats stop
+  2000 cycles after the scripted fetch, inside the span in which the
+  generator keeps the word unchanged. While the lane's channels stream, a
+  stray fetch waits for a free gains-port slot, up to 32 cycles, so one of
+  the delays can land the real fetch between the stray fetch's grant and
+  its answer. The ``carry``
+  run, and ``reset_core`` with ``carry`` as its fresh case, catch the
+  ``lane_registers.sv:176`` mutant this way.
+
+Both checks were seen to fail on a copy of the RTL with the mutation made by
+hand: ``tone`` on a ``band_transform.sv`` whose ``result_q`` clamp returns
+0xFFFF (channel 6 output 1568 gives Q 1455 instead of 2047), and ``carry``
+on a ``lane_registers.sv`` without ``!lane_wide`` in the fetch request
+(``GAIN_WORKING_I`` of channel 2 band 13 reads 0x800 instead of 0x360 on
+the repeat 5 ``pclk`` cycles after the write to 0x49).
+
+The lane's two survivors and the top's eight are listed below with our
+reasoning, which was worked out from the RTL and is no proof. Five of the
+top's change only the cycle in which something happens or nothing at all,
+and three are in control logic. The specification gives no exact cycle
+count for the path from input to output, only the lag limit of Loop delay
+and the throughput, and the timing mutants stay well inside both. On a copy
+of the RTL with the ``analysis_bank.sv:198`` and ``synthesis_bank.sv:238``
+mutations and a simpler form of the ``gain_update.sv:495`` one in all four
+lanes, the ``lag`` run measured 253 cycles against 240 on the RTL, and
+``jitter`` passed. The exact ``gain_update.sv:495`` mutation alone gave
+240 cycles, ``cycles_per_sample`` 6.000 in ``workload``, and a pass in
+``jitter``.
 
 .. list-table::
    :header-rows: 1
@@ -454,37 +498,29 @@ transform and the fetch started by a write to 0x49), and they stay open.
        bit makes offsets 3 and 2 wait for more pair writes than they need,
        and offsets 1 and 0 then find every pair written anyway, so the pass
        reads the same words, up to two cycles later.
-   * - ``band_transform.sv:64``, the lower clamp of ``sat16`` at -65536
-       instead of -32768
-     - The forward transforms cannot leave 16 bits (the bounds under
-       Fixed-point shifts), and the synthesis transform exceeds them only
-       with band gains whose phases add the bands up, which the LMS loop
-       does not produce from any stimulus we can write.
    * - ``sram_64x64.sv:20``, ``A_REN`` held at 1 in the gains memory
-     - Writes then also drive the written word on ``A_DOUT``. The gains
-       logic takes read data only two cycles after a read that it issued,
-       and reads and writes alternate, so the written word is never taken.
-   * - ``lane_registers.sv:176``, ``lane_wide`` ignored in the fetch
-       request
-     - A write to 0x49 then starts a fetch that nothing captures, because
-       the handshake does not wait for it. It shows only if the next
-       ``GAIN_SELECT`` write reaches the lane in the two cycles between the
-       stray fetch's grant and its answer, which the bench cannot time
-       through the asynchronous crossing.
+     - Writes then also drive the written word on ``A_DOUT`` (the macro's
+       write-through). The gains logic takes read data only in the cycle
+       that follows a read it issued, and reads and writes alternate, so
+       the written word is never taken.
    * - ``gain_update.sv:495``, ``last_band_channel`` inverted
-     - The arbiter alternates between the two channels instead of finishing
-       one channel's block first. The channels use different words and
-       the order is free, so only the timing changes. The lag run measures
-       lane 0 alone, so the change in lane 2's lag was not measured.
+     - The register's output is inverted where it is read and where it
+       holds itself, so it toggles in every cycle without a band grant and
+       the arbiter no longer prefers the channel inside a block. The
+       channels use different words and the order is free, so only the
+       timing changes, and the lag stays at 240 cycles (above).
    * - ``gain_update.sv:419``, bit 1 of ``stage5_band`` held at 1 in
        ``band_busy``
-     - Bands leave the transform in the fixed order 0, 4, 8, 12, 1, ... 15,
-       and with that order neither the real nor the mutated comparison is
-       ever true, so ``band_busy`` never acts.
+     - Bands leave the transform in the fixed order 0, 4, 8, 12, 1, ... 15.
+       The mutated comparison is true only for a band ``k`` in stage 5 with
+       ``k + 2`` at the head of the same channel, which comes 8 bands later
+       in that order, while stage 5 holds a band granted 3 slots before. So
+       ``band_busy`` never acts, as in the RTL.
    * - ``synthesis_bank.sv:238``, bit 15 of ``~value_release`` inverted in
        ``values_free``
-     - Values 15 and 0 are released together by the last group, so the
-       mutated term only keeps ``values_free`` low for one more cycle.
+     - Values 15 and 0 are released together by the last group, and value
+       0 is present whenever value 15 is, so the mutated term only keeps
+       ``values_free`` low for one more cycle.
    * - ``ingress_channel.sv:175``, ``entry_distance`` without reset
      - An entry is read only while ``profile_count`` counts it, and every
        counted entry was written by its push after the reset.

@@ -615,6 +615,56 @@ def carry():
     return case
 
 
+def clamp():
+    case = Case("clamp", 21, "Channel 6: a tone at the centre of band 11 and a QPSK burst of 560 "
+                "symbols notch band 11 and commit it, while the other bands stay near unity. After "
+                "the burst the stream carries four blocks of full-scale samples whose signs drive "
+                "the real or the imaginary part of the synthesis transform's output above 32767 or "
+                "below -32768, one block for each, so the transform must clamp them "
+                "(specification, Transform, step 4).")
+    samples = 2000
+    channel = 6
+    stream = case.channel(channel, samples, 3)
+    stream.add_tone(sg.band_centre(11), 600, 0, 1400)
+    stream.add_burst(100, 560, sg.QPSK)
+    case.write(channel, lm.MU, 4)
+    case.profiles(channel)
+    case.report_gain(channel, 11)
+
+    # gains after the burst, which no later block changes
+    _, results = run_model(case, case.words(), sorted(case.pushes, key=lambda push: push[0]))
+    gains = results[channel].gains
+    gain = np.array([gains[b]["working_i"] + 1j * gains[b]["working_q"] for b in range(lm.BANDS)]) / lm.UNITY
+
+    # Four full-scale blocks whose windows do not overlap. Each takes the
+    # signs of the branch sums that push one part of V[1] furthest up or
+    # down, with V = F(G X) and X = F(u) / 16 taken without rounding.
+    analysis = lm.Channel().analysis
+    basis = np.eye(lm.BANDS)
+
+    def weights(part):
+        pick = (lambda value: value.imag) if part == "Q" else (lambda value: value.real)
+        real = [pick(np.fft.fft(gain * np.fft.fft(basis[q]) / 16)[1]) for q in range(lm.BANDS)]
+        imag = [pick(np.fft.fft(gain * np.fft.fft(1j * basis[q]) / 16)[1]) for q in range(lm.BANDS)]
+        return np.sign(real), np.sign(imag)
+
+    for part, direction, block in [("Q", 1, 190), ("Q", -1, 205), ("I", 1, 220), ("I", -1, 235)]:
+        real_sign, imag_sign = weights(part)
+        last = lm.BLOCK * block + lm.BLOCK - 1
+        for lag in range(len(analysis)):
+            tap_sign = 1 if analysis[lag] >= 0 else -1
+            real = direction * real_sign[lag % lm.BANDS] * tap_sign
+            imag = direction * imag_sign[lag % lm.BANDS] * tap_sign
+            stream.signal[last - lag] = (2047 if real > 0 else -2048) + 1j * (2047 if imag > 0 else -2048)
+        case.notes.append(f"Block {block} (samples {last - len(analysis) + 1} to {last}) drives V_{part}[1] "
+                          f"{'above 32767' if direction > 0 else 'below -32768'}.")
+
+    _, results = run_model(case, case.words(), sorted(case.pushes, key=lambda push: push[0]))
+    if results[channel].saturation.get("V", 0) != 4:
+        raise RuntimeError(f"clamp: V saturates {results[channel].saturation.get('V', 0)} times, not 4")
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -625,6 +675,7 @@ CASES = {
     "lag": lag,
     "jitter": jitter,
     "carry": carry,
+    "clamp": clamp,
 }
 
 

@@ -804,11 +804,80 @@ module suppressor_tb;
     stream_done = 1'b1;
   endtask
 
+  // Scripted access, or none once the script is stopped
+  task automatic script_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] rdata, output bit stopped);
+    bit slverr;
+    int waits;
+    bit aborted;
+    rdata = '0;
+    stopped = script_stop;
+    if (stopped) begin
+      return;
+    end
+    apb_acquire(SCRIPT);
+    stopped = script_stop;
+    if (!stopped) begin
+      apb_transfer(write, address, data, rdata, slverr, waits, aborted);
+      stopped = script_stop;
+    end
+    apb_release();
+    if (!stopped && (aborted || slverr)) begin
+      fail($sformatf("%s of 0x%03h got %s", write ? "write" : "read", address, aborted ? "no answer" : "slverr"));
+    end
+  endtask
+
+  // A write to the lane-wide word 0x49, whose low bits are those of
+  // GAIN_SELECT, must fetch nothing. After a scripted fetch we write that
+  // word and fetch the same band again, a growing number of pclk cycles
+  // later, so that a stray fetch waiting for the busy gains port would
+  // still be in flight when the real one reaches the lane. Every repeat
+  // must read the words that checks.apb gave. The generator keeps the word
+  // unchanged for 4000 cycles after the scripted fetch, and the repeats stop
+  // 2000 cycles after it and before they could delay the next scripted
+  // access by as much.
+  localparam int REFETCH_TRIES = 10;
+  localparam int REFETCH_SPAN_CYCLES = 2000;
+
+  task automatic refetch_after_lane_wide(input logic [11:0] select_address, input logic [3:0] band,
+                                         input int fetch_cycle, input int next_cycle,
+                                         input logic [31:0] expected [5]);
+    logic [11:0] lane_wide_address = {select_address[11:9], 9'h124};
+    logic [31:0] rdata;
+    bit stopped;
+    for (int attempt = 0; attempt < REFETCH_TRIES; attempt++) begin
+      if (stream_cycle() > fetch_cycle + REFETCH_SPAN_CYCLES || stream_cycle() > next_cycle + REFETCH_SPAN_CYCLES) begin
+        break;
+      end
+      script_access(1'b1, lane_wide_address, 32'(band + 4'(attempt % 15) + 4'd1), rdata, stopped);
+      repeat (attempt) @(posedge pclk);
+      if (!stopped) begin
+        script_access(1'b1, select_address, 32'(band), rdata, stopped);
+      end
+      for (int word_offset = 0; word_offset < 5 && !stopped; word_offset++) begin
+        script_access(1'b0, select_address + 12'(4 * (word_offset + 1)), '0, rdata, stopped);
+        if (!stopped && rdata !== expected[word_offset]) begin
+          fail($sformatf("0x%03h reads 0x%08h, expected 0x%08h, when band %0d is fetched again %0d pclk cycles after a write to lane word 0x49",
+                         select_address + 12'(4 * (word_offset + 1)), rdata, expected[word_offset], band, attempt));
+        end
+      end
+      if (stopped) begin
+        break;
+      end
+    end
+  endtask
+
   task automatic play_script();
     logic [31:0] rdata;
     bit slverr;
     int waits;
     bit aborted;
+    logic [11:0] select_address = '0;
+    logic [3:0] select_band = '0;
+    int select_cycle = 0;
+    logic [31:0] select_words [5];
+    bit [4:0] select_seen = '0;
+    int word_offset;
     script_done = 1'b0;
     for (int index = 0; index < script_cycle.size() && !script_stop; index++) begin
       while (!script_stop && stream_cycle() < int'(script_cycle[index])) begin
@@ -838,6 +907,26 @@ module suppressor_tb;
       if (script_check[index] && rdata !== script_data[index]) begin
         fail($sformatf("scripted read of 0x%03h at stream cycle %0d returned 0x%08h, expected 0x%08h",
                        script_address[index], script_cycle[index], rdata, script_data[index]));
+      end
+
+      // Gains word of a scripted fetch, then its repeats
+      word_offset = int'(script_address[index][8:2]) - int'(select_address[8:2]);
+      if (!script_check[index] && script_address[index][11] && script_address[index][8:2] < 7'h40 &&
+          script_address[index][6:2] == 5'(GAIN_SELECT)) begin
+        select_address = script_address[index];
+        select_band = script_data[index][3:0];
+        select_cycle = int'(script_cycle[index]);
+        select_seen = '0;
+      end else if (script_check[index] && select_address != '0 && script_address[index][11:9] == select_address[11:9] &&
+                   word_offset >= 1 && word_offset <= 5) begin
+        select_words[word_offset - 1] = script_data[index];
+        select_seen[word_offset - 1] = 1'b1;
+        if (&select_seen) begin
+          refetch_after_lane_wide(select_address, select_band, select_cycle,
+                                  index + 1 < script_cycle.size() ? int'(script_cycle[index + 1]) : select_cycle,
+                                  select_words);
+          select_address = '0;
+        end
       end
     end
     script_done = 1'b1;
@@ -1492,7 +1581,13 @@ module suppressor_tb;
         run_case("lag");
         report_lag();
       end
-      "tone", "guard", "profiles", "phase", "jitter", "carry", "smoke": begin
+      "tone": begin
+        reset_all();
+        run_case("tone");
+        reset_all();
+        run_case("clamp");
+      end
+      "guard", "profiles", "phase", "jitter", "carry", "smoke": begin
         reset_all();
         run_case(test);
       end
