@@ -307,6 +307,13 @@ FRONTEND_GDS := build/frontend/frontend.gds
 $(FRONTEND_GDS): views/frontend/draw_gds.py views/frontend/make_views.py
 	$${PYTHON_EXE:-python3} views/frontend/draw_gds.py $@
 
+# The frontend's views again from their generator, which sign-off compares
+# with the committed ones
+.PHONY: frontend-views
+frontend-views: build/frontend/frontend.lef
+build/frontend/frontend.lef: views/frontend/make_views.py
+	$${PYTHON_EXE:-python3} views/frontend/make_views.py build/frontend
+
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds $(FRONTEND_GDS)
 	mkdir -p $(TOP_ORFS) $(TOP)/orfs/logs/ihp-sg13g2/suppressor/base
 	cp $(TOP)/6_final.def $(TOP_ORFS)/6_final.def
@@ -419,7 +426,7 @@ clock-insertion: $(TOP)/6_final.odb $(LANE)/6_final.odb
 # Every step runs, and the target fails if any of them failed.
 # ---------------------------------------------------------------------------
 .PHONY: signoff
-signoff: lane-final lane-views suppressor-final check-floorplan
+signoff: lane-final lane-views suppressor-final frontend-views check-floorplan
 	status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j $(CI_JOBS) --out build/signoff/lane || status=1; \
 	$(SIGNOFF) run signoff/suppressor.toml -j $(CI_JOBS) --out build/signoff/suppressor || status=1; \

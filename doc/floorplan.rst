@@ -201,7 +201,9 @@ The ring has no rows. The frontend's ``VDD`` and ``VSS`` pins on its east
 face are reached by straight Metal3 stubs through these corridors to the
 first Metal4 strap of their net east of the ring. Where a stub passes a Metal4
 strap of the other net, the vias from the rails up to that strap are left
-out under the stub, since their Metal2 and Metal3 pads shorted it. ``AVDD`` and ``AVSS`` are
+out under the stub, since their Metal2 and Metal3 pads shorted it. On its
+own strap a stub drops through Via3 cuts at a 1 um pitch, each kept 0.22 um
+(the cut spacing) from the rails' own Via3 arrays there. ``AVDD`` and ``AVSS`` are
 layout pins on the frontend's own TopMetal2 pins at the west edge and stay
 separate nets.
 

@@ -228,3 +228,21 @@ ten rounds where marked.
      - 0 (router, 0 antenna); kit DRC errored (memory); its finished tables: 6 Via3 violations at the frontend stubs; LVS 11 of 12 (lane macro)
      - 15,034,949 (global route, lanes included)
      - :doc:`top_route`
+   * - lane, post-route ECO on the second route (scratch, not adopted)
+     - GDS database
+     - -0.814 (extracted, scaled)
+     - -16.076
+     - +0.026
+     -
+     - 0 (router, 0 antenna) after 28 iterations and 2 antenna rounds
+     -
+     - :doc:`eco`
+   * - top, Via3 clearance, fitted layer capacitance, lane-edge diodes, two ECO rounds (commit 33b989b); sign-off
+     - GDS
+     - +0.157 (sign-off, extracted)
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (router); 1 antenna net at sign-off; LVS passes; DRC not finished
+     - 15,038,332 (ECO, lanes included)
+     - :doc:`eco`
