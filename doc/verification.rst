@@ -592,7 +592,8 @@ top the lanes' netlist is read as well, and the run fails if ``reg_sel`` or
 Both placed netlists passed (builds of 87 s for the lane and 162 s for the
 top), and so did the routed netlists: the lane's first and second routes
 (``make scan-flush-lane``, 69 and 72 s) and the routed top with the
-routed lanes (``make scan-flush-suppressor``, 176 s), all 20 chains, with
+routed lanes (``make scan-flush-suppressor``, 176 s on the top's first
+route and 143 s on its third), all 20 chains, with
 ``reg_sel`` and ``reg_write`` held at 0. A chain list with one flop missing and a netlist with one ``SCD`` tied
 low each made the run fail. A top netlist whose ``reg_sel`` was taken from
 its flop ahead of the ``test_mode`` gate also failed, on an earlier version
@@ -701,11 +702,13 @@ second route, the top's first) with sign-off's SPEFs, the timing check
 fails on the lanes' own paths (setup -1.051 ns in ``func`` at slow, hold
 -0.024 ns at fast), the same endpoints and slack as the lane's sign-off,
 and the insertion check fails at slow with 5.452 ns and 1.227 ns of skew
-(2.599 ns and 0.736 ns at fast). Its first run there also counted the
+(2.599 ns and 0.736 ns at fast). On the top's third route the timing
+figures are unchanged and the insertion is 5.369 ns with 1.180 ns of skew
+at slow (2.587 ns and 0.758 ns at fast). Its first run on the routed netlists also counted the
 frontend's bare clock pin as a flop, since the frontend's Liberty has
 registers and ``all_registers`` returns its clock pin, which set the skew
 to 2.627 ns; the check now counts that pin once, with its 1.4 ns. The
-figures are in the top's route record.
+figures are in the top's route and ECO records.
 
 Not covered
 -----------

@@ -22,7 +22,8 @@ timing (setup +0.157 ns, hold +0.014 ns), clocks, IR drop, routing,
 equivalence, crossings and LVS; it leaves one repeater 53 fF over its
 capacitance limit and one net over the antenna rule, and its DRC decks
 have not finished on this route. Flat, the clock misses its insertion and
-skew limits at the slow corner, because of the lane's own tree. The lane
+skew limits at the slow corner (5.37 ns and 1.18 ns against 5.1 and 0.8),
+mostly because of the lane's own tree. The lane
 misses setup by 1.05 ns on 20 endpoints, hold by 0.023 ns on 4 SRAM
 inputs, and a few slew, capacitance and clock-slew limits, and it is far
 larger than planned; the ECO tried on it made it worse and is not used.
@@ -62,7 +63,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | top: setup +0.157 ns, hold +0.014 ns, met; lane: setup -1.046 ns at func/slow (20 endpoints), hold -0.023 ns at fast (4 SRAM `A_DIN` pins), **missed** | `signoff` timing runs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane: 7 SRAM-input slews up to 0.79 ns against 0.595, one net 338 fF against 300, three scan ports without a buffer, **missed**; top: one repeater on a north-edge net 653.2 fF against 600 at slow, **missed** | `signoff` timing runs |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | top: 115 ps, skew 0.32 ns, met; lane: skew 0.67 ns, but slew 191.6 ps on 25 pins, **missed** | `signoff` timing runs |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.452 ns, skew 1.227 ns, **missed** (the lanes' own trees spread 0.70 ns, lane 3's pin arrives 0.25 ns after the others, the top's registers spread 0.29 ns); fast: 2.599 ns, skew 0.736 ns, met | `make clock-insertion` |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.369 ns, skew 1.180 ns, **missed** (each lane's own tree spreads its registers over 0.70 ns, the north lanes' pins arrive 0.17 to 0.23 ns after lane 0's, and the frontend's registers, at its pin plus 1.4 ns, come 0.17 ns before the top's first); fast: 2.587 ns, skew 0.758 ns, met | `make clock-insertion` |
 | flat timing across both levels | no negative slack | setup -1.051 ns (func, slow) and hold -0.024 ns (fast), the worst paths are the lanes' own, the same as the lane's sign-off (the top's sign-off times the paths between the levels on the lane's views and passes them), **missed** | `make flat-timing` |
 | antenna, extracted database | no net over the rule | lane: pass; top: net2427 at a repeater's input, ratio 621.6 against 200 on Metal2, **missed** (the lane's inputs not checked: no antenna data in the abstract) | `signoff` antenna runs |
 | static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
