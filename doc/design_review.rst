@@ -239,3 +239,22 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        The top's bench passes, and so do the gate-level runs of both
        levels on their synthesized and routed netlists.
      - sign-off gatesim (two of the random starts)
+   * - 25
+     - The platform's wire settings give Metal5 0.086 fF/um and TopMetal1
+       none, where extraction reads 0.170 and 0.112 fF/um. Repair at global
+       route then left long north-edge nets up to 35% over their
+       capacitance limit at the top.
+     - moderate
+     - The top flow sets Metal4, Metal5 and TopMetal1 to the figures fitted
+       over the first top route's extraction, and its ECO repairs on
+       extraction. The lane flow still has the platform's figures.
+     - sign-off electrical, top's first route
+   * - 26
+     - The frontend's ``VDD`` stubs laid Via3 cuts at a 1 um pitch over
+       the rails' own Via3 arrays on the same strap, so cuts overlapped or
+       stood 10 nm apart.
+     - minor
+     - Stub cuts keep the cut spacing (0.22 um) from every rail cut. A
+       query of the cut positions finds no close pair; no DRC deck has run
+       on the new grid yet.
+     - sign-off DRC tables, top's first route
