@@ -38,9 +38,9 @@ The lane's figures come from its second route, built with the lane flow
 and RTL of commit b768a14 (its views with the abstract of commit 1208d8b);
 the top's from its third route, the top flow of commit 33b989b on those
 views; sign-off figures from `signoff run` on those databases. The bench
-and coverage figures come from a clean run of `.ci/run` at commit 1489942,
-the top's mutant figure from `signoff --only mutants` on the bench of
-commit 2a69630. Runs
+coverage and mutant figures come from a clean run of `.ci/run` at commit
+6c5953d (the top's mutants there: 25 of 30, as in a separate
+`signoff --only mutants` run on the bench of commit 2a69630). Runs
 are listed in `runs/index.rst`; `build/` is not committed.
 
 | target | limit | result | run |
@@ -84,7 +84,7 @@ are listed in `runs/index.rst`; `build/` is not committed.
 - The top's DRC has no verdict. On the first top route the kit's maximal deck was killed by the machine's memory at 22.5 GB; a second run, with only the decks group, took 3.1 hours for LVS beside the DRC decks. The third route (this one) has had no DRC run; its LVS passes.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays. A query of the cut positions shows the six pairs of the first route gone, but no DRC deck has run on the new grid.
 - The kit's SRAM layout carries 1,024 `metal1_pin_Offgrid` markers an instance (20,480 at the top); the lane's DRC leaves the SRAM out as a black box, so only the top's deck sees them.
-- CI takes about 41 minutes, against the 20 we aim at.
+- CI takes about 41 minutes (2,457 s at commit 6c5953d), against the 20 we aim at.
 
 ## Layout of the repository
 
@@ -123,10 +123,10 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`.ci/run` took 41 minutes in a clean clone here (commit 1489942, 8
-threads and 12 jobs, beside the top's DRC run), of which 24 went to the
-mutants of both levels and 4 to the bench and coverage, so it is well over
-the 20 minutes we aim at.
+`.ci/run` took 41 minutes in a clean clone here (commit 6c5953d, 2,457 s,
+8 threads and 12 jobs, beside the top's DRC run and flat checks), of which
+about 23 went to the mutants of both levels (the top's 998 s), so it is
+well over the 20 minutes we aim at.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
