@@ -41,6 +41,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_again.rpt
 estimate_parasitics -global_routing
 
+# Hold cells on the SRAM data inputs left 7 A_DIN pins over the SRAM's
+# 0.595 ns slew limit once routed, so slew is repaired after hold.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file reports/congestion_repair_slew.rpt
+estimate_parasitics -global_routing
+
 # Antennas on the changed nets
 unset_dont_touch [get_nets -of_objects $sram_outputs]
 repair_antennas -iterations 5 -ratio_margin 30

@@ -46,11 +46,7 @@ puts "Cells moved to SRAM pins: $moved"
 detailed_placement
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout. Repair works to a 0.75 ns slew, tighter
-# than Liberty's, because weak gates were left on long nets: one
-# sg13g2_a21oi_1 drove 400 um at 1.18 ns of slew and cost 1 ns on the
-# worst path, which repair_timing did not take up.
-set_max_transition 0.75 [current_design]
+# Slew, capacitance and fanout, to the bound that read_stage sets
 repair_design
 detailed_placement
 estimate_parasitics -placement

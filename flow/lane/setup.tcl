@@ -16,6 +16,21 @@ proc read_stage { odb } {
   read_sdc 1_synth.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
+
+  # Capacitance of the upper layers as the top level's first route
+  # extracted them (0.212 and 0.170 fF/um on Metal4 and Metal5; the
+  # platform has 0.166 and 0.086). The same rule-width wires run here, with
+  # denser neighbours. At the platform's figures a sg13g2_buf_1 was left on
+  # a net that the lane's second route extracted at 301 fF, 1.9 ns of slew
+  # on the worst path.
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 2.12E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.70E-04
+
+  # Repair works to a 0.75 ns slew at every stage, tighter than Liberty's.
+  # Weak gates were left on long nets: one sg13g2_a21oi_1 drove 400 um at
+  # 1.18 ns of slew at placement, and after placement, where this bound
+  # was not set, the worst path of the second route ended on 1.9 ns.
+  set_max_transition 0.75 [current_design]
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
