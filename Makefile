@@ -210,7 +210,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
-suppressor-eco: $(TOP)/5_4_eco.odb
+suppressor-eco: $(TOP)/5_5_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -295,7 +295,16 @@ $(TOP)/stamps/eco2: $(TOP)/5_3_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.
 $(TOP)/5_4_eco.odb: $(TOP)/stamps/eco2
 	$(call openroad_stage,suppressor,eco.tcl,5_4_eco,ECO_ROUND=2)
 
-$(TOP)/stamps/final: $(TOP)/5_4_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
+# Third round: nets that still break an antenna rule get repeaters, and
+# buffers near their capacitance limit the next size up
+$(TOP)/stamps/eco3: $(TOP)/5_4_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco3.tcl \
+	  flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_5_eco.odb: $(TOP)/stamps/eco3
+	$(call openroad_stage,suppressor,eco3.tcl,5_5_eco)
+
+$(TOP)/stamps/final: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

@@ -1,6 +1,8 @@
 # Sign-off of the top level, with four lanes and the frontend
 include = "signoff/suppressor.limits.toml"
 design = "signoff/designs/suppressor.json"
+# A die of 17 mm2: every tool's time-out doubled
+patience = 2
 
 [files]
 synth = "build/suppressor/1_synth.v"
@@ -14,6 +16,12 @@ sdc = ["flow/suppressor/constraints_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/suppressor/constraints_shift.sdc"]
+
+# The kit's main rules run on every pass; its extra (maximal) rules are left
+# out as a release of over 10,000 cells leaves them out. Run on the whole die
+# they took over three hours on one thread and once ran out of memory.
+[decks]
+extra_rules = false
 
 # Macros
 [[macro]]
