@@ -333,6 +333,12 @@ Test cases
      - 6400
      - 10, 4
      - both channels of lane 0 one cycle apart, every band updating
+   * - ``lanes``
+     - 11755
+     - 3840
+     - 40, 0
+     - the same two streams on every lane, lanes 0 and 2 two cycles apart,
+       then lanes 1 and 3
 
 Each folder holds ``README``, ``stream.hex``, ``setup.apb``, ``pushes.apb``,
 ``expected.hex`` and ``meta.txt``. Beside the counts, ``meta.txt`` gives each

@@ -109,6 +109,8 @@ run:
      - workload size and the rated input spacing of a lane (6 cycles)
    * - ``lag_limit_cycles``, ``lag_block_samples``, ``lag_channels``
      - must equal 288 and 8; channels whose lag is measured
+   * - ``same_latency_lanes``
+     - lanes whose every block must leave with lane 0's latency
 
 At the end of every case the bench also expects ``MERGE_OVERFLOW`` and
 every ``LANE_STATUS`` to read 0, and ``SAMPLE_COUNT`` of each channel to
@@ -153,7 +155,9 @@ Runs
      - Error ring
    * - ``lag``
      - Gain-update lag with both channels of lane 0 one cycle apart. Prints
-       ``FIGURE lag_cycles`` and fails above 288.
+       ``FIGURE lag_cycles`` and fails above 288. Then the ``lanes`` case,
+       the same traffic on every lane, holds each lane's block latency to
+       lane 0's and every channel's lag to 288.
      - Loop delay
    * - ``jitter``
      - All eight channels, each with its own random sample spacing of 12
@@ -396,7 +400,8 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
    obj_dir/Vsuppressor_tb +test=workload
 
 The twelve runs of the sign-off configuration took 22.1 s of simulation
-(before the ``clamp`` case was added to ``tone``) together when ``signoff run signoff/suppressor.toml --only lock,design,bench
+(before the ``clamp`` case was added to ``tone`` and the ``lanes`` case
+to ``lag``; with both, a run of the same command took 27.8 s) together when ``signoff run signoff/suppressor.toml --only lock,design,bench
 -j 3`` ran them three at a time, the longest ``reset_core`` with ``carry``
 as its fresh case (3.2 s) and ``carry`` (2.8 s).
 
@@ -434,12 +439,12 @@ burst-mark queue of the update stage that is pushed and popped in one cycle
 while it holds two marks.
 
 ``signoff run ... --only mutants`` catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic at the lane, and 25 of 30 and 17 of
-20 at the top, where 26 of 30 are needed, so the top's mutant bar is still
-missed by one. The top's figures come from ``signoff run
+modules and 19 of 20 in control logic at the lane, and 26 of 30 and 17 of
+20 at the top, where 26 of 30 and 14 of 20 are needed, so both levels meet
+their mutant bars. The top's figures come from ``signoff run
 signoff/suppressor.toml --only mutants -j 3`` on the bench and cases of this
-document. Two checks were added for survivors of the earlier run, which
-caught 23 of 30:
+document (1951 s). Three checks were added for survivors of earlier runs,
+which caught 23 and then 25 of 30:
 
 * The ``tone`` run plays a second case, ``clamp``, after ``tone``. Channel 6
   has band 11 notched and committed by a QPSK burst under a tone, and then
@@ -465,26 +470,48 @@ caught 23 of 30:
   its answer. The ``carry``
   run, and ``reset_core`` with ``carry`` as its fresh case, catch the
   ``lane_registers.sv:176`` mutant this way.
+* The ``lag`` run plays a second case, ``lanes``, after ``lag``. Every lane
+  gets the same two channel streams, with a lane's second channel 4 cycles
+  after its first, so that both close their blocks together as in Loop
+  delay. Lanes 0 and 2 run first, lane 2 two cycles after lane 0, and lanes
+  1 and 3 follow in the same way 6000 cycles later (11,755 stream cycles in
+  all). The four lanes are one design, so each block must leave every lane
+  with the latency it has on lane 0, counted as in the ``lag`` run from the
+  arrival of its last input to the departure of its first output. The
+  shifts are even because the gains port alternates read and write cycles
+  counted from reset, so an odd shift can move a lane's grants by a cycle.
+  Two lanes 2 cycles apart never meet at the merge, since a lane gives at
+  most one sample every 4 cycles (interface, Details at the ports). The
+  bench fails on the first block whose latency differs, and it also holds
+  the lag of every channel, not only lane 0's, to the 288 cycles of Loop
+  delay. On the RTL every block takes 94 cycles on the first channel of
+  each lane and 127 on the second, and the worst lag is 235 cycles. The
+  ``lag`` figure stays that of the ``lag`` case. This catches the
+  ``analysis_bank.sv:198`` mutant, which sits in lane 2 alone: channel 4's
+  blocks then take 135 cycles, and the lag there grows to 243 cycles, still
+  inside the limit, which is why no run saw it before.
 
-Both checks were seen to fail on a copy of the RTL with the mutation made by
+Each check was seen to fail on a copy of the RTL with the mutation made by
 hand: ``tone`` on a ``band_transform.sv`` whose ``result_q`` clamp returns
-0xFFFF (channel 6 output 1568 gives Q 1455 instead of 2047), and ``carry``
+0xFFFF (channel 6 output 1568 gives Q 1455 instead of 2047), ``carry``
 on a ``lane_registers.sv`` without ``!lane_wide`` in the fetch request
 (``GAIN_WORKING_I`` of channel 2 band 13 reads 0x800 instead of 0x360 on
-the repeat 5 ``pclk`` cycles after the write to 0x49).
+the repeat 5 ``pclk`` cycles after the write to 0x49), and ``lag`` on a
+copy whose ``u_lane2`` alone instantiates an ``analysis_bank`` with bit 1
+of ``read_offset`` inverted in the sample part of ``read_allowed`` ("block
+0 of channel 4 leaves 135 cycles after its last input, on channel 0 94
+cycles"). The ``lanes`` case passes on the RTL, and the bench's twelve runs
+took 27.8 s of simulation together in ``signoff run ... --only
+lock,design,bench,coverage -j 3``.
 
-The lane's two survivors and the top's eight are listed below with our
-reasoning, which was worked out from the RTL and is no proof. Five of the
-top's change only the cycle in which something happens or nothing at all,
-and three are in control logic. The specification gives no exact cycle
-count for the path from input to output, only the lag limit of Loop delay
-and the throughput, and the timing mutants stay well inside both. On a copy
-of the RTL with the ``analysis_bank.sv:198`` and ``synthesis_bank.sv:238``
-mutations and a simpler form of the ``gain_update.sv:495`` one in all four
-lanes, the ``lag`` run measured 253 cycles against 240 on the RTL, and
-``jitter`` passed. The exact ``gain_update.sv:495`` mutation alone gave
-240 cycles, ``cycles_per_sample`` 6.000 in ``workload``, and a pass in
-``jitter``.
+The lane's two survivors and the top's seven are listed below with our
+reasoning, which was worked out from the RTL and is no proof. Of the top's
+four over all modules, three change nothing at the ports and one changes
+only a cycle that the design absorbs before the ports. Three are in control
+logic. The specification gives no exact cycle count for the path from input
+to output, only the lag limit of Loop delay and the throughput. The exact
+``gain_update.sv:495`` mutation gave a lag of 240 cycles, as the RTL,
+``cycles_per_sample`` 6.000 in ``workload``, and a pass in ``jitter``.
 
 .. list-table::
    :header-rows: 1
@@ -492,23 +519,22 @@ lanes, the ``lag`` run measured 253 cycles against 240 on the RTL, and
 
    * - mutant
      - why no run fails
-   * - ``analysis_bank.sv:198``, bit 1 of ``read_offset`` inverted in the
-       read interlock
-     - A pass reads offsets 3, 2, 1, 0 last and in that order. The inverted
-       bit makes offsets 3 and 2 wait for more pair writes than they need,
-       and offsets 1 and 0 then find every pair written anyway, so the pass
-       reads the same words, up to two cycles later.
    * - ``sram_64x64.sv:20``, ``A_REN`` held at 1 in the gains memory
      - Writes then also drive the written word on ``A_DOUT`` (the macro's
-       write-through). The gains logic takes read data only in the cycle
-       that follows a read it issued, and reads and writes alternate, so
-       the written word is never taken.
+       write-through). The gains logic issues reads only in the cycles in
+       which its arbiter decides (``slot_odd``), so their words reach
+       ``read_data`` two cycles later, in the other parity, where stage 2
+       takes them. A write is issued in a cycle without a read, so its
+       word would reach ``read_data`` in a cycle that stage 2 never reads.
    * - ``gain_update.sv:495``, ``last_band_channel`` inverted
      - The register's output is inverted where it is read and where it
-       holds itself, so it toggles in every cycle without a band grant and
-       the arbiter no longer prefers the channel inside a block. The
-       channels use different words and the order is free, so only the
-       timing changes, and the lag stays at 240 cycles (above).
+       holds itself, so it toggles in every cycle without a band grant. The
+       arbiter reads it only in deciding cycles, which come every other
+       cycle, and between two of them it toggles once after a grant or
+       twice without one. So in every deciding cycle it reads the channel
+       granted last, as in the RTL. Out of reset it holds 0 and reads 1,
+       and the first deciding cycle follows one toggle, so it reads 0 there
+       too.
    * - ``gain_update.sv:419``, bit 1 of ``stage5_band`` held at 1 in
        ``band_busy``
      - Bands leave the transform in the fixed order 0, 4, 8, 12, 1, ... 15.
@@ -520,7 +546,17 @@ lanes, the ``lag`` run measured 253 cycles against 240 on the RTL, and
        ``values_free``
      - Values 15 and 0 are released together by the last group, and value
        0 is present whenever value 15 is, so the mutated term only keeps
-       ``values_free`` low for one more cycle.
+       ``values_free`` low for one more cycle. At a fixed input spacing no
+       ``V`` transform was seen to wait for ``values_free`` (``workload``,
+       ``carry``, and scratch ``lanes`` cases with a lane's channels 1, 4 to
+       9 and 11 cycles apart), while in ``jitter`` some wait 34 to 124
+       cycles a channel. A scratch case with ``jitter``'s kind of arrivals,
+       1500 samples a channel and the same traffic on every lane as in
+       ``lanes`` (its bursts without profiles, so without adaptation), made
+       such waits (64 and 38 cycles on a lane's two channels). On a copy
+       whose ``u_lane1`` alone carried the mutation, each of lane 1's 2,992
+       outputs left with the same latency as on lane 0, so that cycle is
+       absorbed before the ports.
    * - ``ingress_channel.sv:175``, ``entry_distance`` without reset
      - An entry is read only while ``profile_count`` counts it, and every
        counted entry was written by its push after the reset.

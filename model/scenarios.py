@@ -665,6 +665,39 @@ def clamp():
     return case
 
 
+def lanes():
+    case = Case("lanes", 22, "The same traffic on every lane: channel 2k carries stream A and channel "
+                "2k + 1 stream B, the second channel of a lane 4 cycles after the first, so both "
+                "close their blocks together. Lanes 0 and 2 run first, lane 2 two cycles after lane "
+                "0, and lanes 1 and 3 then run the same way once the first two have drained. The "
+                "gains port of a lane alternates read and write cycles counted from reset, so only "
+                "shifts by an even number of cycles keep a lane's schedule, and two lanes 2 cycles "
+                "apart never meet at the merge, since a lane gives at most one sample every 4 "
+                "cycles. The bench holds every block's latency on every lane to lane 0's, and "
+                "measures the lag on every channel. Tones keep every band updating.")
+    samples = 480
+    second_pair = 6000
+    plans = ([(sg.QPSK, 90), (sg.QAM16, 90)], [(sg.QAM16, 90), (sg.QPSK, 90)])
+    streams = []
+    for index, band in enumerate((4, 12)):
+        stream = sg.ChannelStream(samples, case.rng)
+        sg.burst_train(stream, plans[index], 30 + 3 * index, samples - 5, gap=30, start_spacing=230,
+                       phases=(index, 1 - index))
+        stream.add_tone(sg.band_centre(band), 600)
+        streams.append(stream)
+    for lane, start in ((0, 0), (2, 2), (1, second_pair), (3, second_pair + 2)):
+        for index, stream in enumerate(streams):
+            channel = 2 * lane + index
+            case.streams[channel] = (stream, start + 4 * index)
+            case.write(channel, lm.MU, 4)
+            case.profiles(channel)
+    case.meta["lag_limit_cycles"] = LAG_LIMIT_CYCLES
+    case.meta["lag_block_samples"] = lm.BLOCK
+    case.meta["lag_channels"] = ",".join(str(channel) for channel in range(top.CHANNELS))
+    case.meta["same_latency_lanes"] = "1,2,3"
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -676,6 +709,7 @@ CASES = {
     "jitter": jitter,
     "carry": carry,
     "clamp": clamp,
+    "lanes": lanes,
 }
 
 

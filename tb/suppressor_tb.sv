@@ -433,7 +433,7 @@ module suppressor_tb;
     string rest;
     if (key == "stream_cycles" || key == "drain_cycles" || key == "samples_per_channel" ||
         key == "lane_sample_spacing" || key == "lag_limit_cycles" || key == "lag_block_samples" ||
-        key == "lag_channels") begin
+        key == "lag_channels" || key == "same_latency_lanes") begin
       return 1'b1;
     end
     if (key_channel(key, "outputs_ch", channel, rest) && rest == "") begin
@@ -1166,7 +1166,7 @@ module suppressor_tb;
 
   // Lag from the arrival of a block's last sample N_m to the departure of
   // output N_m, the first of that block, on the lag case's channels
-  task automatic report_lag();
+  task automatic report_lag(input bit figure);
     logic [63:0] value;
     int worst = -1;
     int worst_channel = 0;
@@ -1213,9 +1213,49 @@ module suppressor_tb;
     lag = (8 * LOOP_DELAY_BLOCKS - BANK_DELAY) * SAMPLE_SPACING + worst;
     $display("block %0d of channel %0d: %0d cycles from its last input to its first output", worst_block,
              worst_channel, worst);
-    $display("FIGURE lag_cycles %0d", lag);
+    if (figure) begin
+      $display("FIGURE lag_cycles %0d", lag);
+    end else begin
+      $display("case %s: gain-update lag of %0d cycles", case_name, lag);
+    end
     if (lag > LAG_LIMIT_CYCLES) begin
       fail($sformatf("gain-update lag of %0d cycles exceeds %0d", lag, LAG_LIMIT_CYCLES));
+    end
+  endtask
+
+  // The lanes are one design, so a lane that gets lane 0's traffic shifted
+  // by an even number of cycles must give every block with the same latency.
+  // An odd shift is not enough, because the gains port alternates read and
+  // write cycles counted from reset.
+  task automatic check_lane_latency();
+    int lane;
+    int blocks;
+    int reference;
+    int latency;
+    if (!meta.exists("same_latency_lanes")) begin
+      fail($sformatf("meta.txt of %s names no lanes to compare", case_name));
+    end
+    for (int index = 0; index < meta["same_latency_lanes"].len(); index += 2) begin
+      lane = meta["same_latency_lanes"].getc(index) - 8'h30;
+      if (lane < 1 || lane > 3 || (index + 1 < meta["same_latency_lanes"].len() &&
+                                   meta["same_latency_lanes"].getc(index + 1) != ",")) begin
+        fail({"same_latency_lanes cannot be parsed: ", meta["same_latency_lanes"]});
+      end
+      for (int side = 0; side < 2; side++) begin
+        blocks = output_count[side] / 8;
+        if (blocks == 0 || blocks > MAX_BLOCKS || output_count[2 * lane + side] / 8 != blocks) begin
+          fail($sformatf("channels %0d and %0d have no equal number of blocks to compare", side, 2 * lane + side));
+        end
+        for (int block = 0; block < blocks; block++) begin
+          reference = int'(block_output[side][block]) - int'(block_arrival[side][block]);
+          latency = int'(block_output[2 * lane + side][block]) - int'(block_arrival[2 * lane + side][block]);
+          if (latency != reference) begin
+            fail($sformatf("block %0d of channel %0d leaves %0d cycles after its last input, on channel %0d %0d cycles",
+                           block, 2 * lane + side, latency, side, reference));
+          end
+        end
+      end
+      $display("case %s: lane %0d gives every block with lane 0's latency", case_name, lane);
     end
   endtask
 
@@ -1579,7 +1619,11 @@ module suppressor_tb;
       "lag": begin
         reset_all();
         run_case("lag");
-        report_lag();
+        report_lag(1'b1);
+        reset_all();
+        run_case("lanes");
+        report_lag(1'b0);
+        check_lane_latency();
       end
       "tone": begin
         reset_all();
