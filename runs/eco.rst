@@ -176,6 +176,66 @@ repeater's input, a ratio of 621.6 against 200).
    PASS  clocks       16 of 16 items passed
    PASS  ir           4 of 4 items passed
 
+Third round
+-----------
+
+The two misses left after the second round came from the east channel,
+where about twenty repeater nets run 2.25 mm north from the south edge with
+no rows between them. ``net2427`` reached the input of its next repeater
+straight down a Metal2 run, and the diode beside that input was joined to
+the net on Metal3, so at the Metal2 step the gate still saw the whole run.
+``place2444`` (a ``sg13g2_buf_2``) drove one of those nets at 653 fF.
+
+The third round (``flow/suppressor/eco3.tcl``, a session of its own) gives
+each gate that still breaks an antenna rule a ``sg13g2_buf_4`` 50 um beside
+it, which takes the gate and its diodes, and makes every buffer over three
+quarters of its own capacitance limit the next size up. Three other
+treatments of ``net2427`` were tried in scratch runs from the same database
+and left it at a ratio of 621.7: repeaters spaced along the line from
+driver to gate (the legalizer put them at the two ends of the channel,
+which has no rows), the net routed again from scratch, and a second diode
+one row below the gate (the legalizer moved it 5 um east, and the router
+joined it on Metal3 again). A first margin of 10% left two neighbouring
+``sg13g2_buf_2`` at 630 and 640 fF after their nets were routed again, up
+from under 540 fF, so the round takes a quarter. It upsized ten
+``sg13g2_buf_2`` (0.47 to 0.65 pF), needed no setup repair, and added
+three hold buffers to reach its 0.03 ns hold margin. The run
+(4 threads, 740 s) gave the same figures in the flow as in the scratch run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, extracted and scaled
+     - after round 2
+     - after round 3
+   * - setup WNS (ns)
+     - +0.157
+     - +0.128
+   * - worst hold (ns)
+     - +0.014
+     - +0.036
+   * - pins over their capacitance limit
+     - 1
+     - 0
+   * - nets over an antenna rule
+     - 1
+     - 0
+
+``signoff run`` on the result (top flow of commit dd4a3bb, all groups but
+the DRC and the mutants) passes 26 groups. Antenna and electrical now pass,
+so their pending rows are gone; levels and record stay open.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           4 of 4 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: ... power_mw=23.939 period_ns=7.2727 setup_slack_ns=0.12817 hold_slack_ns=0.035722
+
+The flow's own fanout report flags ``place2790`` with 9 loads against 8, of
+which five are diodes. Sign-off does not count diodes and passes it.
+
 DRC markers in the SRAMs
 ------------------------
 
@@ -186,8 +246,7 @@ SRAM layout, which the lane's own DRC leaves out as a black box.
 Not run
 -------
 
-The top's DRC decks on this route had not finished when this record was
-written; a decks run on the first route's GDS was stopped after its LVS
-(3.1 hours, beside the DRC decks) to start them. The lane was not signed
-off again, since its database is unchanged. The mutants group was left to
-CI.
+The DRC decks on the third round's GDS had not ended when this record was
+written (see the README for the parts that had). The lane's sign-off on
+its second route was not run again; the lane's third route has its own
+record. The top's mutants group ran on the bench separately.

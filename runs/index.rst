@@ -246,3 +246,21 @@ ten rounds where marked.
      - 0 (router); 1 antenna net at sign-off; LVS passes; DRC not finished
      - 15,038,332 (ECO, lanes included)
      - :doc:`eco`
+   * - top, third ECO round: a repeater beside the last antenna gate, buffers over three quarters of their limit upsized (commit dd4a3bb); sign-off
+     - GDS
+     - +0.128 (sign-off, extracted)
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0 (router, 0 antenna); LVS passes; DRC see the record
+     - 15,038,516 (ECO, lanes included)
+     - :doc:`eco`
+   * - lane, third route: upper-layer capacitance as extracted at the top, 0.75 ns slew bound at every stage, slew repair after hold (commit 9886208); sign-off
+     - GDS
+     - -0.148 (sign-off, extracted)
+     - -0.254
+     - -0.050 (fast)
+     - 0
+     - 0 (router, 0 antenna) after 17 iterations and 3 antenna rounds
+     - 2,153,175 (global route, SRAMs included)
+     - :doc:`lane_route3`

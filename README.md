@@ -13,35 +13,36 @@ register block with its bridge to the frontend's register port.
 RTL, the reference model and the testbench are complete, the bench passes
 and coverage is above its limit at both levels, and CI runs coverage. The
 RTL is frozen (see the specification, RTL freeze). Both levels go from
-synthesis to GDS with the committed flow: the lane's second route, and the
-top's third route (four lanes and the frontend placeholder), which now
-ends in two post-route ECO rounds on extracted parasitics. The gate-level
-bench passes on both levels' netlists, the scan flush on both routed
-netlists, and the lane's DRC and LVS are clean. The top's sign-off passes
-timing (setup +0.157 ns, hold +0.014 ns), clocks, IR drop, routing,
-equivalence, crossings and LVS; it leaves one repeater 53 fF over its
-capacitance limit and one net over the antenna rule, and its DRC decks
-have not finished on this route. Flat, the clock misses its insertion and
+synthesis to GDS with the committed flow. The top (third route with three
+post-route ECO rounds, four lanes and the frontend placeholder) passes
+every sign-off group that has run on it but levels and record: timing
+(setup +0.128 ns, hold +0.036 ns), electrical, antenna, clocks, IR drop,
+routing, equivalence, crossings, gatesim and LVS; its mutants now meet the
+bar (26 of 30), and its DRC decks had not finished on this route. The
+lane's third route, with the layer capacitances and slew bound that the
+top flow already had, misses setup by 0.148 ns on 4 endpoints (was 1.046
+ns on 20), hold by 0.050 ns on 6 SRAM inputs, slew on 2 SRAM inputs and
+clock-pin slew on 2 pins (153 ps against 150), and it is far larger
+than planned. The top has not yet been built on that lane's views: its figures
+are on the lane's second route. Flat, the clock misses its insertion and
 skew limits at the slow corner (5.37 ns and 1.18 ns against 5.1 and 0.8),
-mostly because of the lane's own tree. The lane
-misses setup by 1.05 ns on 20 endpoints, hold by 0.023 ns on 4 SRAM
-inputs, and a few slew, capacitance and clock-slew limits, and it is far
-larger than planned; the ECO tried on it made it worse and is not used.
-The top misses its mutant bar by one. Every open item stands in
+mostly because of the lane's own tree. Every open item stands in
 `signoff/pending` with its figure.
 
-![Top, third route](runs/suppressor_route3.png) ![Lane, second route](runs/lane_route2.png)
+![Top, third route](runs/suppressor_route3.png) ![Lane, third route](runs/lane_route3.png)
 
 ## Targets against results
 
-The lane's figures come from its second route, built with the lane flow
-and RTL of commit b768a14 (its views with the abstract of commit 1208d8b);
-the top's from its third route, the top flow of commit 33b989b on those
-views; sign-off figures from `signoff run` on those databases. The bench
-coverage and mutant figures come from a clean run of `.ci/run` at commit
-6c5953d (the top's mutants there: 25 of 30, as in a separate
-`signoff --only mutants` run on the bench of commit 2a69630). Runs
-are listed in `runs/index.rst`; `build/` is not committed.
+The lane's figures come from its third route, built with the lane flow
+of commit 9886208 and the RTL of the freeze. The top's come from its third
+route with three ECO rounds, the top flow of commit dd4a3bb, built on the
+views of the lane's second route (lane flow of commit b768a14, abstract of
+commit 1208d8b); the flat figures and the top's levels item are from that
+pair. Sign-off figures come from `signoff run` on those databases. The
+bench coverage figures come from the top's sign-off run on the bench of
+commit bd59088, and the top's mutant count from a `signoff --only mutants`
+run on that bench. Runs are listed in `runs/index.rst`; `build/` is not
+committed.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -49,23 +50,23 @@ are listed in `runs/index.rst`; `build/` is not committed.
 | lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.15%, met | `signoff --only coverage`, in `make test` |
-| mutants caught, all modules | at least 85% | lane 29 of 30, met; top 25 of 30 (83%), **missed** | `signoff --only mutants` |
+| mutants caught, all modules | at least 85% | lane 29 of 30, met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff --only mutants` |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
 | lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
 | die outline | near 3:2 | 3,352.80 x 5,038.74 um (16.9 mm2), 1.503, met | top floorplan |
-| lane utilization | 53% +- 2 | 53% at placement, met | lane placement |
+| lane utilization | 53% +- 2 | 54% at placement (third route), met | lane placement |
 | top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | 4 x 3,640 flops a lane; flush passes on both routed netlists (the top's third route included), all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | lane 0 router and 0 antenna violations (24 iterations, three antenna rounds); top 0 router violations, 1 antenna net left after the ECO's antenna rounds | lane route and top ECO stages |
+| detailed route | no violation | lane 0 router and 0 antenna violations (17 iterations, three antenna rounds); top 0 router violations and 0 antenna nets after the third ECO round | lane route and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | top: setup +0.157 ns, hold +0.014 ns, met; lane: setup -1.046 ns at func/slow (20 endpoints), hold -0.023 ns at fast (4 SRAM `A_DIN` pins), **missed** | `signoff` timing runs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | lane: 7 SRAM-input slews up to 0.79 ns against 0.595, one net 338 fF against 300, three scan ports without a buffer, **missed**; top: one repeater on a north-edge net 653.2 fF against 600 at slow, **missed** | `signoff` timing runs |
-| clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | top: 115 ps, skew 0.32 ns, met; lane: skew 0.67 ns, but slew 191.6 ps on 25 pins, **missed** | `signoff` timing runs |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | top: setup +0.128 ns, hold +0.036 ns, met; lane: setup -0.148 ns at func/slow (4 endpoints, TNS -0.254 ns), hold -0.050 ns at fast (6 SRAM address and data inputs) and -0.033 ns at typical, **missed** | `signoff` timing runs |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | lane: 2 SRAM-input slews, 0.635 and 0.600 ns against 0.595, and four scan ports without a buffer, **missed**; top: pass | `signoff` timing runs |
+| clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | top: 115.8 ps, registers at the ports within 0.169 ns of their mean, met; lane: slew 152.96 ps on 2 pins, **missed** | `signoff` timing runs |
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.369 ns, skew 1.180 ns, **missed** (each lane's own tree spreads its registers over 0.70 ns, the north lanes' pins arrive 0.17 to 0.23 ns after lane 0's, and the frontend's registers, at its pin plus 1.4 ns, come 0.17 ns before the top's first); fast: 2.587 ns, skew 0.758 ns, met | `make clock-insertion` |
 | flat timing across both levels | no negative slack | setup -1.051 ns (func, slow) and hold -0.024 ns (fast), the worst paths are the lanes' own, the same as the lane's sign-off (the top's sign-off times the paths between the levels on the lane's views and passes them), **missed** | `make flat-timing` |
-| antenna, extracted database | no net over the rule | lane: pass; top: net2427 at a repeater's input, ratio 621.6 against 200 on Metal2, **missed** (the lane's inputs not checked: no antenna data in the abstract) | `signoff` antenna runs |
+| antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs |
 | static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
 | power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 104.6 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
@@ -73,13 +74,14 @@ are listed in `runs/index.rst`; `build/` is not committed.
 
 ## Known weaknesses
 
-- The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports three of these ports.
+- The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
-- The lane's post-route ECO stage (`make lane-eco`) is not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The lane's setup, hold, slew and clock-slew misses therefore stand.
-- The lane flow still estimates Metal4 and Metal5 at the platform's capacitance, which is 0.78 and 0.5 times what extraction reads; only the top flow has the fitted figures, since a change to the lane's common settings reruns every lane stage.
+- The lane's post-route ECO stage (`make lane-eco`) is not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the second-route lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The third route's small setup, hold, slew and clock-slew misses therefore stand.
+- The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
+- The top has not yet been built on the views of the lane's third route. Its sign-off, the flat figures and the top's `levels` item are on the second route's views.
 - The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top now puts a diode beside every lane input and every gate a lane drives (518), but no deck has checked them: the kit's stricter antenna deck was not run.
-- The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them, which leaves one repeater 50 fF over its limit in the flow's own extraction.
-- The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns; it needs a new lane tree, that is a lane route from the tree stage on.
+- The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
+- The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns; it needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - The top's DRC has no verdict. On the first top route the kit's maximal deck was killed by the machine's memory at 22.5 GB; a second run, with only the decks group, took 3.1 hours for LVS beside the DRC decks. The third route (this one) has had no DRC run; its LVS passes.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays. A query of the cut positions shows the six pairs of the first route gone, but no DRC deck has run on the new grid.
