@@ -112,9 +112,16 @@ left as it was.
 Not done
 --------
 
-The top has not been built on this lane's views yet: its third route and
-ECO rounds use the second route's views, and the flat timing and clock
-insertion figures in the README are from that pair. The sign-off run was
+The top's signed-off database is still built on the second route's views,
+and the flat timing and clock insertion figures in the README are from
+that pair. A scratch build of the top on this lane's views (top flow of
+commit dd4a3bb, 8 threads, in a copy of the repository) went through
+routing and the three ECO rounds in 1 hour, but did not close: on the
+flow's own extraction setup was -0.552 ns after routing, -0.163, -0.105
+and -0.079 ns after each round, the last worst endpoint ``u_lane2/rst_n``
+(the lane's reset input, whose requirement in the new views is later) and
+before it ``u_merge.dm_q[4]`` from the lanes' outputs. No antenna net and
+no capacitance miss were left. It was not signed off and is not used. The sign-off run was
 made in a copy of the repository outside its usual folder, so its lock
 check found no locked files to compare (N/A); the lock is compared by the
 runs made in place.

@@ -58,7 +58,7 @@ committed.
 | lane utilization | 53% +- 2 | 54% at placement (third route), met | lane placement |
 | top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
-| scan chains | 4 a lane, 4 at the top, 20 at the top's ports | 4 x 3,640 flops a lane; flush passes on both routed netlists (the top's third route included), all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
+| scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on the lane's third route and on the top's third route after its third ECO round, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
 | detailed route | no violation | lane 0 router and 0 antenna violations (17 iterations, three antenna rounds); top 0 router violations and 0 antenna nets after the third ECO round | lane route and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | top: setup +0.128 ns, hold +0.036 ns, met; lane: setup -0.148 ns at func/slow (4 endpoints, TNS -0.254 ns), hold -0.050 ns at fast (6 SRAM address and data inputs) and -0.033 ns at typical, **missed** | `signoff` timing runs |
@@ -67,10 +67,10 @@ committed.
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.369 ns, skew 1.180 ns, **missed** (each lane's own tree spreads its registers over 0.70 ns, the north lanes' pins arrive 0.17 to 0.23 ns after lane 0's, and the frontend's registers, at its pin plus 1.4 ns, come 0.17 ns before the top's first); fast: 2.587 ns, skew 0.758 ns, met | `make clock-insertion` |
 | flat timing across both levels | no negative slack | setup -1.051 ns (func, slow) and hold -0.024 ns (fast), the worst paths are the lanes' own, the same as the lane's sign-off (the top's sign-off times the paths between the levels on the lane's views and passes them), **missed** | `make flat-timing` |
 | antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs |
-| static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.21% (2.56 mV), met | `signoff` layout runs |
-| power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 104.6 mW | `signoff` layout runs |
+| static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.24% (2.87 mV), met | `signoff` layout runs |
+| power on the workload | (reported) | top 23.9 mW with the lanes as their Liberty states them; lane 105.1 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: DRC and LVS pass (the SRAMs black boxes; density not checked), met; top: LVS passes on the third route (the lane macro shown clean by the lane's decks run), met; DRC decks not finished on the third route (on the first route the run errored on memory, and its finished tables held 6 Via3 violations at the frontend stubs, now kept clear in the flow, and 20,480 `metal1_pin_Offgrid` markers inside the kit's SRAM layouts), **open** | `signoff --only lvs`, `--only drc` |
+| DRC and LVS | clean | lane: DRC (862 rules) and LVS pass on the third route (the SRAMs black boxes; density not checked), met; top: LVS passes after the third ECO round, met; DRC with the kit's main rules (its extra rules left out, as at a release): every part but the latch-up rules found nothing, and the latch-up part had not ended after more than two hours, **open** | whole lane run, `signoff --only lvs`, `--only drc` |
 
 ## Known weaknesses
 
@@ -78,14 +78,14 @@ committed.
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
 - The lane's post-route ECO stage (`make lane-eco`) is not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the second-route lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The third route's small setup, hold, slew and clock-slew misses therefore stand.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
-- The top has not yet been built on the views of the lane's third route. Its sign-off, the flat figures and the top's `levels` item are on the second route's views.
+- The top's signed-off database is built on the views of the lane's second route, so its sign-off, the flat figures and the top's `levels` item are on those views. A scratch build on the third route's views missed setup by 0.079 ns after its three ECO rounds, at a lane's reset input (`runs/lane_route3.rst`).
 - The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top now puts a diode beside every lane input and every gate a lane drives (518), but no deck has checked them: the kit's stricter antenna deck was not run.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns; it needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's DRC has no verdict. On the first top route the kit's maximal deck was killed by the machine's memory at 22.5 GB; a second run, with only the decks group, took 3.1 hours for LVS beside the DRC decks. The third route (this one) has had no DRC run; its LVS passes.
-- The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays. A query of the cut positions shows the six pairs of the first route gone, but no DRC deck has run on the new grid.
-- The kit's SRAM layout carries 1,024 `metal1_pin_Offgrid` markers an instance (20,480 at the top); the lane's DRC leaves the SRAM out as a black box, so only the top's deck sees them.
+- The top's DRC has no verdict. The kit's latch-up rules (LU.c, LU.c1) run flat on one thread over the 17 mm2 die and had not ended after more than two hours, on this route and on the one before its third ECO round; every other part of the deck found nothing. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
+- The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
+- On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
 - CI takes about 41 minutes (2,457 s at commit 6c5953d), against the 20 we aim at.
 
 ## Layout of the repository
