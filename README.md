@@ -86,7 +86,7 @@ committed.
 - The top's DRC has no verdict. The kit's latch-up rules (LU.c, LU.c1) run flat on one thread over the 17 mm2 die and had not ended after more than two hours, on this route and on the one before its third ECO round; every other part of the deck found nothing. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes about 41 minutes (2,457 s at commit 6c5953d), against the 20 we aim at.
+- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 08a38f1 passed in 3,196 s on a machine busy with other runs (the top's mutants 1,142 s), one of commit 6c5953d in 2,457 s.
 
 ## Layout of the repository
 
