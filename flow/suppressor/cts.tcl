@@ -20,6 +20,32 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# A buffer beside each block's clock pin. The global router keeps only
+# clock nets that drive no sink (register or block) on the clock layers,
+# so a leaf net that joins two blocks' clock pins is routed as a signal:
+# one such net from a leaf buffer to lane 1 and lane 3 (2.5 mm) went on
+# Metal2 and put 1.74 ns of wire before lane 3's clock pin at the fast
+# corner, and hold repair on that estimate put 3 ns of delay cells on the
+# scan paths into the lane. Behind these buffers the long nets drive only
+# buffers and stay on Metal5 to TopMetal1.
+set index 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" || ![$iterm isInputSignal] } { continue }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin_name]] \
+      -load_pins [get_pins $pin_name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_pin_buffer_$index -net_name clock_pin_net_$index
+    set new_net [[$block findITerm $pin_name] getNet]
+    $new_net setSigType CLOCK
+    puts "Clock pin buffer on $pin_name (net [$net getName] -> [$new_net getName])"
+    incr index
+  }
+}
 join_fence $group
 detailed_placement -max_displacement {2000 3000}
 estimate_parasitics -placement
