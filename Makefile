@@ -210,7 +210,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
-suppressor-eco: $(TOP)/5_5_eco.odb
+suppressor-eco: $(TOP)/5_6_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -304,7 +304,15 @@ $(TOP)/stamps/eco3: $(TOP)/5_4_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.
 $(TOP)/5_5_eco.odb: $(TOP)/stamps/eco3
 	$(call openroad_stage,suppressor,eco3.tcl,5_5_eco)
 
-$(TOP)/stamps/final: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
+# Fourth round: nets left shorted by the third round's router get new
+# routes, with a blockage over each short while they are routed
+$(TOP)/stamps/eco4: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco4.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_6_eco.odb: $(TOP)/stamps/eco4
+	$(call openroad_stage,suppressor,eco4.tcl,5_6_eco)
+
+$(TOP)/stamps/final: $(TOP)/5_6_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
