@@ -264,3 +264,30 @@ ten rounds where marked.
      - 0 (router, 0 antenna) after 17 iterations and 3 antenna rounds
      - 2,153,175 (global route, SRAMs included)
      - :doc:`lane_route3`
+   * - top, scratch on views from the lane's global route, committed top flow (not adopted)
+     - GDS database, three ECO rounds
+     - -1.957 (global route); +0.036 (ECO 3, extracted)
+     - -
+     - +0.185 (global route)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top_route4`
+   * - top, scratch as above with a buffer at each block's clock pin (not adopted)
+     - GDS database, three ECO rounds
+     - -0.422 (global route); +0.108 (ECO 3, extracted)
+     - -
+     - +0.191 (global route)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top_route4`
+   * - top on the lane's third-route views: clock-pin buffers (commit 7adaae2), fourth ECO round for router shorts (commit 69f4fca); sign-off
+     - GDS
+     - +0.169 (sign-off, extracted)
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0 (router, 0 antenna) after the fourth ECO round; LVS passes; DRC not finished
+     - 15,038,928 (ECO round 2, lanes included)
+     - :doc:`top_route4`

@@ -125,3 +125,6 @@ no capacitance miss were left. It was not signed off and is not used. The sign-o
 made in a copy of the repository outside its usual folder, so its lock
 check found no locked files to compare (N/A); the lock is compared by the
 runs made in place.
+
+The top was later built on this lane's views, with two changes to the top
+flow; see ``runs/top_route4.rst``.
