@@ -90,7 +90,7 @@ committed.
 - The top's DRC has no verdict. On this route, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 08a38f1 passed in 3,196 s on a machine busy with other runs (the top's mutants 1,142 s), one of commit 6c5953d in 2,457 s.
+- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day; later commits change documents only.
 
 ## Layout of the repository
 
@@ -121,8 +121,8 @@ tools are there.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (about three hours on 8 threads)
-make suppressor-final   # the top to its GDS on the lane's views (about 15 minutes on 6 threads)
+make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing)
+make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
 python3 model/scenarios.py     # rebuild the bench cases
