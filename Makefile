@@ -146,16 +146,24 @@ $(LANE)/stamps/route: $(LANE)/5_2_grt.odb $(LANE)/1_synth.sdc flow/lane/setup.tc
 $(LANE)/5_route.odb: $(LANE)/stamps/route
 	$(call openroad_stage,lane,route.tcl,5_route)
 
-# Post-route ECO on extracted parasitics. It is not in the lane's chain:
-# its reroute lost more than its repair gained (runs/eco.rst).
-$(LANE)/stamps/eco: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco.tcl flow/eco_common.tcl \
-	  FORCE
+# Post-route ECO on extracted parasitics: sizing, hold cells ahead of the
+# SRAM inputs' drivers, port buffers, with every other cell locked and
+# only the changed nets routed again (runs/lane_eco.rst)
+$(LANE)/stamps/eco_extract: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco_extract.tcl \
+	  flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(LANE)/reports/eco_before_slow.spef: $(LANE)/stamps/eco_extract
+	$(call openroad_stage,lane,eco_extract.tcl,5_3_extract)
+
+$(LANE)/stamps/eco: $(LANE)/5_route.odb $(LANE)/reports/eco_before_slow.spef $(LANE)/1_synth.sdc flow/lane/setup.tcl \
+	  flow/lane/eco.tcl flow/eco_common.tcl FORCE
 	$(stamp)
 
 $(LANE)/5_3_eco.odb: $(LANE)/stamps/eco
-	$(call openroad_stage,lane,eco.tcl,5_3_eco)
+	$(call openroad_stage,lane,eco.tcl,5_3_eco,ECO_LOG=logs/5_3_eco.log)
 
-$(LANE)/stamps/final: $(LANE)/5_route.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
+$(LANE)/stamps/final: $(LANE)/5_3_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
 	$(stamp)
 
 $(LANE)/6_final.odb: $(LANE)/stamps/final

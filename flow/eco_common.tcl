@@ -124,6 +124,49 @@ proc unroute_diagonal { block } {
   return $destroyed
 }
 
+# Detailed route of an ECO. The router stopped with DRT-1010 (a wire it
+# reads as non-orthogonal) on nets whose wires an extraction in the same
+# session had rewritten. The lane's ECO no longer extracts before it
+# routes (the top's rounds still do, and run pin access again instead),
+# and this remains as its guard: the nets that the log names lose their
+# wires and the route starts again, at most five times.
+proc misread_nets { log_file } {
+  set names {}
+  set stream [open $log_file]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {DRT-1010\].* on net (\S+)} $line -> name] && $name ni $names } {
+      lappend names $name
+    }
+  }
+  close $stream
+  return $names
+}
+
+proc route_with_retries { block report } {
+  set log_file [expr { [info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "" }]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $report -droute_end_iter 64 -or_seed 42 -verbose 1 } message] } {
+      return
+    }
+    if { ![string match *DRT-1010* $message] || $attempt >= 5 || $log_file eq "" } {
+      utl::error FLW 52 "detailed route failed: $message"
+    }
+    set misread [misread_nets $log_file]
+    set destroyed 0
+    foreach name $misread {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "ECO: route attempt $attempt stopped on DRT-1010; $destroyed of [llength $misread] named nets lose their wires"
+    if { $destroyed == 0 } {
+      utl::error FLW 53 "detailed route stopped on DRT-1010, and $log_file names no net with wires left"
+    }
+  }
+}
+
 # Buffers over their capacitance limit on the extracted figures are made
 # the next size up, ahead of repair_design. That repairs on its own wire
 # estimates (EST-0027), and left sg13g2_buf_4 on long nets over their

@@ -291,3 +291,21 @@ ten rounds where marked.
      - 0 (router, 0 antenna) after the fourth ECO round; LVS passes; DRC not finished
      - 15,038,928 (ECO round 2, lanes included)
      - :doc:`top_route4`
+   * - lane, post-route ECO on the third route, views read back from SPEF (this commit); flow extraction, no sign-off yet
+     - GDS
+     - -0.005 (ECO stage, extracted)
+     - -0.005
+     - -0.017 (fast)
+     - 0
+     - 0 (router, 0 antenna) after 7 iterations and 1 antenna round
+     - 2,154,654 (ECO, SRAMs included)
+     - :doc:`lane_eco`
+   * - top on the corrected lane views, committed top flow; flow extraction, no sign-off yet
+     - GDS
+     - +0.068 (ECO 3, extracted)
+     - 0
+     - +0.040 (ECO 3, extracted)
+     - 0
+     - 0 (router, 0 antenna)
+     - -
+     - :doc:`lane_eco`

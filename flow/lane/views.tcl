@@ -37,8 +37,23 @@ source $platform/setRC.tcl
 if { $with_tree } {
   set_propagated_clock [all_clocks]
 }
+#
+# The routed lane is extracted, written out and read back with the
+# corner's capacitance scale (the unit line of sign-off's SPEF files: 1.12
+# at slow, 1 at typical, 0.88 at fast). Timed straight from the extraction
+# in memory, the clock pin's net read 0.016 pF against 0.117 pF read back
+# from the written SPEF, and the slow view gave out_valid 3.117 ns after
+# clk against 4.186 ns (and the registers' clocks 0.86 ns early), so the
+# top was timed and its tree balanced against a lane 0.6 to 1 ns faster
+# than the one that flat timing reads.
 switch $view_source {
-  6_final.odb { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  6_final.odb {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef lane_$corner.extracted.spef
+    set scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $corner]
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" lane_$corner.extracted.spef > lane_$corner.spef
+    read_spef lane_$corner.spef
+  }
   5_1_grt.odb { estimate_parasitics -global_routing }
   default { estimate_parasitics -placement }
 }

@@ -1,0 +1,152 @@
+Lane post-route ECO, corrected lane views
+=========================================
+
+This record covers three findings and the flow changes that follow from
+them: the lane's timing views were about 0.9 ns faster than the lane at
+the slow corner; an extraction rewrites the database's wires, which is
+what had made every post-route ECO on this project reroute most of the
+design; and, with both mended, a post-route ECO on the lane's third route
+that keeps its wires. Figures name the run that made them.
+
+The lane's views were 0.9 ns fast
+---------------------------------
+
+Flat timing (top flow of commit 69f4fca on the lane's third route) found
+``u_lane2/u_egress.out_valid`` reaching the lane's port 4.09 ns after the
+lane's clock pin at the slow corner, where the lane's slow view gave 3.13
+ns for the same arc and load. ``flow/lane/views.tcl`` extracted the routed
+lane and timed it straight from the extraction in memory. Timed that way,
+in a session of the slow corner only, the clock port's net read 0.016 pF;
+the same session, with the extraction written to a SPEF file and read
+back at sign-off's scale of 1.12, read 0.117 pF, and ``out_valid`` came
+4.186 ns after ``clk`` against 3.117 ns, its register's clock 2.844 ns
+against 1.987 ns. The view stage now writes the SPEF, scales it as
+sign-off does (1.12 at slow, 1 at typical, 0.88 at fast) and reads it
+back. On the third route the views' clock tree arcs became:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane third route, clock tree arc (ns)
+     - before, min / max
+     - after, min / max
+   * - slow
+     - 1.735 / 2.430
+     - 2.685 / 3.272
+   * - typical
+     -
+     - 1.682 / 2.073
+   * - fast
+     - 0.753 / 1.064
+     - 1.134 / 1.408
+
+The top's sign-off times the paths between the levels on these views, and
+the top's tree builder balances against their clock arcs. Every top-level
+figure committed before this record (``runs/top_route4.rst`` and earlier)
+was therefore made on a lane about 0.6 to 1 ns faster at slow than the one
+that flat timing reads; that is why flat timing found a path between the
+levels that the top's sign-off passed, and why the flat clock insertion
+came out 0.6 ns later than the top's tree had aimed at. On the corrected
+views the top's tree stage read its paths tighter, as expected; that
+comparison was not isolated from other changes and is not given here.
+
+An extraction rewrites the wires
+--------------------------------
+
+The lane's ECO stage extracted the routed lane and then routed it again
+in the same session. Its detailed route read 1,102,606 violations after
+its first iteration (Min Area, Short and Metal Spacing, mostly on Metal2
+and Metal3) and stopped with DRT-1010 on 21 nets at the SRAMs' edges. The
+same database read back without an extraction read 783 by the same point.
+Decoding one such net's wire before and after ``extract_parasitics``
+showed the cause: OpenRCX orders every net's wire as it extracts, and the
+wire written back is a plain path with pin connections, without the
+router's min-area patches (``net47853``: 21 decoder steps before, 10
+after, its Metal2 patches gone). The earlier form of this stage
+(``runs/eco.rst``), which ran pin access again to get past DRT-1010,
+therefore routed nearly every wire again; the top's ECO rounds, which do
+the same, began their routes at 2,800 to 8,400 violations.
+
+The lane's ECO now extracts in a session of its own
+(``flow/lane/eco_extract.tcl``, ``make`` stage ``5_3_extract``), and the
+ECO reads those SPEF files and runs no pin access. Its route began at 3,113
+violations, all at the changed cells, and ended clean after six
+iterations. The top's rounds were tried the same way in a scratch run and
+went back: on parasitics read from a file, ``repair_timing``'s rebuffering
+failed on every try (RSZ-0075) and made no progress in 20 minutes, and,
+repaired by sizing alone, a round left slews of up to 5 ns on the nets of
+the buffers that ``repair_design`` had added blind (EST-0027). The top
+keeps its rounds as they were; that is listed in the README.
+
+The ECO
+-------
+
+``flow/lane/eco.tcl`` (``make lane-eco``, now in the lane's chain;
+``flow/lane/final.tcl`` reads its database) changes only what its figures
+call for and locks every other cell while it legalises:
+
+- a ``sg13g2_buf_4`` at each scan port whose net meets logic directly
+  (``scan_in[0]`` to ``scan_in[2]``, ``scan_out[1]``); the port keeps its
+  net and the cells on it move to the buffer's side;
+- the leaf driver of each clock pin over 140 ps at typical (scaled to the
+  slow corner by a probe pin) one size up: seven ``sg13g2_buf_8`` of the
+  gated ``u_transform1`` trees;
+- the driver of each SRAM input over 95% of its slew limit one size up
+  (four);
+- setup by sizing (three cells), and a ``sg13g2_buf_4`` after each gate
+  on a failing path that has no larger size and drives its net at more
+  than 0.4 ns of slew (``_239944_``, a ``sg13g2_xnor2_1`` at 0.609 ns, and
+  ``_153804_``, a ``sg13g2_xor2_1`` at 0.671 ns);
+- hold at the SRAM inputs by a ``sg13g2_buf_1`` or
+  ``sg13g2_dlygate4sd1_1`` in front of the buffer that drives each input,
+  so that no SRAM net changes (38 cells on 28 inputs, none where the input
+  has less than 0.5 ns of setup), and ``repair_timing -hold`` off the SRAM
+  nets (19 buffers).
+
+Results
+-------
+
+Lane flow of this commit, 7 threads, from the third route's database
+(``make lane-final lane-views``): the ECO stage took about 25 minutes,
+its route began at 3,126 violations and ended at 0, one antenna round
+(3 nets, 6 diodes) routed clean. Extracted in the stage's own last step,
+at sign-off's scale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, extracted
+     - third route
+     - after the ECO
+   * - setup WNS / TNS (ns), slow
+     - -0.148 / -0.255
+     - -0.005 / -0.005 (``u_slicer0.error_q[6]``)
+   * - worst hold (ns), fast
+     - -0.050
+     - -0.017 (``A_DIN[16]`` of ``u_synthesis0``, whose driver the ECO
+       made a ``sg13g2_buf_16`` for its slew)
+   * - SRAM inputs over 0.595 ns of slew, slow
+     - 2
+     - 0
+
+A first run of the stage moved the scan ports onto the new buffers' nets;
+the netlist then drove ``scan_in[0]`` to ``scan_in[2]`` from the buffers'
+outputs, which sign-off's structure check failed (3 undriven pins, 3
+fighting drivers). The port now keeps its net. A second ECO round on the
+first's database stopped with RSZ-0074 in ``repair_timing`` and was
+dropped.
+
+The top was built again with its committed flow (four ECO rounds) on the
+corrected views of the stage's first run, whose arcs differ from the final
+views by about 0.13 ps: setup +0.068 ns and hold +0.040 ns extracted after
+its third round, 0 router violations, 0 antenna nets.
+
+Not done
+--------
+
+``signoff run`` on this lane and on this top had just been started when
+the session ended, so neither level has sign-off figures from this pass;
+the figures above are the flow's own extraction, which matched sign-off's
+exactly on the lane's second route (``runs/eco.rst``). Flat timing, clock
+insertion and the scan flush were not run on this pair, and the top's DRC
+has no verdict.

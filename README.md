@@ -9,7 +9,15 @@ the channels for the demodulator. The top (`suppressor`) captures the
 frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
-**Status: not signed off. RTL frozen. Both levels routed to GDS.** The
+**Status: not signed off. RTL frozen. Both levels routed to GDS.**
+**Latest pass (`runs/lane_eco.rst`), not yet signed off:** the lane's
+timing views were about 0.9 ns fast at slow (timed from the extraction
+in memory) and now read back sign-off's scaled SPEF; the lane has a
+post-route ECO in its chain (flow extraction: setup -0.005 ns, hold
+-0.017 ns, SRAM slews and scan-port buffers mended); the top was rebuilt
+on the corrected views (flow extraction: setup +0.068 ns, hold +0.040 ns).
+Sign-off, flat timing, clock insertion and the scan flush were not run on
+this pair; the figures below are from the previous pair. The
 RTL, the reference model and the testbench are complete, the bench passes
 and coverage is above its limit at both levels, and CI runs coverage. The
 RTL is frozen (see the specification, RTL freeze). Both levels go from
@@ -76,7 +84,7 @@ committed.
 
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
-- The lane's post-route ECO stage (`make lane-eco`) is not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the second-route lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The third route's small setup, hold, slew and clock-slew misses therefore stand.
+- Superseded by `runs/lane_eco.rst` (the ECO is now in the lane's chain, and the cause was an extraction in the same session rewriting the wires): the lane's post-route ECO stage (`make lane-eco`) was not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the second-route lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The third route's small setup, hold, slew and clock-slew misses therefore stand.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
 - The lane's hold misses come from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew repair and antenna repair after it took that back (`runs/top_route4.rst`). The lane flow was not changed for this, so that the top could be built on views already signed off.
 - The top's sign-off times the paths between the levels on the lane's timing model, and passes them, but flat timing finds one such path 0.042 ns short (`u_lane2/u_egress.out_valid` to a clock gate in `u_merge`, behind a `sg13g2_nor3_1` at 1.83 ns of slew). The top flow repairs against the model too, so it cannot see that path.
@@ -121,7 +129,7 @@ tools are there.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing)
+make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus about 25 minutes of ECO)
 make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
