@@ -63,7 +63,7 @@ lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_route.odb
-lane-eco: $(LANE)/5_3_eco.odb
+lane-eco: $(LANE)/5_5_eco.odb
 lane-final: $(LANE)/6_final.gds
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
@@ -163,7 +163,29 @@ $(LANE)/stamps/eco: $(LANE)/5_route.odb $(LANE)/reports/eco_before_slow.spef $(L
 $(LANE)/5_3_eco.odb: $(LANE)/stamps/eco
 	$(call openroad_stage,lane,eco.tcl,5_3_eco,ECO_LOG=logs/5_3_eco.log)
 
-$(LANE)/stamps/final: $(LANE)/5_3_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
+# Second round on the first round's extraction: the endpoints that it left
+# (runs/lane_eco.rst)
+$(LANE)/reports/eco_after_slow.spef $(LANE)/reports/eco_after_fast.spef: $(LANE)/5_3_eco.odb ;
+
+$(LANE)/stamps/eco2: $(LANE)/5_3_eco.odb $(LANE)/reports/eco_after_slow.spef $(LANE)/reports/eco_after_fast.spef \
+	  $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco2.tcl flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_4_eco.odb: $(LANE)/stamps/eco2
+	$(call openroad_stage,lane,eco2.tcl,5_4_eco,ECO_LOG=logs/5_4_eco.log)
+
+# Third round: leaf clock buffers far from their registers move to the
+# middle of their loads
+$(LANE)/reports/eco2_after_slow.spef $(LANE)/reports/eco2_after_fast.spef: $(LANE)/5_4_eco.odb ;
+
+$(LANE)/stamps/eco3: $(LANE)/5_4_eco.odb $(LANE)/reports/eco2_after_slow.spef $(LANE)/reports/eco2_after_fast.spef \
+	  $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco3.tcl flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_5_eco.odb: $(LANE)/stamps/eco3
+	$(call openroad_stage,lane,eco3.tcl,5_5_eco,ECO_LOG=logs/5_5_eco.log)
+
+$(LANE)/stamps/final: $(LANE)/5_5_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
 	$(stamp)
 
 $(LANE)/6_final.odb: $(LANE)/stamps/final
@@ -263,26 +285,26 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/pdn
 	$(call openroad_stage,suppressor,pdn.tcl,2_3_pdn)
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/place.tcl \
-	  flow/scan_stitch.tcl FORCE
+	  flow/scan_stitch.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call openroad_stage,suppressor,place.tcl,3_place)
 
-$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/cts.tcl FORCE
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/cts.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call openroad_stage,suppressor,cts.tcl,4_cts)
 
 $(TOP)/stamps/global_route: $(TOP)/4_cts.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl \
-	  flow/suppressor/global_route.tcl FORCE
+	  flow/suppressor/global_route.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/global_route
 	$(call openroad_stage,suppressor,global_route.tcl,5_1_grt)
 
-$(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/route.tcl FORCE
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/route.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
@@ -290,14 +312,14 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 
 # Post-route ECO on extracted parasitics
 $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco.tcl \
-	  flow/eco_common.tcl FORCE
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(call openroad_stage,suppressor,eco.tcl,5_3_eco,ECO_ROUND=1)
 
 $(TOP)/stamps/eco2: $(TOP)/5_3_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco.tcl \
-	  flow/eco_common.tcl FORCE
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_4_eco.odb: $(TOP)/stamps/eco2
@@ -306,7 +328,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/stamps/eco2
 # Third round: nets that still break an antenna rule get repeaters, and
 # buffers near their capacitance limit the next size up
 $(TOP)/stamps/eco3: $(TOP)/5_4_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco3.tcl \
-	  flow/eco_common.tcl FORCE
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_5_eco.odb: $(TOP)/stamps/eco3
@@ -314,13 +336,13 @@ $(TOP)/5_5_eco.odb: $(TOP)/stamps/eco3
 
 # Fourth round: nets left shorted by the third round's router get new
 # routes, with a blockage over each short while they are routed
-$(TOP)/stamps/eco4: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco4.tcl FORCE
+$(TOP)/stamps/eco4: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco4.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_6_eco.odb: $(TOP)/stamps/eco4
 	$(call openroad_stage,suppressor,eco4.tcl,5_6_eco)
 
-$(TOP)/stamps/final: $(TOP)/5_6_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl FORCE
+$(TOP)/stamps/final: $(TOP)/5_6_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
