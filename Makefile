@@ -63,7 +63,7 @@ lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_route.odb
-lane-eco: $(LANE)/5_5_eco.odb
+lane-eco: $(LANE)/5_6_eco.odb
 lane-final: $(LANE)/6_final.gds
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
@@ -185,7 +185,17 @@ $(LANE)/stamps/eco3: $(LANE)/5_4_eco.odb $(LANE)/reports/eco2_after_slow.spef $(
 $(LANE)/5_5_eco.odb: $(LANE)/stamps/eco3
 	$(call openroad_stage,lane,eco3.tcl,5_5_eco,ECO_LOG=logs/5_5_eco.log)
 
-$(LANE)/stamps/final: $(LANE)/5_5_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
+# Fourth round: hold after the third round's clock moves
+$(LANE)/reports/eco3_after_slow.spef $(LANE)/reports/eco3_after_fast.spef: $(LANE)/5_5_eco.odb ;
+
+$(LANE)/stamps/eco4: $(LANE)/5_5_eco.odb $(LANE)/reports/eco3_after_slow.spef $(LANE)/reports/eco3_after_fast.spef \
+	  $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/eco4.tcl flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_6_eco.odb: $(LANE)/stamps/eco4
+	$(call openroad_stage,lane,eco4.tcl,5_6_eco,ECO_LOG=logs/5_6_eco.log)
+
+$(LANE)/stamps/final: $(LANE)/5_6_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
 	$(stamp)
 
 $(LANE)/6_final.odb: $(LANE)/stamps/final

@@ -141,6 +141,47 @@ corrected views of the stage's first run, whose arcs differ from the final
 views by about 0.13 ps: setup +0.068 ns and hold +0.040 ns extracted after
 its third round, 0 router violations, 0 antenna nets.
 
+Second to fourth rounds
+-----------------------
+
+``signoff run signoff/lane.toml`` on the first round's lane (this
+record's first pass, run at the start of the next session) read what the
+flow's extraction had read: setup -0.005 ns on one endpoint
+(``u_slicer0.error_q[6]``), hold -0.017 ns on one (``A_DIN[16]`` of
+``u_synthesis0``), electrical and routing clean, and clock-pin slew of
+161.11 ps at typical on 7 of 14,557 register clock pins against 150 ps,
+worse than the third route's 152.96 ps on 2. Three more rounds followed,
+each a scripted stage on the database and extraction of the one before,
+each locking every cell it does not change and routing again only the
+changed nets (``make lane-eco``):
+
+- ``flow/lane/eco2.tcl``: a ``sg13g2_buf_1`` ahead of the buffers that
+  drive ``A_DIN[16]`` of ``u_synthesis0`` and ``A_ADDR[3]`` of
+  ``u_analysis1``. On setup, ``repair_timing``'s sizing made no move (its
+  gates have one size only), and making every cell with a larger size on
+  the paths under 0.02 ns one size up took the worst path from -0.005 to
+  -0.029 ns; so each cell is tried alone and kept only if the worst path
+  gains: a ``sg13g2_nand2_1``, a ``sg13g2_buf_2`` and the leaf clock
+  buffer ``clkbuf_leaf_41_clk`` were kept (3 of 10 tried). A run that
+  swapped the cells in the database rather than through the timer
+  stopped on an assertion in the timing graph. Extracted after its route:
+  setup +0.026 ns, hold +0.036 ns, 0 router violations.
+- ``flow/lane/eco3.tcl``: the 7 clock pins over the limit hang on two leaf
+  nets of ``u_transform1``'s gated trees, each a ``sg13g2_buf_16`` that
+  drives four registers and their antenna diodes from 750 to 850 um away
+  (the tree stage had put the buffers some 600 um off, and the first
+  round's legalisation moved them up to 83 um further). A probe of the
+  second round's database found 340 leaf buffers more than 150 um from
+  the middle of their loads, nearly all in ``u_transform1``. The round
+  moves each leaf buffer that drives a clock pin over 0.165 ns at slow
+  (about 135 ps at typical on such wire-dominated nets, whose slew scaled
+  by 1.22 between the corners against 1.35 on the first round's probe) to
+  the middle of its loads: 22 buffers. Extracted after its route: no
+  clock pin over the bar, setup +0.026 ns, hold -0.009 ns on scan-data
+  inputs of the registers whose clocks now come later.
+- ``flow/lane/eco4.tcl``: ``repair_timing -hold`` on the third round's
+  extraction, SRAM nets dont_touch.
+
 Not done
 --------
 

@@ -14,9 +14,14 @@
 # legalises it with every other cell locked, and routes again only the
 # nets of the moved buffers.
 #
-# The bar is 140 ps at typical, 0.1888 ns at slow, from the first round's
-# probe pin (0.15296 ns at typical in sign-off on the third route against
-# 0.2063 ns at slow in the flow's extraction; eco.tcl).
+# The bar is 0.165 ns at slow, about 135 ps at typical on these nets. Their
+# slew comes from the wire, which scales less between corners than a
+# cell: the two failing nets read 0.1959 and 0.1864 ns at slow in the
+# flow's extraction against 0.1611 and 0.1515 ns at typical in sign-off
+# (1.22 and 1.23), where the first round's probe pin, a cell-dominated
+# slew, gave 1.35. A probe of the second round's database found 340 leaf
+# buffers more than 150 um from the middle of their loads, nearly all in
+# u_transform1's gated trees; only those over the bar move here.
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
 source $::env(PROJECT_DIR)/flow/eco_common.tcl
 set ::clock_tree_built 1
@@ -34,7 +39,7 @@ foreach corner {slow fast} {
 }
 report_state "before the third round (extracted)"
 
-set clock_bar_slow 0.1888
+set clock_bar_slow 0.165
 proc clock_pins_over { bar } {
   set over {}
   foreach pin [get_pins -hierarchical */CLK] {
