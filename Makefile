@@ -352,6 +352,31 @@ $(TOP)/stamps/eco4: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.
 $(TOP)/5_6_eco.odb: $(TOP)/stamps/eco4
 	$(call openroad_stage,suppressor,eco4.tcl,5_6_eco)
 
+# Fifth and sixth rounds, a trial kept out of the chain (runs/lane_eco.rst):
+# on the lane's fourth-round views the fifth round mended the last antenna
+# net and capacitance miss, but its route left 3 shorts on TopMetal1, and
+# the sixth, which reroutes shorted nets as the fourth does, left 2. The
+# final stage reads the fourth round's database.
+# Fifth round: gates still over the antenna rule get a repeater, and only
+# the changed nets are routed again
+$(TOP)/reports/eco_after3_slow.spef $(TOP)/reports/eco_after3_fast.spef: $(TOP)/5_5_eco.odb ;
+
+$(TOP)/stamps/eco5: $(TOP)/5_6_eco.odb $(TOP)/reports/eco_after3_slow.spef $(TOP)/reports/eco_after3_fast.spef \
+	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco5.tcl \
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/5_7_eco.odb: $(TOP)/stamps/eco5
+	$(call openroad_stage,suppressor,eco5.tcl,5_7_eco,ECO_LOG=logs/5_7_eco.log)
+
+# Sixth round: nets left shorted by the fifth round's router get new
+# routes, as in the fourth
+$(TOP)/stamps/eco6: $(TOP)/5_7_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco6.tcl $(BLACK_BOX_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/5_8_eco.odb: $(TOP)/stamps/eco6
+	$(call openroad_stage,suppressor,eco6.tcl,5_8_eco)
+
 $(TOP)/stamps/final: $(TOP)/5_6_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 

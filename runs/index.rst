@@ -309,3 +309,21 @@ ten rounds where marked.
      - 0 (router, 0 antenna)
      - -
      - :doc:`lane_eco`
+   * - lane, four post-route ECO rounds (flow as committed with this row); sign-off
+     - GDS
+     - +0.026 (sign-off)
+     - 0
+     - +0.029 (fast, sign-off)
+     - 0
+     - 0 (router, 0 antenna); sign-off DRC without a verdict
+     - -
+     - :doc:`lane_eco`
+   * - top on those lane views, four ECO rounds; sign-off all but DRC and mutants
+     - GDS
+     - +0.045 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (router); 1 antenna net, 1 capacitance miss
+     - -
+     - :doc:`lane_eco`

@@ -182,8 +182,70 @@ changed nets (``make lane-eco``):
 - ``flow/lane/eco4.tcl``: ``repair_timing -hold`` on the third round's
   extraction, SRAM nets dont_touch.
 
+Results of this pass
+--------------------
+
+Lane flow with the four rounds, 7 threads (``make lane-eco``): the rounds
+took 2,179 s, 1,451 s and 1,116 s after the first; each route ended at 0
+violations and 0 antenna nets. Then ``make lane-final lane-views``, and
+the top built again from placement on those views with its committed
+flow (four ECO rounds; the top's stages from placement on now hash the
+lane's and the frontend's views, which they did not before, so an
+earlier top had been kept on views 0.13 ps older).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - setup WNS (ns), sign-off
+     - +0.026 (func, slow)
+     - +0.045
+   * - worst hold (ns), sign-off
+     - +0.029 (fast)
+     - +0.031
+   * - clock-pin slew, electrical
+     - pass, pass
+     - pass; ``place2417/X`` at 646.7 fF against 600
+   * - antenna
+     - pass
+     - ``lane_out_q[14]`` at 208.72 against 200
+   * - LVS
+     - pass
+     - top-level items pass; the check inside the lane errs for want of
+       a finished lane run
+   * - DRC
+     - the whole run stopped without a verdict while this group ran
+     - not run
+   * - flat timing (``make flat-timing``)
+     - setup met; hold at fast -0.103 ns (func) and -0.152 ns (shift) on
+       paths into ``u_merge``
+     -
+   * - scan flush (``make scan-flush``)
+     - pass
+     - pass, all 20 chains
+
+The lane's sign-off figures equal the flow's own extraction after its
+fourth round. The lane's whole run passed every group it reached but
+size (open) and stopped at about 70 minutes without a verdict or report
+while its DRC group ran; the kit's back-end part had found nothing. No
+cause was found in its log; two sign-off runs of the top (one of them
+its DRC alone) had been started beside it eight minutes before.
+
+A fifth top round (``flow/suppressor/eco5.tcl``: a repeater beside the
+antenna gate, ``place2417`` one size up, no extraction or pin access
+before its route) mended both top misses, but its route ended after 64
+iterations with 3 shorts between signal nets on TopMetal1 in the east
+channel; a sixth (``eco6.tcl``, the fourth round's steps) left 2. Both
+are kept out of the chain (``make build/suppressor/5_8_eco.odb`` runs
+them), and the two misses stand in ``signoff/pending``.
+
 Not done
 --------
+
+In this pass: a whole lane run with a verdict, the top's DRC, and
+tracing the flat hold misses. Before it (first pass of this record):
 
 ``signoff run`` on this lane and on this top had just been started when
 the session ended, so neither level has sign-off figures from this pass;

@@ -10,47 +10,47 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. RTL frozen. Both levels routed to GDS.**
-**Latest pass (`runs/lane_eco.rst`), not yet signed off:** the lane's
-timing views were about 0.9 ns fast at slow (timed from the extraction
-in memory) and now read back sign-off's scaled SPEF; the lane has a
-post-route ECO in its chain (flow extraction: setup -0.005 ns, hold
--0.017 ns, SRAM slews and scan-port buffers mended); the top was rebuilt
-on the corrected views (flow extraction: setup +0.068 ns, hold +0.040 ns).
-Sign-off, flat timing, clock insertion and the scan flush were not run on
-this pair; the figures below are from the previous pair. The
-RTL, the reference model and the testbench are complete, the bench passes
-and coverage is above its limit at both levels, and CI runs coverage. The
-RTL is frozen (see the specification, RTL freeze). Both levels go from
-synthesis to GDS with the committed flow. The top is now built on the
-views of the lane's third route (four lanes, the frontend placeholder,
-four post-route ECO rounds) and passes every sign-off group that has run
-on it but levels and record: timing (setup +0.169 ns, hold +0.041 ns),
-electrical, antenna, clocks, IR drop, routing, equivalence, crossings,
-gatesim and LVS; its mutants meet the bar (26 of 30), and its DRC had no
-verdict when these figures were committed. The lane's third route misses
-setup by 0.148 ns on 4 endpoints, hold by 0.050 ns on 6 SRAM inputs, slew
-on 2 SRAM inputs, clock-pin slew on 2 pins (153 ps against 150) and buffers
-on 4 scan ports, and it is far larger than planned. Flat, across both
-levels, setup misses by 0.148 ns (the lane's own paths) and by 0.042 ns on
-one path from a lane to the top that the top's sign-off passes on the
-lane's views; the clock's insertion and skew limits are missed at the slow
-corner. Every open item stands in `signoff/pending` with its figure.
+**Latest pass (`runs/lane_eco.rst`), flow of the commit that adds this
+text:** the lane's post-route ECO now has four rounds (sizing and SRAM
+hold cells; cells tried one size up and kept only where the worst path
+gains; 22 leaf clock buffers of `u_transform1`'s gated trees moved from
+600 to 850 um away onto their registers; hold after that move). Sign-off
+on the lane reads setup +0.026 ns, hold +0.029 ns, and passes clocks,
+electrical, antenna, routing, LVS, IR, equivalence, crossings, gatesim,
+bench, coverage and mutants; only its size misses, but that whole run
+stopped before its DRC group ended and gave no verdict. The top, built
+again on these lane views with its committed flow (four ECO rounds),
+passes setup (+0.045 ns), hold (+0.031 ns), clocks, routing, IR and the
+rest of its run except one antenna net (ratio 208.72 against 200), one
+buffer at 646.7 fF against 600, and LVS's check inside the lane, which
+needs the lane run that did not finish; its DRC was not run. A fifth and
+sixth top ECO round mended the antenna net and the overload but left 2
+shorts, so they stay out of the chain. Flat timing across both levels
+meets setup at both corners and misses hold at fast by 0.103 ns (func)
+and 0.152 ns (shift) on paths into the top's merge registers; the scan
+flush passes at both levels. Every open item stands in `signoff/pending`
+with its figure.
 
-![Top, on the lane's third route](runs/suppressor_route4.png) ![Lane, third route](runs/lane_route3.png)
+The RTL, the reference model and the testbench are complete, the bench
+passes and coverage is above its limit at both levels, and CI runs
+coverage. The RTL is frozen (see the specification, RTL freeze). Both
+levels go from synthesis to GDS with the committed flow. The record of
+the previous pair (lane third route, top flow of commit 69f4fca) is
+`runs/top_route4.rst`; its figures are replaced in the table below where
+this pass measured them.
+
+![Top, latest pass](runs/suppressor_route6.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
 ## Targets against results
 
-The lane's figures come from its third route, built with the lane flow
-of commit 9886208 and the RTL of the freeze (built again from commit
-9628ab7 with the same figures, `runs/top_route4.rst`). The top's come
-from its route with four ECO rounds, the top flow of commit 69f4fca, built
-on that lane's views; the flat figures, the scan flush and the top's
-levels item are from that pair. Sign-off figures come from `signoff run`
-on those databases. The bench coverage figures come from the top's
-sign-off run on the bench of commit bd59088, and the mutant counts from
-`signoff --only mutants` runs on that bench, the last in a clean
-`.ci/run` of commit 69f4fca. Runs are listed in `runs/index.rst`; `build/` is not
-committed.
+Rows marked "this pass" come from the lane and top flows of the commit
+that adds this text (the lane with four post-route ECO rounds, the top
+built on its views with four), and from `signoff run` on those
+databases; their records are `runs/lane_eco.rst` and `runs/index.rst`.
+The other rows keep their earlier sources: the lane's third route (lane
+flow of commit 9886208) and the top flow of commit 69f4fca
+(`runs/top_route4.rst`), and for coverage the top's sign-off run on the
+bench of commit bd59088. `build/` is not committed.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ committed.
 | lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.15%, met | `signoff --only coverage`, in `make test` |
-| mutants caught, all modules | at least 85% | lane 29 of 30, met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff --only mutants` |
+| mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff --only mutants`; the top's in the clean `.ci/run` of commit 40a2590 |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
 | lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
@@ -66,28 +66,31 @@ committed.
 | lane utilization | 53% +- 2 | 54% at placement (third route), met | lane placement |
 | top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
-| scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on the lane's third route and on the top's route after its fourth ECO round, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | lane 0 router and 0 antenna violations (17 iterations, three antenna rounds); top 0 router violations and 0 antenna nets after the fourth ECO round (the third round's router had left one short, which the fourth reroutes) | lane route and top ECO stages |
+| scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
+| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router violations after its fourth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | top: setup +0.169 ns, hold +0.041 ns, met; lane: setup -0.148 ns at func/slow (4 endpoints, TNS -0.254 ns), hold -0.050 ns at fast (6 SRAM address and data inputs) and -0.033 ns at typical, **missed** | `signoff` timing runs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | lane: 2 SRAM-input slews, 0.635 and 0.600 ns against 0.595, and four scan ports without a buffer, **missed**; top: pass | `signoff` timing runs |
-| clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | top: 100.9 ps, registers at the ports within 0.139 ns of their mean (func), met; lane: slew 152.96 ps on 2 pins, **missed** | `signoff` timing runs |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.045 ns, hold +0.031 ns, met | `signoff` timing runs of this pass |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | lane: pass; top: `place2417/X` at 646.7 fF against 600 fF (slow), **missed** | `signoff` timing runs of this pass |
+| clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.992 ns, skew 0.977 ns, **missed** (the top's registers at 5.06 to 5.40 ns, the lanes' at 5.21 to 5.99 ns, each lane's own tree spreading its registers over 0.62 ns; every sink about 0.6 ns later than on the previous pair, not yet traced); fast: 3.086 ns, skew 0.790 ns, met | `make clock-insertion` |
-| flat timing across both levels | no negative slack | setup -0.148 ns (func, slow; the lanes' own paths, as the lane's sign-off) and -0.042 ns on one path from lane 2 to a clock gate in the top's merge stage, which the top's sign-off passes on the lane's timing model; hold -0.051 ns at fast and -0.001 ns at slow (the lanes' own SRAM inputs), **missed** | `make flat-timing` |
-| antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs |
+| flat timing across both levels | no negative slack | setup met at both corners (+0.026 ns func/slow, the lane's own paths); hold +0.067 ns at slow, and at fast -0.103 ns (func) and -0.152 ns (shift) on paths into the top's `u_merge` registers, -0.020 ns on one path from lane 1's `out_q[5]` that the top's sign-off passes on the lane's views, **missed** | `make flat-timing`, this pass |
+| antenna, extracted database | no net over the rule | lane: pass; top: `lane_out_q[14]` at 208.72 against 200 on Metal2, **missed** (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
 | static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.24% (2.87 mV), met | `signoff` layout runs |
 | power on the workload | (reported) | top 444.6 mW, each lane counted at the 105.1 mW of its own run; lane 105.1 mW | `signoff` layout runs |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: DRC (862 rules) and LVS pass on the third route (the SRAMs black boxes; density not checked), met; top: LVS passes after the fourth ECO round, met; DRC with the kit's main rules (its extra rules left out, as at a release): no verdict; 35 minutes into the run on this GDS the wells, front-end and back-end parts and four of six other parts had found nothing, and the latch-up part and one part of 179 further rules were still running, **open** | whole lane run, `signoff --only lvs`, `--only drc` |
+| DRC and LVS | clean | lane: LVS passes; its DRC group had not ended when the whole run stopped without a verdict (the back-end part had found nothing), **open**; top: LVS's top-level items pass, and its check inside the lane errs for want of a finished lane run, **open**; top DRC not run on this GDS, **open** | this pass's `signoff` runs |
 
 ## Known weaknesses
 
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
-- Superseded by `runs/lane_eco.rst` (the ECO is now in the lane's chain, and the cause was an extraction in the same session rewriting the wires): the lane's post-route ECO stage (`make lane-eco`) was not in its chain. It repairs on extraction that matches sign-off's, but its reroute has to recompute every pin access point (without that, the router stops with DRT-1010 at the SRAM pins), moves almost every wire, and left the second-route lane worse (setup -0.814 ns with TNS -16.1 ns, against -1.046 and -4.09; see `runs/eco.rst`). The third route's small setup, hold, slew and clock-slew misses therefore stand.
+- The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
+- The lane's timing closure is done by four post-route ECO rounds on extracted parasitics, not at its source: the flow before them leaves setup, hold, SRAM-slew and clock-slew misses (`runs/lane_eco.rst`).
+- The top's ECO routes leave shorts on TopMetal1 in the east channel that the router does not clear in 64 iterations: a fifth and sixth round that mended the last antenna net and capacitance miss left 3 and then 2 shorts, so they are kept out of the chain and those two misses stand.
+- The lane's whole sign-off run of this pass stopped without a verdict or report while its DRC group ran; the cause was not found, and no later whole run was made, so the top's levels item and LVS check inside the lane have no lane run to read.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
-- The lane's hold misses come from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew repair and antenna repair after it took that back (`runs/top_route4.rst`). The lane flow was not changed for this, so that the top could be built on views already signed off.
-- The top's sign-off times the paths between the levels on the lane's timing model, and passes them, but flat timing finds one such path 0.042 ns short (`u_lane2/u_egress.out_valid` to a clock gate in `u_merge`, behind a `sg13g2_nor3_1` at 1.83 ns of slew). The top flow repairs against the model too, so it cannot see that path.
+- The lane's hold misses at routing came from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew and antenna repairs after it took that back (`runs/top_route4.rst`). The post-route ECO rounds now mend them; the stage itself was not changed.
+- The top's sign-off times the paths between the levels on the lane's timing model and passes them, but flat timing on this pass finds hold at fast 0.020 ns short on one such path (`u_lane1/u_egress.out_q[5]` to `u_merge.gen_lane[1].gen_entry[0].stored[17]`), and up to 0.152 ns short on paths from the top's ports into `u_merge`, which the top's own sign-off passes; they were not traced. The top flow repairs against the model, so it cannot see the first kind.
 - The top's third ECO round ran its router to the 64-iteration limit and left one net shorted to a lane's TopMetal1 strap; the fourth round (`flow/suppressor/eco4.tcl`) reroutes such nets with a blockage over each short. It mends what the router leaves rather than the cause, which was not found.
 - The global router keeps only clock nets that drive no sink on the clock layers, so the top's tree stage now puts a buffer beside each block's clock pin; the lanes' clock pins are one buffer later than the tree builder balanced them (`runs/top_route4.rst`).
 - Sign-off now counts each lane at the 105.1 mW of its own run (444.6 mW at the top, against 23.9 mW before), but the top's static IR drop read the same 1.56% (18.7 mV) as before; we have not looked into whether the drop analysis draws the lanes' current.
@@ -98,7 +101,7 @@ committed.
 - The top's DRC has no verdict. On this route, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day; later commits change documents only.
+- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 40a2590 passed in 2,844 s on this machine beside the lane's ECO and sign-off runs (`make test` 2,839 s, the top's mutants 1,087 s, the lane's 456 s); one of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day; later commits change documents only.
 
 ## Layout of the repository
 
@@ -129,7 +132,7 @@ tools are there.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus about 25 minutes of ECO)
+make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
 make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
