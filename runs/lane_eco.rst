@@ -225,6 +225,11 @@ earlier top had been kept on views 0.13 ps older).
    * - scan flush (``make scan-flush``)
      - pass
      - pass, all 20 chains
+   * - clock insertion and skew at slow, flat (``make clock-insertion``)
+     - 6.089 ns and 1.176 ns against 5.1 and 0.8: the latest sinks are
+       the top's own registers (``u_distribute``, ``u_crossing``), the
+       earliest lane registers at 4.91 ns
+     -
 
 The lane's sign-off figures equal the flow's own extraction after its
 fourth round. The lane's whole run passed every group it reached but

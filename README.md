@@ -72,7 +72,7 @@ bench of commit bd59088. `build/` is not committed.
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.045 ns, hold +0.031 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane: pass; top: `place2417/X` at 646.7 fF against 600 fF (slow), **missed** | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 5.992 ns, skew 0.977 ns, **missed** (the top's registers at 5.06 to 5.40 ns, the lanes' at 5.21 to 5.99 ns, each lane's own tree spreading its registers over 0.62 ns; every sink about 0.6 ns later than on the previous pair, not yet traced); fast: 3.086 ns, skew 0.790 ns, met | `make clock-insertion` |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, **missed** (the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `make clock-insertion`, this pass |
 | flat timing across both levels | no negative slack | setup met at both corners (+0.026 ns func/slow, the lane's own paths); hold +0.067 ns at slow, and at fast -0.103 ns (func) and -0.152 ns (shift) on paths into the top's `u_merge` registers, -0.020 ns on one path from lane 1's `out_q[5]` that the top's sign-off passes on the lane's views, **missed** | `make flat-timing`, this pass |
 | antenna, extracted database | no net over the rule | lane: pass; top: `lane_out_q[14]` at 208.72 against 200 on Metal2, **missed** (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
 | static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.24% (2.87 mV), met | `signoff` layout runs |
@@ -96,7 +96,7 @@ bench of commit bd59088. `build/` is not committed.
 - Sign-off now counts each lane at the 105.1 mW of its own run (444.6 mW at the top, against 23.9 mW before), but the top's static IR drop read the same 1.56% (18.7 mV) as before; we have not looked into whether the drop analysis draws the lanes' current.
 - The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top now puts a diode beside every lane input and every gate a lane drives (518), but no deck has checked them: the kit's stricter antenna deck was not run.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
-- The lane's own tree takes 2.3 ns and spreads its registers over 0.7 ns at the slow corner, so the flat design misses 5.1 ns of insertion and 0.8 ns of skew there even though the top's registers spread only 0.29 ns; it needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
+- The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - The top's DRC has no verdict. On this route, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
