@@ -228,7 +228,7 @@ earlier top had been kept on views 0.13 ps older).
    * - clock insertion and skew at slow, flat (``make clock-insertion``)
      - 6.089 ns and 1.176 ns against 5.1 and 0.8: the latest sinks are
        the top's own registers (``u_distribute``, ``u_crossing``), the
-       earliest lane registers at 4.91 ns
+       earliest lane registers at 4.91 ns; at fast 3.379 ns and 1.253 ns
      -
 
 The lane's sign-off figures equal the flow's own extraction after its

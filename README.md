@@ -10,8 +10,8 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. RTL frozen. Both levels routed to GDS.**
-**Latest pass (`runs/lane_eco.rst`), flow of the commit that adds this
-text:** the lane's post-route ECO now has four rounds (sizing and SRAM
+**Latest pass (`runs/lane_eco.rst`), lane and top flows of commit
+5c5f879 (later commits change documents only):** the lane's post-route ECO now has four rounds (sizing and SRAM
 hold cells; cells tried one size up and kept only where the worst path
 gains; 22 leaf clock buffers of `u_transform1`'s gated trees moved from
 600 to 850 um away onto their registers; hold after that move). Sign-off
@@ -43,8 +43,8 @@ this pass measured them.
 
 ## Targets against results
 
-Rows marked "this pass" come from the lane and top flows of the commit
-that adds this text (the lane with four post-route ECO rounds, the top
+Rows marked "this pass" come from the lane and top flows of commit
+5c5f879 (the lane with four post-route ECO rounds, the top
 built on its views with four), and from `signoff run` on those
 databases; their records are `runs/lane_eco.rst` and `runs/index.rst`.
 The other rows keep their earlier sources: the lane's third route (lane
@@ -72,7 +72,7 @@ bench of commit bd59088. `build/` is not committed.
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.045 ns, hold +0.031 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane: pass; top: `place2417/X` at 646.7 fF against 600 fF (slow), **missed** | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, **missed** (the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `make clock-insertion`, this pass |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, fast: 3.379 ns, skew 1.253 ns; **missed** in skew at both corners and insertion at slow (at slow the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `make clock-insertion`, this pass |
 | flat timing across both levels | no negative slack | setup met at both corners (+0.026 ns func/slow, the lane's own paths); hold +0.067 ns at slow, and at fast -0.103 ns (func) and -0.152 ns (shift) on paths into the top's `u_merge` registers, -0.020 ns on one path from lane 1's `out_q[5]` that the top's sign-off passes on the lane's views, **missed** | `make flat-timing`, this pass |
 | antenna, extracted database | no net over the rule | lane: pass; top: `lane_out_q[14]` at 208.72 against 200 on Metal2, **missed** (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
 | static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.24% (2.87 mV), met | `signoff` layout runs |
