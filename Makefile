@@ -250,7 +250,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
-suppressor-eco: $(TOP)/5_6_eco.odb
+suppressor-eco: $(TOP)/5_8_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -352,13 +352,9 @@ $(TOP)/stamps/eco4: $(TOP)/5_5_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.
 $(TOP)/5_6_eco.odb: $(TOP)/stamps/eco4
 	$(call openroad_stage,suppressor,eco4.tcl,5_6_eco)
 
-# Fifth and sixth rounds, a trial kept out of the chain (runs/lane_eco.rst):
-# on the lane's fourth-round views the fifth round mended the last antenna
-# net and capacitance miss, but its route left 3 shorts on TopMetal1, and
-# the sixth, which reroutes shorted nets as the fourth does, left 2. The
-# final stage reads the fourth round's database.
-# Fifth round: gates still over the antenna rule get a repeater, and only
-# the changed nets are routed again
+# Fifth round: gates still over the antenna rule get a repeater, buffers
+# over their capacitance limit the next size up, and only the changed nets
+# are routed again (runs/lane_eco.rst)
 $(TOP)/reports/eco_after3_slow.spef $(TOP)/reports/eco_after3_fast.spef: $(TOP)/5_5_eco.odb ;
 
 $(TOP)/stamps/eco5: $(TOP)/5_6_eco.odb $(TOP)/reports/eco_after3_slow.spef $(TOP)/reports/eco_after3_fast.spef \
@@ -369,15 +365,54 @@ $(TOP)/stamps/eco5: $(TOP)/5_6_eco.odb $(TOP)/reports/eco_after3_slow.spef $(TOP
 $(TOP)/5_7_eco.odb: $(TOP)/stamps/eco5
 	$(call openroad_stage,suppressor,eco5.tcl,5_7_eco,ECO_LOG=logs/5_7_eco.log)
 
-# Sixth round: nets left shorted by the fifth round's router get new
-# routes, as in the fourth
-$(TOP)/stamps/eco6: $(TOP)/5_7_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco6.tcl $(BLACK_BOX_VIEWS) FORCE
+# Sixth round: hold as flat timing reads it. The fifth round's netlist and
+# extraction, with the lane's netlist and the extraction that its fast view
+# was written from, give the endpoints under FLAT_HOLD_MARGIN at fast in
+# each mode (scripts/flat_hold_list.tcl); eco6.tcl repairs those in the top
+$(LANE)/6_final.v: $(LANE)/6_final.odb ;
+$(LANE)/lane_fast_1p32V_m40C.spef: $(LANE)/lane_fast_1p32V_m40C.lib ;
+$(TOP)/reports/eco_after5_slow.spef $(TOP)/reports/eco_after5_fast.spef: $(TOP)/5_7_eco.odb ;
+
+$(TOP)/stamps/netlist5: $(TOP)/5_7_eco.odb flow/suppressor/netlist.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_7_eco.v: $(TOP)/stamps/netlist5
+	$(call openroad_stage,suppressor,netlist.tcl,5_7_netlist,NETLIST_STAGE=5_7_eco)
+
+FLAT_HOLD_MARGIN := 0.03
+$(TOP)/stamps/flat_hold5: $(TOP)/5_7_eco.v $(TOP)/reports/eco_after5_fast.spef $(LANE)/6_final.v \
+	  $(LANE)/lane_fast_1p32V_m40C.spef $(FRONTEND_VIEWS)/frontend_fast_1p32V_m40C.lib \
+	  flow/suppressor/constraints_func.sdc flow/suppressor/constraints_shift.sdc \
+	  scripts/flat_hold_list.tcl scripts/flat_timing.tcl FORCE
+	$(call stamp,$(FLAT_HOLD_MARGIN))
+
+$(TOP)/reports/flat_hold_after5_shift.txt: $(TOP)/reports/flat_hold_after5_func.txt ;
+$(TOP)/reports/flat_hold_after5_func.txt: $(TOP)/stamps/flat_hold5
+	for mode in func shift; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_FRONTEND_VIEWS=$(abspath $(FRONTEND_VIEWS)) \
+	    FLAT_TOP_NETLIST=$(PROJECT_DIR)/$(TOP)/5_7_eco.v FLAT_LANE_NETLIST=$(PROJECT_DIR)/$(LANE)/6_final.v \
+	    FLAT_TOP_SPEF=$(PROJECT_DIR)/$(TOP)/reports/eco_after5_fast.spef \
+	    FLAT_LANE_SPEF=$(PROJECT_DIR)/$(LANE)/lane_fast_1p32V_m40C.spef \
+	    FLAT_REPORTS=$(PROJECT_DIR)/$(TOP)/reports FLAT_MODE=$$mode FLAT_CORNER=fast \
+	    FLAT_SDC=$(PROJECT_DIR)/flow/suppressor/constraints_$$mode.sdc \
+	    FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_HOLD_LIST=$(PROJECT_DIR)/$(TOP)/reports/flat_hold_after5_$$mode.txt.new \
+	    sta -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/flat_hold_list.tcl \
+	    > $(TOP)/logs/5_8_flat_hold_$$mode.log 2>&1 || { tail -5 $(TOP)/logs/5_8_flat_hold_$$mode.log; exit 1; }; \
+	  grep -q "^FLAT HOLD LIST:" $(TOP)/logs/5_8_flat_hold_$$mode.log || { tail -5 $(TOP)/logs/5_8_flat_hold_$$mode.log; exit 1; }; \
+	done
+	mv $(TOP)/reports/flat_hold_after5_shift.txt.new $(TOP)/reports/flat_hold_after5_shift.txt
+	mv $(TOP)/reports/flat_hold_after5_func.txt.new $(TOP)/reports/flat_hold_after5_func.txt
+
+$(TOP)/stamps/eco6: $(TOP)/5_7_eco.odb $(TOP)/reports/eco_after5_slow.spef $(TOP)/reports/eco_after5_fast.spef \
+	  $(TOP)/reports/flat_hold_after5_func.txt $(TOP)/reports/flat_hold_after5_shift.txt \
+	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco6.tcl \
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_8_eco.odb: $(TOP)/stamps/eco6
-	$(call openroad_stage,suppressor,eco6.tcl,5_8_eco)
+	$(call openroad_stage,suppressor,eco6.tcl,5_8_eco,ECO_LOG=logs/5_8_eco.log)
 
-$(TOP)/stamps/final: $(TOP)/5_6_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
+$(TOP)/stamps/final: $(TOP)/5_8_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

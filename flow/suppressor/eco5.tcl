@@ -18,8 +18,9 @@
 # the third round's closing extraction (reports/eco_after3_*.spef, the
 # wires of this database) are made the next size up.
 #
-# Not in the chain: make build/suppressor/5_7_eco.odb (fifth) and 5_8_eco.odb
-# (sixth) run it; see the Makefile and runs/lane_eco.rst.
+# A first version of this round also took off every wire that
+# unroute_diagonal flags (510 nets) and left 3 shorts on TopMetal1 over
+# lane 1; without that step it routed clean (runs/lane_eco.rst).
 source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
 source $::env(PROJECT_DIR)/flow/eco_common.tcl
 set ::clock_tree_built 1
@@ -113,7 +114,11 @@ if { [dict size $violations] > 0 || $overloaded > 0 } {
   check_placement -verbose
 
   unroute_touched $block $before
-  unroute_diagonal $block
+  # No unroute_diagonal here: this round does not extract before it
+  # routes, and taking off the 510 wires that it flags on this database
+  # sent them all through the router again, which left 3 shorts on
+  # TopMetal1 over lane 1. A wire that the router does misread stops it
+  # with DRT-1010, and route_with_retries then takes off just that net.
   global_route -end_incremental -congestion_report_file reports/congestion_eco5.rpt
   route_with_retries $block reports/route_eco5_drc.rpt
 
