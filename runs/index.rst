@@ -327,3 +327,21 @@ ten rounds where marked.
      - 0 (router); 1 antenna net, 1 capacitance miss
      - -
      - :doc:`lane_eco`
+   * - top, fifth ECO round routing only its changed nets, sixth round repairing flat hold (commit 10abf9c); sign-off by groups
+     - GDS
+     - +0.039 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - 0
+     - 0 (router, 0 antenna) after the sixth round; antenna and electrical pass; LVS inside the lane open; DRC see record
+     - 125,470 (sign-off cell area, lanes not counted)
+     - :doc:`top_eco_flat`
+   * - lane, same four ECO rounds; whole sign-off run alone
+     - GDS
+     - +0.026 (sign-off)
+     - 0
+     - +0.029 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC, 5,023 s); every group passed but size (open); verdict FAIL on two stale pending rows
+     - 1,902,400 (sign-off cell area)
+     - :doc:`top_eco_flat`

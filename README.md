@@ -10,26 +10,25 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. RTL frozen. Both levels routed to GDS.**
-**Latest pass (`runs/lane_eco.rst`), lane and top flows of commit
-5c5f879 (later commits change documents only):** the lane's post-route ECO now has four rounds (sizing and SRAM
-hold cells; cells tried one size up and kept only where the worst path
-gains; 22 leaf clock buffers of `u_transform1`'s gated trees moved from
-600 to 850 um away onto their registers; hold after that move). Sign-off
-on the lane reads setup +0.026 ns, hold +0.029 ns, and passes clocks,
-electrical, antenna, routing, LVS, IR, equivalence, crossings, gatesim,
-bench, coverage and mutants; only its size misses, but that whole run
-stopped before its DRC group ended and gave no verdict. The top, built
-again on these lane views with its committed flow (four ECO rounds),
-passes setup (+0.045 ns), hold (+0.031 ns), clocks, routing, IR and the
-rest of its run except one antenna net (ratio 208.72 against 200), one
-buffer at 646.7 fF against 600, and LVS's check inside the lane, which
-needs the lane run that did not finish; its DRC was not run. A fifth and
-sixth top ECO round mended the antenna net and the overload but left 2
-shorts, so they stay out of the chain. Flat timing across both levels
-meets setup at both corners and misses hold at fast by 0.103 ns (func)
-and 0.152 ns (shift) on paths into the top's merge registers; the scan
-flush passes at both levels. Every open item stands in `signoff/pending`
-with its figure.
+**Latest pass (`runs/top_eco_flat.rst`), lane and top flows of commit
+10abf9c (later commits change documents only):** the lane is unchanged
+from the pass before (`runs/lane_eco.rst`: four post-route ECO rounds);
+the top's chain now has six ECO rounds: the fifth mends the last antenna
+net and capacitance miss and routes only its changed nets (the shorts of
+its first trial came from rerouting 510 nets it did not need to touch),
+and the sixth repairs hold as flat timing across both levels reads it,
+from a flat-timing list of its own inputs. The lane's whole sign-off run,
+alone this time, passed every group, DRC included, but size (open); its
+verdict reads FAIL only for two pending rows that it left with nothing
+to hold. The top passes every group it ran but LVS's check inside the
+lane, which reads that verdict, and levels, which needs a lane PASS:
+setup +0.039 ns, hold +0.057 ns, antenna and electrical clean. Its DRC
+ran alone afterwards; see the DRC row below. Flat timing across both
+levels now passes in both modes at both corners (worst hold +0.029 ns,
+inside the lanes); flat clock insertion and skew still miss (6.089 ns
+and 1.176 ns at slow against 5.1 and 0.8), which needs a new lane tree.
+The scan flush passes at both levels. Every open item stands in
+`signoff/pending` with its figure.
 
 The RTL, the reference model and the testbench are complete, the bench
 passes and coverage is above its limit at both levels, and CI runs
@@ -39,14 +38,15 @@ the previous pair (lane third route, top flow of commit 69f4fca) is
 `runs/top_route4.rst`; its figures are replaced in the table below where
 this pass measured them.
 
-![Top, latest pass](runs/suppressor_route6.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
+![Top, latest pass](runs/suppressor_eco6.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
 ## Targets against results
 
 Rows marked "this pass" come from the lane and top flows of commit
-5c5f879 (the lane with four post-route ECO rounds, the top
-built on its views with four), and from `signoff run` on those
-databases; their records are `runs/lane_eco.rst` and `runs/index.rst`.
+10abf9c (the lane with four post-route ECO rounds, the top
+built on its views with six), and from `signoff run` on those
+databases; their records are `runs/top_eco_flat.rst`, `runs/lane_eco.rst`
+and `runs/index.rst`.
 The other rows keep their earlier sources: the lane's third route (lane
 flow of commit 9886208) and the top flow of commit 69f4fca
 (`runs/top_route4.rst`), and for coverage the top's sign-off run on the
@@ -58,7 +58,7 @@ bench of commit bd59088. `build/` is not committed.
 | lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.15%, met | `signoff --only coverage`, in `make test` |
-| mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff --only mutants`; the top's in the clean `.ci/run` of commit 40a2590 |
+| mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff` mutants group, this pass's lane and top runs |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
 | lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
@@ -67,18 +67,18 @@ bench of commit bd59088. `build/` is not committed.
 | top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router violations after its fourth ECO round | lane and top ECO stages |
+| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its sixth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.045 ns, hold +0.031 ns, met | `signoff` timing runs of this pass |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | lane: pass; top: `place2417/X` at 646.7 fF against 600 fF (slow), **missed** | `signoff` timing runs of this pass |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.039 ns, hold +0.057 ns, met | `signoff` timing runs of this pass |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, fast: 3.379 ns, skew 1.253 ns; **missed** in skew at both corners and insertion at slow (at slow the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `make clock-insertion`, this pass |
-| flat timing across both levels | no negative slack | setup met at both corners (+0.026 ns func/slow, the lane's own paths); hold +0.067 ns at slow, and at fast -0.103 ns (func) and -0.152 ns (shift) on paths into the top's `u_merge` registers, -0.020 ns on one path from lane 1's `out_q[5]` that the top's sign-off passes on the lane's views, **missed** | `make flat-timing`, this pass |
-| antenna, extracted database | no net over the rule | lane: pass; top: `lane_out_q[14]` at 208.72 against 200 on Metal2, **missed** (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
-| static IR drop | 2% top, 1% lane | top 1.56% (18.7 mV), lane 0.24% (2.87 mV), met | `signoff` layout runs |
-| power on the workload | (reported) | top 444.6 mW, each lane counted at the 105.1 mW of its own run; lane 105.1 mW | `signoff` layout runs |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, fast: 3.379 ns, skew 1.253 ns; **missed** in skew at both corners and insertion at slow (at slow the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from a partial sign-off run on the same GDS) |
+| flat timing across both levels | no negative slack | setup +0.026 ns (func, slow, the lane's own paths); hold +0.067 ns at slow and +0.029 ns at fast in both modes (inside the lanes), met; the top's sixth ECO round mended the -0.103 ns (func) and -0.152 ns (shift) of the pass before | `scripts/flat_timing.py timing`, this pass (the top's SPEFs from a partial sign-off run on the same GDS) |
+| antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
+| static IR drop | 2% top, 1% lane | top 1.57% (18.9 mV), lane 0.24% (2.87 mV), met | `signoff` runs of this pass |
+| power on the workload | (reported) | top 446.0 mW, each lane counted at the 105.1 mW of its own run; lane 105.1 mW | `signoff` runs of this pass |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: LVS passes; its DRC group had not ended when the whole run stopped without a verdict (the back-end part had found nothing), **open**; top: LVS's top-level items pass, and its check inside the lane errs for want of a finished lane run, **open**; top DRC not run on this GDS, **open** | this pass's `signoff` runs |
+| DRC and LVS | clean | lane: DRC (0 violations) and LVS pass; top: LVS's 11 top-level items pass, and its check inside the lane stays open because the lane run's verdict reads FAIL for two stale pending rows, **open**; top DRC: no verdict when these figures were committed, **open** | this pass's `signoff` runs |
 
 ## Known weaknesses
 
@@ -86,11 +86,11 @@ bench of commit bd59088. `build/` is not committed.
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
 - The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
 - The lane's timing closure is done by four post-route ECO rounds on extracted parasitics, not at its source: the flow before them leaves setup, hold, SRAM-slew and clock-slew misses (`runs/lane_eco.rst`).
-- The top's ECO routes leave shorts on TopMetal1 in the east channel that the router does not clear in 64 iterations: a fifth and sixth round that mended the last antenna net and capacitance miss left 3 and then 2 shorts, so they are kept out of the chain and those two misses stand.
-- The lane's whole sign-off run of this pass stopped without a verdict or report while its DRC group ran; the cause was not found, and no later whole run was made, so the top's levels item and LVS check inside the lane have no lane run to read.
+- The top's third ECO round extracts before it routes and therefore takes off every wire that the router might misread (510 nets), and routes them all again; the later rounds no longer do, but the third round's own route still depends on the fourth to clear what it leaves.
+- The lane's whole sign-off run of this pass ended with every group passed but size (open), yet reads FAIL, because two pending rows it met had nothing left to hold; no whole lane run was made after removing them, so the top's LVS check inside the lane and its levels check have no lane verdict to accept. The run of the pass before had been killed by the kernel's out-of-memory killer while two top runs ran beside it.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
 - The lane's hold misses at routing came from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew and antenna repairs after it took that back (`runs/top_route4.rst`). The post-route ECO rounds now mend them; the stage itself was not changed.
-- The top's sign-off times the paths between the levels on the lane's timing model and passes them, but flat timing on this pass finds hold at fast 0.020 ns short on one such path (`u_lane1/u_egress.out_q[5]` to `u_merge.gen_lane[1].gen_entry[0].stored[17]`), and up to 0.152 ns short on paths from the top's ports into `u_merge`, which the top's own sign-off passes; they were not traced. The top flow repairs against the model, so it cannot see the first kind.
+- The top's sign-off times the paths between the levels on the lane's timing model, and reads port budgets from the mean clock arrival at the top's own registers, 0.56 ns later than the flat design's; so it passed hold paths that flat timing missed by up to 0.152 ns. The sixth ECO round mends them from a flat-timing list of its own inputs with 12 delay cells (`runs/top_eco_flat.rst`); the cause, the top's registers clocked later than the lanes', remains, and the flat list is judged at the fast corner only (flat hold at slow was +0.067 ns).
 - The top's third ECO round ran its router to the 64-iteration limit and left one net shorted to a lane's TopMetal1 strap; the fourth round (`flow/suppressor/eco4.tcl`) reroutes such nets with a blockage over each short. It mends what the router leaves rather than the cause, which was not found.
 - The global router keeps only clock nets that drive no sink on the clock layers, so the top's tree stage now puts a buffer beside each block's clock pin; the lanes' clock pins are one buffer later than the tree builder balanced them (`runs/top_route4.rst`).
 - Sign-off now counts each lane at the 105.1 mW of its own run (444.6 mW at the top, against 23.9 mW before), but the top's static IR drop read the same 1.56% (18.7 mV) as before; we have not looked into whether the drop analysis draws the lanes' current.
@@ -98,7 +98,7 @@ bench of commit bd59088. `build/` is not committed.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's DRC has no verdict. On this route, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
+- The top's DRC on this pass ran alone at `-j 3` after a first start at `-j 4` beside the other groups had to be stopped at 46 of 47 GB in use (four deck parts at 5 to 16 GB each); see the DRC row for its verdict. On the route before the last, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
 - CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 40a2590 passed in 2,844 s on this machine beside the lane's ECO and sign-off runs (`make test` 2,839 s, the top's mutants 1,087 s, the lane's 456 s); one of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day; later commits change documents only.
