@@ -333,7 +333,7 @@ ten rounds where marked.
      - 0
      - +0.057 (fast, sign-off)
      - 0
-     - 0 (router, 0 antenna) after the sixth round; antenna and electrical pass; LVS inside the lane open; DRC see record
+     - 0 (router, 0 antenna) after the sixth round; antenna, electrical and LVS pass; DRC without a verdict (deck parts killed by memory)
      - 125,470 (sign-off cell area, lanes not counted)
      - :doc:`top_eco_flat`
    * - lane, same four ECO rounds; whole sign-off run alone
@@ -342,6 +342,6 @@ ten rounds where marked.
      - 0
      - +0.029 (fast, sign-off)
      - 0
-     - 0 (sign-off DRC, 5,023 s); every group passed but size (open); verdict FAIL on two stale pending rows
+     - 0 (sign-off DRC, 5,023 s, then 5,369 s); every group passed but size; FAIL on two stale pending rows, then SIGNOFF OPEN
      - 1,902,400 (sign-off cell area)
      - :doc:`top_eco_flat`

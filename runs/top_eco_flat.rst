@@ -124,15 +124,16 @@ Sign-off and own checks on this pair
      - pass
    * - LVS
      - pass
-     - 11 of 12 items pass; inside/lane open (below)
+     - pass, 12 of 12 (inside/lane on the lane's second run)
    * - DRC
-     - pass, 0 violations (5,023 s)
-     - see below
+     - pass, 0 violations (5,023 s and 5,369 s)
+     - no verdict (below)
    * - whole run
-     - every group passed but size (open); the verdict reads FAIL only
+     - first run: every group passed but size (open), verdict FAIL
        because the pending rows ``lane:drc`` and ``lane:record`` had
-       nothing left to hold
-     - run by groups (below)
+       nothing left to hold; second run, rows removed: SIGNOFF OPEN
+       (27 passed, size open)
+     - run by groups (below); levels open on the lane's size
    * - flat timing (``scripts/flat_timing.py timing``)
      - setup +0.026 ns (func, slow); hold +0.067 ns at slow, +0.029 ns
        at fast in both modes (inside the lanes); pass
@@ -154,12 +155,44 @@ it; its log gave no cause because the process was killed from outside.
 The top was signed off by groups: every group but ``drc`` in one run
 (``--only`` all the others, ``-j 8``), then ``drc`` alone. The first
 ``drc`` run (``-j 4``, started beside the other) was stopped at 46 of
-47 GB in use, with four of the deck's parts at 5 to 11 GB each, before
-the kernel would have killed one; it was started again at ``-j 3``.
+47 GB in use, with four of the deck's parts at 5 to 16 GB each; it was
+started again at ``-j 3``.
 Flat timing and clock insertion read the SPEFs of an earlier partial top
 run on the same GDS (``build/signoff/suppressor.pre``), since the run
 that ``make flat-timing`` reads was still going.
 
-LVS inside the lane stays open: the top's check reads the lane's whole
-run, which must show the lane's GDS clean, and that run's verdict is FAIL
-for its two stale pending rows, although its DRC and LVS groups pass.
+LVS inside the lane first failed: the top's check reads the lane's whole
+run, which must show the lane's GDS clean, and the first run's DRC group
+counted the stale pending row as a failed item. After the rows were
+removed the lane was run whole again (same GDS, ``--record``), read
+SIGNOFF OPEN, and the top's ``lvs`` and ``levels`` groups were run again
+(``--only lvs,levels``): LVS passes all 12 items, levels stays open on
+the lane's size.
+
+The top's DRC has no verdict. Run alone at ``-j 3`` (``--only drc``),
+two of the deck's parts, which run flat over the whole die with the four
+lanes' layout on one thread each, were killed by the kernel's
+out-of-memory killer at 20.4 GB and 19.9 GB resident (``dmesg``), and the
+run was stopped 45 minutes in; no part had finished. A single part at a
+time fits in memory, but the parts then run one after another for many
+hours, more than the session had left.
+
+The CI steps were run on a clean clone of the flow commit, in pieces
+because the DRC above needed the memory: ``test-model`` 2 s,
+``test-bench-lane`` 194 s, ``test-bench-suppressor`` 240 s,
+``test-mutants-lane`` 504 s (``-j 12``), ``test-mutants-suppressor``
+1,745 s (``-j 4``), ``test-floorplan-lane`` 4 s (after the lane's
+synthesis and placement), ``test-early-lane`` 138 s,
+``test-early-suppressor`` 6 s; all passed.
+
+Excerpts of these runs' group lines and verdicts are in
+``runs/top_eco_flat_signoff.txt``. The top's last run reads FAIL only on
+the pending row ``suppressor:lvs``, under which nothing failed any more;
+the row was removed with this record.
+
+Not done
+--------
+
+The top's DRC verdict, a whole top run in one piece, the kit's stricter
+antenna deck on the top's GDS, and a new lane clock tree for the flat
+insertion and skew limits.

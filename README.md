@@ -18,12 +18,11 @@ net and capacitance miss and routes only its changed nets (the shorts of
 its first trial came from rerouting 510 nets it did not need to touch),
 and the sixth repairs hold as flat timing across both levels reads it,
 from a flat-timing list of its own inputs. The lane's whole sign-off run,
-alone this time, passed every group, DRC included, but size (open); its
-verdict reads FAIL only for two pending rows that it left with nothing
-to hold. The top passes every group it ran but LVS's check inside the
-lane, which reads that verdict, and levels, which needs a lane PASS:
-setup +0.039 ns, hold +0.057 ns, antenna and electrical clean. Its DRC
-ran alone afterwards; see the DRC row below. Flat timing across both
+alone this time, reads SIGNOFF OPEN: every group passes, DRC included
+(0 violations), but size. The top passes every group it ran, LVS inside
+the lane included, but levels, which needs a lane PASS: setup +0.039 ns,
+hold +0.057 ns, antenna and electrical clean. Its DRC has no verdict:
+run alone, two of its deck parts were killed by the machine's memory. Flat timing across both
 levels now passes in both modes at both corners (worst hold +0.029 ns,
 inside the lanes); flat clock insertion and skew still miss (6.089 ns
 and 1.176 ns at slow against 5.1 and 0.8), which needs a new lane tree.
@@ -78,7 +77,7 @@ bench of commit bd59088. `build/` is not committed.
 | static IR drop | 2% top, 1% lane | top 1.57% (18.9 mV), lane 0.24% (2.87 mV), met | `signoff` runs of this pass |
 | power on the workload | (reported) | top 446.0 mW, each lane counted at the 105.1 mW of its own run; lane 105.1 mW | `signoff` runs of this pass |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: DRC (0 violations) and LVS pass; top: LVS's 11 top-level items pass, and its check inside the lane stays open because the lane run's verdict reads FAIL for two stale pending rows, **open**; top DRC: no verdict when these figures were committed, **open** | this pass's `signoff` runs |
+| DRC and LVS | clean | lane: DRC (0 violations) and LVS pass; top: LVS passes, 12 of 12 items (inside the lane on the lane's OPEN run with DRC and LVS passed); top DRC: no verdict, two of its deck parts killed by the machine's memory at about 20 GB each when run at `-j 3`, **open** | this pass's `signoff` runs |
 
 ## Known weaknesses
 
@@ -87,7 +86,7 @@ bench of commit bd59088. `build/` is not committed.
 - The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
 - The lane's timing closure is done by four post-route ECO rounds on extracted parasitics, not at its source: the flow before them leaves setup, hold, SRAM-slew and clock-slew misses (`runs/lane_eco.rst`).
 - The top's third ECO round extracts before it routes and therefore takes off every wire that the router might misread (510 nets), and routes them all again; the later rounds no longer do, but the third round's own route still depends on the fourth to clear what it leaves.
-- The lane's whole sign-off run of this pass ended with every group passed but size (open), yet reads FAIL, because two pending rows it met had nothing left to hold; no whole lane run was made after removing them, so the top's LVS check inside the lane and its levels check have no lane verdict to accept. The run of the pass before had been killed by the kernel's out-of-memory killer while two top runs ran beside it.
+- The top was signed off by groups (every group but `drc` in one run, then `lvs` and `levels` again once the lane's run read OPEN), not in one whole run, and its `drc` group has no verdict; so no single top report holds every check. The lane's whole run of the pass before had been killed by the kernel's out-of-memory killer while two top runs ran beside it.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
 - The lane's hold misses at routing came from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew and antenna repairs after it took that back (`runs/top_route4.rst`). The post-route ECO rounds now mend them; the stage itself was not changed.
 - The top's sign-off times the paths between the levels on the lane's timing model, and reads port budgets from the mean clock arrival at the top's own registers, 0.56 ns later than the flat design's; so it passed hold paths that flat timing missed by up to 0.152 ns. The sixth ECO round mends them from a flat-timing list of its own inputs with 12 delay cells (`runs/top_eco_flat.rst`); the cause, the top's registers clocked later than the lanes', remains, and the flat list is judged at the fast corner only (flat hold at slow was +0.067 ns).
@@ -98,10 +97,10 @@ bench of commit bd59088. `build/` is not committed.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's DRC on this pass ran alone at `-j 3` after a first start at `-j 4` beside the other groups had to be stopped at 46 of 47 GB in use (four deck parts at 5 to 16 GB each); see the DRC row for its verdict. On the route before the last, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
+- The top's DRC has no verdict on this pass either: run alone at `-j 3`, two of the deck's parts, which run flat over the whole die with the four lanes' layout, were killed by the kernel's out-of-memory killer at 20.4 and 19.9 GB resident on this 47 GB machine; a first start at `-j 4` beside the other groups had been stopped at 46 GB in use. One part at a time would fit but would take many hours. On the route before the last, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 40a2590 passed in 2,844 s on this machine beside the lane's ECO and sign-off runs (`make test` 2,839 s, the top's mutants 1,087 s, the lane's 456 s); one of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day; later commits change documents only.
+- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 40a2590 passed in 2,844 s on this machine beside the lane's ECO and sign-off runs (`make test` 2,839 s, the top's mutants 1,087 s, the lane's 456 s); one of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day. Commit 10abf9c's steps were run on a clean clone in pieces beside sign-off runs and all passed (`runs/top_eco_flat.rst`); its `.ci/run` was not timed whole.
 
 ## Layout of the repository
 
@@ -133,7 +132,7 @@ tools are there.
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check
 make place           # both levels through placement
 make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
-make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round)
+make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth and sixth rounds took 110 s and 247 s on 6)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
 python3 model/scenarios.py     # rebuild the bench cases
