@@ -193,6 +193,20 @@ the row was removed with this record.
 Not done
 --------
 
-The top's DRC verdict, a whole top run in one piece, the kit's stricter
-antenna deck on the top's GDS, and a new lane clock tree for the flat
-insertion and skew limits.
+The top's DRC verdict, a whole top run in one piece, mending what the
+stricter antenna deck marks (below), and a new lane clock tree for the
+flat insertion and skew limits.
+
+Stricter antenna deck (probe)
+-----------------------------
+
+The kit's ``antenna.drc``, changed at run time with the ``sed`` line in
+``signoff help closing`` (a gate counts as protected only by a diode over
+0.16 um2) and written to ``/tmp``, run by KLayout on the top's
+``6_final.gds`` with 8 threads: 2,621 s, 6.3 GB. It marks 80 gate shapes
+under Ant.b on Metal3 to TopMetal2 (10 under Ant.b_Metal2): 40 gates,
+each marked twice, 70 markers in the top's band and 10 at the lanes'
+south edges. Their cumulative ratios run from 200.3 to 832.3 against
+200; 72 markers are over 220. Sign-off's antenna check and the flow's
+pass the same GDS. Not traced further and not mended; the probe is not a
+committed check.

@@ -93,7 +93,7 @@ bench of commit bd59088. `build/` is not committed.
 - The top's third ECO round ran its router to the 64-iteration limit and left one net shorted to a lane's TopMetal1 strap; the fourth round (`flow/suppressor/eco4.tcl`) reroutes such nets with a blockage over each short. It mends what the router leaves rather than the cause, which was not found.
 - The global router keeps only clock nets that drive no sink on the clock layers, so the top's tree stage now puts a buffer beside each block's clock pin; the lanes' clock pins are one buffer later than the tree builder balanced them (`runs/top_route4.rst`).
 - Sign-off now counts each lane at the 105.1 mW of its own run (444.6 mW at the top, against 23.9 mW before), but the top's static IR drop read the same 1.56% (18.7 mV) as before; we have not looked into whether the drop analysis draws the lanes' current.
-- The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top now puts a diode beside every lane input and every gate a lane drives (518), but no deck has checked them: the kit's stricter antenna deck was not run.
+- The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top puts a diode beside every lane input and every gate a lane drives (518). The kit's antenna deck made stricter as the sign-off tool's notes give it, run once on this pass's top GDS as a probe, marks 40 gates (80 markers, 70 in the top's band and 10 at the lanes' south edges) at cumulative ratios of 200.3 to 832.3 against 200, 72 markers over 220: those gates' diodes do not count in that deck. Not traced or mended; the probe is not a committed check (`signoff/pending`, antenna_strict).
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
