@@ -250,7 +250,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
-suppressor-eco: $(TOP)/5_8_eco.odb
+suppressor-eco: $(TOP)/5_9_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -412,7 +412,20 @@ $(TOP)/stamps/eco6: $(TOP)/5_7_eco.odb $(TOP)/reports/eco_after5_slow.spef $(TOP
 $(TOP)/5_8_eco.odb: $(TOP)/stamps/eco6
 	$(call openroad_stage,suppressor,eco6.tcl,5_8_eco,ECO_LOG=logs/5_8_eco.log)
 
-$(TOP)/stamps/final: $(TOP)/5_8_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
+# Round 7: diodes beside the inputs that the frontend's placeholder drives,
+# and repeaters at three lane pins, from the stricter antenna deck's marks
+# on the sixth round's GDS (eco7.tcl)
+$(TOP)/reports/eco_after6_slow.spef $(TOP)/reports/eco_after6_fast.spef: $(TOP)/5_8_eco.odb ;
+
+$(TOP)/stamps/eco7: $(TOP)/5_8_eco.odb $(TOP)/reports/eco_after6_slow.spef $(TOP)/reports/eco_after6_fast.spef \
+	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco7.tcl \
+	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/5_9_eco.odb: $(TOP)/stamps/eco7
+	$(call openroad_stage,suppressor,eco7.tcl,5_9_eco,ECO_LOG=logs/5_9_eco.log)
+
+$(TOP)/stamps/final: $(TOP)/5_9_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
@@ -485,7 +498,7 @@ CI_JOBS ?= 2
 STEP = /usr/bin/time -f "$@: %e s"
 CI_STEPS := test-model test-bench-lane test-bench-suppressor \
             test-mutants-lane test-mutants-suppressor \
-            test-floorplan-lane test-early-lane test-early-suppressor
+            test-floorplan-lane test-early-lane test-early-suppressor test-kit-drc
 
 .PHONY: test $(CI_STEPS)
 test:
@@ -525,6 +538,31 @@ test-early-suppressor: $(TOP)/1_synth.v lane-views
 four-state:
 	scripts/four_state.sh build/four_state
 
+# The kit's DRC decks over the top's GDS, the stand-in where signoff's drc
+# group gives the top no verdict on this machine (signoff/pending, the
+# 'tool:' row): the main rules tiled, the extra ones in deep mode
+KIT_DRC_OUT := build/kit_drc
+.PHONY: kit-drc test-kit-drc
+kit-drc: $(TOP)/6_final.gds
+	status=0; \
+	for deck in main maximal; do \
+	  $(PYTHON) scripts/kit_drc.py $(TOP)/6_final.gds --top suppressor --deck $$deck --threads $(THREADS) \
+	    --out $(KIT_DRC_OUT)/$$deck || status=1; \
+	done; \
+	exit $$status
+
+# The stand-in passes a clean layout and fails one with a Metal1 spacing
+# and a Metal1 area violation, with each deck
+test-kit-drc:
+	$(STEP) sh -c '$(PYTHON) tests/cases/drc/make_cases.py $(KIT_DRC_OUT)/cases && \
+	  for deck in main maximal; do \
+	    $(PYTHON) scripts/kit_drc.py $(KIT_DRC_OUT)/cases/good.gds --top good --deck $$deck --threads 2 \
+	      --out $(KIT_DRC_OUT)/cases/good_$$deck || exit 1; \
+	    if $(PYTHON) scripts/kit_drc.py $(KIT_DRC_OUT)/cases/bad.gds --top bad --deck $$deck --threads 2 \
+	      --out $(KIT_DRC_OUT)/cases/bad_$$deck; then echo "kit_drc.py passed a bad layout"; exit 1; fi; \
+	    grep -q "^KIT DRC FAIL: 1 markers" $(KIT_DRC_OUT)/cases/bad_$$deck/summary.txt || exit 1; \
+	  done'
+
 # Flat timing, and clock insertion and skew, over both levels with the
 # SPEFs that sign-off extracted
 FLAT_OUT := build/flat
@@ -547,7 +585,7 @@ signoff: lane-final lane-views suppressor-final frontend-views check-floorplan
 	status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j $(CI_JOBS) --out build/signoff/lane || status=1; \
 	$(SIGNOFF) run signoff/suppressor.toml -j $(CI_JOBS) --out build/signoff/suppressor || status=1; \
-	for check in scan-flush four-state flat-timing clock-insertion; do \
+	for check in scan-flush four-state flat-timing clock-insertion kit-drc; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""The kit's KLayout DRC deck over one GDS: the stand-in for the top's drc group.
+
+`signoff`'s drc group gives the top no verdict on this machine (README,
+Open items, and the 'tool:' row in signoff/pending): it counts the top's
+own cells (5,668 with signal pins) against its 10,000-cell bar for leaving
+out the kit's extra rules, and then runs those rules flat, one thread a
+part, over the whole die with the four lanes' layout in it, where two
+parts at once outgrow the machine's memory. This script runs the kit's
+own deck as the kit ships it, with switches that fit the machine:
+
+    main     rule_decks of ihp-sg13g2.drc, tables 'main', in tiling mode
+             with N threads (the rules a release of over 10,000 cells
+             runs)
+    maximal  sg13g2_maximal.drc (the extra rules) in deep mode, which
+             keeps the hierarchy, so that the four lanes are one cell
+
+Markers whose centre lies inside an instance of a black box (the kit's
+SRAM macros and the frontend's placeholder, as sign-off takes them) are
+listed and not counted. The verdict is the last line: KIT DRC PASS, or
+KIT DRC FAIL with the count. A deck that does not reach its closing log
+line, a missing report or an unread marker is a failure (exit 2).
+
+    scripts/kit_drc.py GDS --top suppressor --deck main --out DIR [--threads 8]
+"""
+import argparse
+import collections
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ET
+
+BLACK_BOXES = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "frontend"]
+FINISHED = {"main": re.compile(r"KLayout DRC run for tables '[\w ]+' completed"),
+            "maximal": re.compile(r"KLayout DRC run for maximum ruleSet completed")}
+
+
+def deck_path(kind):
+    root = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/drc")
+    return os.path.join(root, "ihp-sg13g2.drc" if kind == "main" else "rule_decks/sg13g2_maximal.drc")
+
+
+def run_deck(args, report, log):
+    switches = {"input": os.path.abspath(args.gds), "topcell": args.top, "report": report,
+                "threads": str(args.threads), "log": log}
+    if args.deck == "main":
+        switches["run_mode"] = "tiling"
+    else:
+        switches.update(run_mode="deep", no_recommended="false")
+    command = ["klayout", "-b", "-r", deck_path(args.deck)]
+    for key, value in switches.items():
+        command += ["-rd", f"{key}={value}"]
+    with open(os.path.join(args.out, "command.txt"), "w") as stream:
+        stream.write(" ".join(command) + "\n")
+    start = time.time()
+    with open(os.path.join(args.out, "klayout.out"), "w") as stream:
+        code = subprocess.call(command, stdout=stream, stderr=subprocess.STDOUT)
+    return code, time.time() - start
+
+
+def black_box_areas(gds, top, patterns):
+    """Boxes (um) of every instance, at any depth, of a cell matching a pattern."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(top)
+    if cell is None:
+        raise SystemExit(f"kit_drc: no cell {top} in {gds}")
+    wanted = {c.cell_index() for c in layout.each_cell() if any(fnmatch.fnmatch(c.name, p) for p in patterns)}
+    boxes = []
+    if not wanted:
+        return boxes
+    iterator = cell.begin_instances_rec()
+    iterator.targets = list(wanted)
+    while not iterator.at_end():
+        instance_cell = layout.cell(iterator.inst_cell().cell_index())
+        box = instance_cell.dbbox().transformed(iterator.dtrans() * iterator.inst_dtrans())
+        boxes.append((instance_cell.name, box.left, box.bottom, box.right, box.top))
+        iterator.next()
+    return boxes
+
+
+def markers(report):
+    """(rule, x, y) for each marker of a KLayout report database."""
+    found = []
+    root = ET.parse(report).getroot()
+    for item in root.find("items"):
+        rule = item.find("category").text.strip("'")
+        values = [value.text or "" for value in item.find("values")]
+        shape = next((v for v in values if re.match(r"(polygon|box|edge-pair|edge|text|path)", v.strip())), None)
+        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", shape.split(":", 1)[1])] if shape else []
+        if len(numbers) < 2:
+            raise SystemExit(f"kit_drc: marker of {rule} not read: {values[:1]}")
+        xs, ys = numbers[0::2], numbers[1::2]
+        found.append((rule, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("gds")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--deck", choices=["main", "maximal"], default="main")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
+    os.makedirs(args.out, exist_ok=True)
+    report, log = os.path.join(args.out, f"{args.deck}.lyrdb"), os.path.join(args.out, f"{args.deck}.log")
+    for stale in (report, log):
+        if os.path.exists(stale):
+            os.remove(stale)
+    code, seconds = run_deck(args, report, log)
+    text = "".join(open(path, errors="replace").read() for path in (log, os.path.join(args.out, "klayout.out"))
+                   if os.path.exists(path))
+    if code != 0 or not FINISHED[args.deck].search(text) or not os.path.exists(report):
+        print(f"kit_drc: the {args.deck} deck did not run to its end (exit {code}, {seconds:.0f} s); see {args.out}")
+        print("KIT DRC FAIL: no verdict")
+        return 2
+    found = markers(report)
+    boxes = black_box_areas(args.gds, args.top, BLACK_BOXES)
+    counted, inside = collections.Counter(), collections.Counter()
+    for rule, x, y in found:
+        box = next((b for b in boxes if b[1] <= x <= b[3] and b[2] <= y <= b[4]), None)
+        (inside if box else counted)[rule] += 1
+    lines = [f"deck {args.deck} ({deck_path(args.deck)}), {args.threads} threads, {seconds:.0f} s, on {args.gds}",
+             f"{len(boxes)} black-box instances ({', '.join(BLACK_BOXES)})"]
+    lines += [f"  {rule}: {count}" for rule, count in sorted(counted.items())]
+    lines += [f"  inside a black box, not counted: {rule}: {count}" for rule, count in sorted(inside.items())]
+    total = sum(counted.values())
+    lines.append(f"KIT DRC {'PASS' if total == 0 else 'FAIL'}: {total} markers outside black boxes, "
+                 f"{sum(inside.values())} inside, {args.deck} deck")
+    with open(os.path.join(args.out, "summary.txt"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if total == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

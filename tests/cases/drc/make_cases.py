@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Writes the inputs of scripts/kit_drc.py's self-test (generated, not committed):
+
+    good.gds  top cell 'good': two Metal1 rectangles 1 um apart
+    bad.gds   top cell 'bad': the same two rectangles 0.10 um apart, under
+              the kit's Metal1 spacing of 0.18 um (M1.b, main deck), and a
+              Metal1 square of 0.04 um2, under its minimum area of 0.09 um2
+              (M1.d, which the maximal deck holds)
+
+    make_cases.py OUTDIR
+"""
+import os
+import sys
+
+import klayout.db as db
+
+METAL1 = (8, 0)
+
+
+def write(path, name, gap):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell(name)
+    layer = layout.layer(*METAL1)
+    cell.shapes(layer).insert(db.DBox(0.0, 0.0, 2.0, 2.0))
+    cell.shapes(layer).insert(db.DBox(2.0 + gap, 0.0, 4.0 + gap, 2.0))
+    if gap < 0.18:
+        cell.shapes(layer).insert(db.DBox(10.0, 0.0, 10.2, 0.2))
+    layout.write(path)
+
+
+if __name__ == "__main__":
+    out = sys.argv[1]
+    os.makedirs(out, exist_ok=True)
+    write(os.path.join(out, "good.gds"), "good", 1.0)
+    write(os.path.join(out, "bad.gds"), "bad", 0.10)
