@@ -540,27 +540,29 @@ four-state:
 
 # The kit's DRC decks over the top's GDS, the stand-in where signoff's drc
 # group gives the top no verdict on this machine (signoff/pending, the
-# 'tool:' row): the main rules tiled, the extra ones in deep mode
+# 'tool:' row): the main deck's front-end rules in deep mode and the rest
+# tiled, the extra rules in deep mode
 KIT_DRC_OUT := build/kit_drc
 .PHONY: kit-drc test-kit-drc
 kit-drc: $(TOP)/6_final.gds
 	status=0; \
-	for deck in main maximal; do \
+	for deck in front back maximal; do \
 	  $(PYTHON) scripts/kit_drc.py $(TOP)/6_final.gds --top suppressor --deck $$deck --threads $(THREADS) \
 	    --out $(KIT_DRC_OUT)/$$deck || status=1; \
 	done; \
 	exit $$status
 
-# The stand-in passes a clean layout and fails one with a Metal1 spacing
-# and a Metal1 area violation, with each deck
+# The stand-in passes a clean layout and fails one with an Activ width, a
+# Metal1 spacing and a Metal1 area violation, one in each part
 test-kit-drc:
 	$(STEP) sh -c '$(PYTHON) tests/cases/drc/make_cases.py $(KIT_DRC_OUT)/cases && \
-	  for deck in main maximal; do \
+	  for part in front:Act.a back:M1.b maximal:M1.d; do \
+	    deck=$${part%%:*}; rule=$${part#*:}; \
 	    $(PYTHON) scripts/kit_drc.py $(KIT_DRC_OUT)/cases/good.gds --top good --deck $$deck --threads 2 \
 	      --out $(KIT_DRC_OUT)/cases/good_$$deck || exit 1; \
 	    if $(PYTHON) scripts/kit_drc.py $(KIT_DRC_OUT)/cases/bad.gds --top bad --deck $$deck --threads 2 \
 	      --out $(KIT_DRC_OUT)/cases/bad_$$deck; then echo "kit_drc.py passed a bad layout"; exit 1; fi; \
-	    grep -q "^KIT DRC FAIL: 1 markers" $(KIT_DRC_OUT)/cases/bad_$$deck/summary.txt || exit 1; \
+	    grep -q "^  $$rule: 1$$" $(KIT_DRC_OUT)/cases/bad_$$deck/summary.txt || exit 1; \
 	  done'
 
 # Flat timing, and clock insertion and skew, over both levels with the

@@ -746,6 +746,42 @@ registers and ``all_registers`` returns its clock pin, which set the skew
 to 2.627 ns; the check now counts that pin once, with its 1.4 ns. The
 figures are in the top's route and ECO records.
 
+Kit DRC stand-in
+----------------
+
+``signoff``'s ``drc`` group gives the top no verdict on this machine (the
+README's open items, and the ``tool:`` row of ``signoff/pending``): it
+holds ``decks.extra_rules = false`` only for designs of over 10,000 cells,
+counts the top's own instances for that (5,668 with signal pins), and then
+runs the kit's extra rules flat, one thread a part, over the whole die
+with the four lanes' layout in it. ``scripts/kit_drc.py`` stands in until
+the command serves the top. It runs the kit's own KLayout decks, unedited,
+on the top's GDS, in three parts chosen by the decks' own switches: the
+main deck's (``ihp-sg13g2.drc``, tables ``main``) front-end rules in deep
+mode, which keeps the hierarchy, so that the four lanes are checked as one
+cell; its back-end, grid, angle, pin and forbidden-layer rules in tiling
+mode with several threads; and the maximal deck (``sg13g2_maximal.drc``,
+the extra rules) in deep mode. A first try ran the whole main deck in
+tiling mode: its front-end rules ran flat over the die on one thread
+(26 GB, 17 minutes for Gat.d alone), and it was stopped after 65 minutes,
+a third of the way through the front-end tables. Markers whose centre lies inside an SRAM macro or the
+frontend's placeholder are listed and not counted, as sign-off takes them
+as black boxes; the SRAMs' own layout stays in the GDS, so a marker just
+inside a macro's box, between its metal and the top's, is not counted
+either, which sign-off's check, holding the macro's abstract, may count.
+A deck that does not reach its closing log line, a missing report or a
+marker it cannot read gives no verdict and fails.
+
+``make test-kit-drc`` (in ``make test``) writes two layouts with
+``tests/cases/drc/make_cases.py`` and shows the check passing the clean one
+and failing the other in each part, on the rule meant for it: an Activ
+strip 0.10 um wide (Act.a, front end; the same strip also breaks LU.b and,
+in the maximal deck, Act.d), two Metal1 rectangles 0.10 um apart (M1.b,
+back end) and a Metal1 square of 0.04 um2 (M1.d, maximal deck).
+Its first run also showed the no-verdict path: given a relative report
+path, KLayout could not write its report, and the check failed with "did
+not run to its end" although KLayout's exit code was 0.
+
 Not covered
 -----------
 

@@ -9,11 +9,12 @@ part, over the whole die with the four lanes' layout in it, where two
 parts at once outgrow the machine's memory. This script runs the kit's
 own deck as the kit ships it, with switches that fit the machine:
 
-    main     rule_decks of ihp-sg13g2.drc, tables 'main', in tiling mode
-             with N threads (the rules a release of over 10,000 cells
-             runs)
-    maximal  sg13g2_maximal.drc (the extra rules) in deep mode, which
+    front    ihp-sg13g2.drc (tables 'main', the rules a release of over
+             10,000 cells runs), front-end rules only, in deep mode, which
              keeps the hierarchy, so that the four lanes are one cell
+    back     the same deck's back-end, grid, angle, pin and forbidden-layer
+             rules, in tiling mode with N threads
+    maximal  sg13g2_maximal.drc (the extra rules) in deep mode
 
 Markers whose centre lies inside an instance of a black box (the kit's
 SRAM macros and the frontend's placeholder, as sign-off takes them) are
@@ -21,7 +22,7 @@ listed and not counted. The verdict is the last line: KIT DRC PASS, or
 KIT DRC FAIL with the count. A deck that does not reach its closing log
 line, a missing report or an unread marker is a failure (exit 2).
 
-    scripts/kit_drc.py GDS --top suppressor --deck main --out DIR [--threads 8]
+    scripts/kit_drc.py GDS --top suppressor --deck front --out DIR [--threads 8]
 """
 import argparse
 import collections
@@ -34,20 +35,24 @@ import time
 import xml.etree.ElementTree as ET
 
 BLACK_BOXES = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "frontend"]
-FINISHED = {"main": re.compile(r"KLayout DRC run for tables '[\w ]+' completed"),
+MAIN_FINISHED = re.compile(r"KLayout DRC run for tables '[\w ]+' completed")
+FINISHED = {"front": MAIN_FINISHED, "back": MAIN_FINISHED,
             "maximal": re.compile(r"KLayout DRC run for maximum ruleSet completed")}
 
 
 def deck_path(kind):
     root = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/drc")
-    return os.path.join(root, "ihp-sg13g2.drc" if kind == "main" else "rule_decks/sg13g2_maximal.drc")
+    return os.path.join(root, "rule_decks/sg13g2_maximal.drc" if kind == "maximal" else "ihp-sg13g2.drc")
 
 
 def run_deck(args, report, log):
     switches = {"input": os.path.abspath(args.gds), "topcell": args.top, "report": report,
                 "threads": str(args.threads), "log": log}
-    if args.deck == "main":
-        switches["run_mode"] = "tiling"
+    if args.deck == "front":
+        switches.update(run_mode="deep", no_beol="true", no_offgrid="true", no_angle="true", no_pin="true",
+                        no_forbidden="true")
+    elif args.deck == "back":
+        switches.update(run_mode="tiling", no_feol="true")
     else:
         switches.update(run_mode="deep", no_recommended="false")
     command = ["klayout", "-b", "-r", deck_path(args.deck)]
@@ -103,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--deck", choices=["main", "maximal"], default="main")
+    parser.add_argument("--deck", choices=["front", "back", "maximal"], required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
