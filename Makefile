@@ -540,8 +540,8 @@ four-state:
 
 # The kit's DRC decks over the top's GDS, the stand-in where signoff's drc
 # group gives the top no verdict on this machine (signoff/pending, the
-# 'tool:' row): the main deck's front-end rules in deep mode and the rest
-# tiled, the extra rules in deep mode
+# 'tool:' row): the main deck's front-end rules, then the rest, then the
+# extra rules, each in deep mode
 KIT_DRC_OUT := build/kit_drc
 .PHONY: kit-drc test-kit-drc
 kit-drc: $(TOP)/6_final.gds

@@ -759,14 +759,19 @@ the command serves the top. It runs the kit's own KLayout decks, unedited,
 on the top's GDS, in three parts chosen by the decks' own switches: the
 main deck's (``ihp-sg13g2.drc``, tables ``main``) front-end rules in deep
 mode, which keeps the hierarchy, so that the four lanes are checked as one
-cell; its back-end, grid, angle, pin and forbidden-layer rules in tiling
-mode with several threads; and the maximal deck (``sg13g2_maximal.drc``,
-the extra rules) in deep mode. A first try ran the whole main deck in
-tiling mode: its front-end rules ran flat over the die on one thread
-(26 GB, 17 minutes for Gat.d alone), and it was stopped after 65 minutes,
-a third of the way through the front-end tables. Markers whose centre lies inside an SRAM macro or the
-frontend's placeholder are listed and not counted, as sign-off takes them
-as black boxes; the SRAMs' own layout stays in the GDS, so a marker just
+cell; its back-end, grid, angle, pin and forbidden-layer rules, also in
+deep mode; and the maximal deck (``sg13g2_maximal.drc``, the extra rules)
+in deep mode. A first try ran the whole main deck in tiling mode: its
+front-end rules ran flat over the die on one thread (26 GB, 17 minutes
+for Gat.d alone), and it was stopped after 65 minutes, a third of the way
+through the front-end tables. The back-end part ran both ways on the
+same GDS with the same verdict, tiled on 6 threads in 5,456 s and 23.6 GB
+and deep in 3,654 s and 11.7 GB, so deep mode is the part's own.
+Markers whose centre lies inside an SRAM macro or the frontend's
+placeholder are listed and not counted, as sign-off takes them as black
+boxes, and so are those that deep mode reports in one of their cells (it
+reports a marker once in the cell where it lies, in that cell's
+coordinates); one that deep mode reports in any other cell counts; the SRAMs' own layout stays in the GDS, so a marker just
 inside a macro's box, between its metal and the top's, is not counted
 either, which sign-off's check, holding the macro's abstract, may count.
 A deck that does not reach its closing log line, a missing report or a
@@ -775,7 +780,8 @@ marker it cannot read gives no verdict and fails.
 ``make test-kit-drc`` (in ``make test``) writes two layouts with
 ``tests/cases/drc/make_cases.py`` and shows the check passing the clean one
 and failing the other in each part, on the rule meant for it: an Activ
-strip 0.10 um wide (Act.a, front end; the same strip also breaks LU.b and,
+strip 0.10 um wide in a cell of its own, so that deep mode reports it in
+that cell (Act.a, front end; the same strip also breaks LU.b and,
 in the maximal deck, Act.d), two Metal1 rectangles 0.10 um apart (M1.b,
 back end) and a Metal1 square of 0.04 um2 (M1.d, maximal deck).
 Its first run also showed the no-verdict path: given a relative report

@@ -13,12 +13,16 @@ own deck as the kit ships it, with switches that fit the machine:
              10,000 cells runs), front-end rules only, in deep mode, which
              keeps the hierarchy, so that the four lanes are one cell
     back     the same deck's back-end, grid, angle, pin and forbidden-layer
-             rules, in tiling mode with N threads
+             rules, in deep mode (on the top's GDS the deck's tiling mode took
+             5,456 s and 23.6 GB on 6 threads, deep mode 3,654 s and 11.7 GB,
+             with the same verdict)
     maximal  sg13g2_maximal.drc (the extra rules) in deep mode
 
 Markers whose centre lies inside an instance of a black box (the kit's
-SRAM macros and the frontend's placeholder, as sign-off takes them) are
-listed and not counted. The verdict is the last line: KIT DRC PASS, or
+SRAM macros and the frontend's placeholder, as sign-off takes them), or
+that deep mode reports in a cell of a black box, are listed and not
+counted; one that deep mode reports in any other cell counts. The verdict
+is the last line: KIT DRC PASS, or
 KIT DRC FAIL with the count. A deck that does not reach its closing log
 line, a missing report or an unread marker is a failure (exit 2).
 
@@ -45,6 +49,21 @@ def deck_path(kind):
     return os.path.join(root, "rule_decks/sg13g2_maximal.drc" if kind == "maximal" else "ihp-sg13g2.drc")
 
 
+def emptied(gds, top, names, out):
+    """A copy of the GDS in which the named cells keep their names but lose their content."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds)
+    for name in names:
+        cell = layout.cell(name)
+        if cell is None:
+            raise SystemExit(f"kit_drc: no cell {name} in {gds}")
+        cell.clear_shapes()
+        cell.clear_insts()
+    layout.cell(top).write(out)
+    return out
+
+
 def run_deck(args, report, log):
     switches = {"input": os.path.abspath(args.gds), "topcell": args.top, "report": report,
                 "threads": str(args.threads), "log": log}
@@ -52,9 +71,11 @@ def run_deck(args, report, log):
         switches.update(run_mode="deep", no_beol="true", no_offgrid="true", no_angle="true", no_pin="true",
                         no_forbidden="true")
     elif args.deck == "back":
-        switches.update(run_mode="tiling", no_feol="true")
+        switches.update(run_mode="deep", no_feol="true")
     else:
         switches.update(run_mode="deep", no_recommended="false")
+    if args.mode:
+        switches["run_mode"] = args.mode
     command = ["klayout", "-b", "-r", deck_path(args.deck)]
     for key, value in switches.items():
         command += ["-rd", f"{key}={value}"]
@@ -67,7 +88,8 @@ def run_deck(args, report, log):
 
 
 def black_box_areas(gds, top, patterns):
-    """Boxes (um) of every instance, at any depth, of a cell matching a pattern."""
+    """Boxes (um) of every instance, at any depth, of a cell matching a pattern, and the names of
+    those cells and of every cell below them."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(gds)
@@ -75,9 +97,11 @@ def black_box_areas(gds, top, patterns):
     if cell is None:
         raise SystemExit(f"kit_drc: no cell {top} in {gds}")
     wanted = {c.cell_index() for c in layout.each_cell() if any(fnmatch.fnmatch(c.name, p) for p in patterns)}
-    boxes = []
+    boxes, inner = [], set()
+    for index in wanted:
+        inner |= {layout.cell(called).name for called in layout.cell(index).called_cells()} | {layout.cell(index).name}
     if not wanted:
-        return boxes
+        return boxes, inner
     iterator = cell.begin_instances_rec()
     iterator.targets = list(wanted)
     while not iterator.at_end():
@@ -85,11 +109,12 @@ def black_box_areas(gds, top, patterns):
         box = instance_cell.dbbox().transformed(iterator.dtrans() * iterator.inst_dtrans())
         boxes.append((instance_cell.name, box.left, box.bottom, box.right, box.top))
         iterator.next()
-    return boxes
+    return boxes, inner
 
 
 def markers(report):
-    """(rule, x, y) for each marker of a KLayout report database."""
+    """(rule, cell, x, y) for each marker of a KLayout report database; in deep mode a marker
+    stands in the coordinates of the cell that it names."""
     found = []
     root = ET.parse(report).getroot()
     for item in root.find("items"):
@@ -100,7 +125,8 @@ def markers(report):
         if len(numbers) < 2:
             raise SystemExit(f"kit_drc: marker of {rule} not read: {values[:1]}")
         xs, ys = numbers[0::2], numbers[1::2]
-        found.append((rule, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+        cell = (item.find("cell").text or "").split(":")[0]
+        found.append((rule, cell, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
     return found
 
 
@@ -111,9 +137,14 @@ def main():
     parser.add_argument("--deck", choices=["front", "back", "maximal"], required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--mode", choices=["deep", "tiling", "flat"], help="the deck's run mode, instead of the part's own")
+    parser.add_argument("--empty", action="append", default=[],
+                        help="check a copy in which this cell (a block checked on its own) is left empty")
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
+    if args.empty:
+        args.gds = emptied(args.gds, args.top, args.empty, os.path.join(args.out, "checked.gds"))
     report, log = os.path.join(args.out, f"{args.deck}.lyrdb"), os.path.join(args.out, f"{args.deck}.log")
     for stale in (report, log):
         if os.path.exists(stale):
@@ -126,12 +157,20 @@ def main():
         print("KIT DRC FAIL: no verdict")
         return 2
     found = markers(report)
-    boxes = black_box_areas(args.gds, args.top, BLACK_BOXES)
+    boxes, inner = black_box_areas(args.gds, args.top, BLACK_BOXES)
     counted, inside = collections.Counter(), collections.Counter()
-    for rule, x, y in found:
-        box = next((b for b in boxes if b[1] <= x <= b[3] and b[2] <= y <= b[4]), None)
+    for rule, cell, x, y in found:
+        # A marker in the top cell is placed by its position; one in a black box's own cells is
+        # inside it; one in any other cell (a block, a standard cell) counts
+        if cell in inner:
+            box = True
+        elif cell in (args.top, ""):
+            box = next((b for b in boxes if b[1] <= x <= b[3] and b[2] <= y <= b[4]), None)
+        else:
+            box = None
         (inside if box else counted)[rule] += 1
-    lines = [f"deck {args.deck} ({deck_path(args.deck)}), {args.threads} threads, {seconds:.0f} s, on {args.gds}",
+    lines = [f"deck {args.deck} ({deck_path(args.deck)}), {args.mode or 'its own'} mode, {args.threads} threads, "
+             f"{seconds:.0f} s, on {args.gds}" + (f" (cells left empty: {', '.join(args.empty)})" if args.empty else ""),
              f"{len(boxes)} black-box instances ({', '.join(BLACK_BOXES)})"]
     lines += [f"  {rule}: {count}" for rule, count in sorted(counted.items())]
     lines += [f"  inside a black box, not counted: {rule}: {count}" for rule, count in sorted(inside.items())]
