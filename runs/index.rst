@@ -345,3 +345,12 @@ ten rounds where marked.
      - 0 (sign-off DRC, 5,023 s, then 5,369 s); every group passed but size; FAIL on two stale pending rows, then SIGNOFF OPEN
      - 1,902,400 (sign-off cell area)
      - :doc:`top_eco_flat`
+   * - top, seventh ECO round: diodes on the frontend's nets, repeaters at three lane pins (commit 290feff); sign-off of every group but DRC
+     - GDS
+     - +0.039 (sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - 0
+     - 0 (router, 0 antenna); stricter antenna probe: 4 gates at up to 204.0 (40 up to 832.3 before); DRC by the kit's decks as a stand-in (``tool:`` row)
+     - 125,778 (sign-off cell area, lanes not counted)
+     - :doc:`top_eco7`

@@ -210,3 +210,10 @@ south edges. Their cumulative ratios run from 200.3 to 832.3 against
 200; 72 markers are over 220. Sign-off's antenna check and the flow's
 pass the same GDS. Not traced further and not mended; the probe is not a
 committed check.
+
+Correction, from the next pass (``runs/top_eco7.rst``): read by the
+report database's cells, 74 of the 80 marked shapes lie in the top's cell
+and 6 in the lane's (three gates of the lane cell, in all four lanes),
+so the gates are 37 in the top's context and 3 in the lane cell; the
+count of "10 at the lanes' south edges" above took lane-cell
+coordinates for the top's.

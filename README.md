@@ -10,24 +10,32 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. RTL frozen. Both levels routed to GDS.**
-**Latest pass (`runs/top_eco_flat.rst`), lane and top flows of commit
-10abf9c (later commits change documents only):** the lane is unchanged
-from the pass before (`runs/lane_eco.rst`: four post-route ECO rounds);
-the top's chain now has six ECO rounds: the fifth mends the last antenna
-net and capacitance miss and routes only its changed nets (the shorts of
-its first trial came from rerouting 510 nets it did not need to touch),
-and the sixth repairs hold as flat timing across both levels reads it,
-from a flat-timing list of its own inputs. The lane's whole sign-off run,
-alone this time, reads SIGNOFF OPEN: every group passes, DRC included
-(0 violations), but size. The top passes every group it ran, LVS inside
-the lane included, but levels, which needs a lane PASS: setup +0.039 ns,
-hold +0.057 ns, antenna and electrical clean. Its DRC has no verdict:
-run alone, two of its deck parts were killed by the machine's memory. Flat timing across both
-levels now passes in both modes at both corners (worst hold +0.029 ns,
-inside the lanes); flat clock insertion and skew still miss (6.089 ns
-and 1.176 ns at slow against 5.1 and 0.8), which needs a new lane tree.
-The scan flush passes at both levels. Every open item stands in
-`signoff/pending` with its figure.
+**Latest pass (`runs/top_eco7.rst`), lane and top flows of commit
+290feff (later commits change the DRC stand-in's script and documents
+only):** the lane is unchanged (`runs/lane_eco.rst`: four post-route ECO
+rounds); the top's chain now has seven ECO rounds. The seventh mends
+what the stricter antenna deck of the sign-off tool's notes marked on the
+sixth round's GDS: a diode beside each of the 47 inputs that the
+frontend's placeholder drives (it draws no devices, so those nets had no
+diffusion at all), and a repeater below three lane pins whose Metal2
+trunks the lanes' gates saw alone. On the new GDS that deck marks only
+the four gates at ratios up to 220 (200.3 to 204.0), which the notes let
+stand, against 40 gates up to 832 before. The lane's whole sign-off run
+reads SIGNOFF OPEN: every group passes, DRC included (0 violations), but
+size. The top passes every group but `drc` in one run (SIGNOFF PARTIAL,
+29 passed, levels open on the lane's size): setup +0.039 ns, hold
++0.057 ns, antenna, electrical and LVS clean. The top's `drc` group
+cannot give a verdict on this machine (a `tool:` row in
+`signoff/pending`: it counts only the top's own 5,668 cells against its
+10,000-cell bar for leaving out the kit's extra rules, then runs those
+flat over the whole die, beyond the machine's memory and a session's
+time); the kit's own decks stand in (`make kit-drc`, not sign-off): its
+main deck finds nothing on the top's GDS outside the black boxes, and its
+extra rules gave no verdict in this session. Flat timing across both levels passes in both modes at both
+corners (worst hold +0.029 ns, inside the lanes); flat clock insertion
+and skew still miss (6.089 ns and 1.176 ns at slow against 5.1 and 0.8),
+which needs a new lane tree. The scan flush passes at both levels. Every
+open item stands in `signoff/pending` with its figure.
 
 The RTL, the reference model and the testbench are complete, the bench
 passes and coverage is above its limit at both levels, and CI runs
@@ -37,15 +45,16 @@ the previous pair (lane third route, top flow of commit 69f4fca) is
 `runs/top_route4.rst`; its figures are replaced in the table below where
 this pass measured them.
 
-![Top, latest pass](runs/suppressor_eco6.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
+![Top, latest pass](runs/suppressor_eco7.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
 ## Targets against results
 
 Rows marked "this pass" come from the lane and top flows of commit
-10abf9c (the lane with four post-route ECO rounds, the top
-built on its views with six), and from `signoff run` on those
-databases; their records are `runs/top_eco_flat.rst`, `runs/lane_eco.rst`
-and `runs/index.rst`.
+290feff (the lane with four post-route ECO rounds, the top
+built on its views with seven), and from `signoff run` on those
+databases (the lane's whole run of the pass before, on the same lane
+GDS); their records are `runs/top_eco7.rst`, `runs/top_eco_flat.rst`,
+`runs/lane_eco.rst` and `runs/index.rst`.
 The other rows keep their earlier sources: the lane's third route (lane
 flow of commit 9886208) and the top flow of commit 69f4fca
 (`runs/top_route4.rst`), and for coverage the top's sign-off run on the
@@ -56,7 +65,7 @@ bench of commit bd59088. `build/` is not committed.
 | throughput (`bench_cycles_per_sample`) | at most 6 cycles a sample | 6, met | bench, `workload` run |
 | lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
-| line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.15%, met | `signoff --only coverage`, in `make test` |
+| line and branch coverage | at least 90% each | top 99.85% / 99.10% (this pass's top run), lane 99.83% / 99.15%, met | `signoff` coverage group, in `make test` |
 | mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff` mutants group, this pass's lane and top runs |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
 | lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** | `signoff --only size`, lane synthesis |
@@ -66,18 +75,19 @@ bench of commit bd59088. `build/` is not committed.
 | top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its sixth ECO round | lane and top ECO stages |
+| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its seventh ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.039 ns, hold +0.057 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, fast: 3.379 ns, skew 1.253 ns; **missed** in skew at both corners and insertion at slow (at slow the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from a partial sign-off run on the same GDS) |
-| flat timing across both levels | no negative slack | setup +0.026 ns (func, slow, the lane's own paths); hold +0.067 ns at slow and +0.029 ns at fast in both modes (inside the lanes), met; the top's sixth ECO round mended the -0.103 ns (func) and -0.152 ns (shift) of the pass before | `scripts/flat_timing.py timing`, this pass (the top's SPEFs from a partial sign-off run on the same GDS) |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 6.089 ns, skew 1.176 ns, fast: 3.379 ns, skew 1.253 ns; **missed** in skew at both corners and insertion at slow (at slow the latest sinks are the top's own registers at 6.07 to 6.09 ns, which its tree delays to the lane views' clock arcs of 2.7 to 3.3 ns; the earliest are lane registers at 4.91 ns) | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
+| flat timing across both levels | no negative slack | setup +0.026 ns (func, slow, the lane's own paths); hold +0.067 ns at slow and +0.029 ns at fast in both modes (inside the lanes), met; the top's sixth ECO round mended the -0.103 ns (func) and -0.152 ns (shift) of the pass before | `scripts/flat_timing.py timing`, this pass (the top's SPEFs from this pass's sign-off run) |
 | antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
+| antenna, the kit's deck made stricter as the sign-off tool's notes give it (probe) | ratio at most 200; up to 220 may stand (the notes) | top GDS: 4 gates at 200.3 to 204.0 (hold3640 in the top, three inside the lane cell), none over 220; 40 gates at up to 832.3 before the seventh ECO round | KLayout on `6_final.gds`, this pass (2,382 s) |
 | static IR drop | 2% top, 1% lane | top 1.57% (18.9 mV), lane 0.24% (2.87 mV), met | `signoff` runs of this pass |
 | power on the workload | (reported) | top 446.0 mW, each lane counted at the 105.1 mW of its own run; lane 105.1 mW | `signoff` runs of this pass |
 | equivalence, RTL match, structure, crossings | pass | both levels pass | `signoff --only logic` |
-| DRC and LVS | clean | lane: DRC (0 violations) and LVS pass; top: LVS passes, 12 of 12 items (inside the lane on the lane's OPEN run with DRC and LVS passed); top DRC: no verdict, two of its deck parts killed by the machine's memory at about 20 GB each when run at `-j 3`, **open** | this pass's `signoff` runs |
+| DRC and LVS | clean | lane: DRC (0 violations) and LVS pass; top: LVS passes, 11 of 11 items (inside the lane on the lane's OPEN run with DRC and LVS passed); top DRC by `signoff`: no verdict on this machine (`tool:` row); stand-in, the kit's main deck on the top's GDS: front-end rules 0 markers, back-end, grid, angle, pin and forbidden-layer rules 0 markers outside the black boxes (20,480 `metal1_pin_Offgrid` inside the 20 SRAMs, the kit's layout); the kit's extra rules: no verdict (the maximal deck reported no rule in 3.7 h in deep mode over the whole GDS, nor in 2.4 h flat over the top's cell with the lanes left empty; both stopped), **open** | this pass's `signoff` runs; `scripts/kit_drc.py` on this pass's GDS |
 
 ## Known weaknesses
 
@@ -86,21 +96,21 @@ bench of commit bd59088. `build/` is not committed.
 - The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
 - The lane's timing closure is done by four post-route ECO rounds on extracted parasitics, not at its source: the flow before them leaves setup, hold, SRAM-slew and clock-slew misses (`runs/lane_eco.rst`).
 - The top's third ECO round extracts before it routes and therefore takes off every wire that the router might misread (510 nets), and routes them all again; the later rounds no longer do, but the third round's own route still depends on the fourth to clear what it leaves.
-- The top was signed off by groups (every group but `drc` in one run, then `lvs` and `levels` again once the lane's run read OPEN), not in one whole run, and its `drc` group has no verdict; so no single top report holds every check. The lane's whole run of the pass before had been killed by the kernel's out-of-memory killer while two top runs ran beside it.
+- The top is signed off without its `drc` group (every other group in one run, `runs/top_eco7_signoff.txt`), since that group cannot run to its end on this machine (below); so no single top report holds every check.
 - The lane flow estimates Metal4 and Metal5 at the figures fitted on the top's first route; they were not fitted on the lane's own extraction.
 - The lane's hold misses at routing came from its second global-route stage: hold repair there reached its 0.1 ns margin, and the slew and antenna repairs after it took that back (`runs/top_route4.rst`). The post-route ECO rounds now mend them; the stage itself was not changed.
 - The top's sign-off times the paths between the levels on the lane's timing model, and reads port budgets from the mean clock arrival at the top's own registers, 0.56 ns later than the flat design's; so it passed hold paths that flat timing missed by up to 0.152 ns. The sixth ECO round mends them from a flat-timing list of its own inputs with 12 delay cells (`runs/top_eco_flat.rst`); the cause, the top's registers clocked later than the lanes', remains, and the flat list is judged at the fast corner only (flat hold at slow was +0.067 ns).
 - The top's third ECO round ran its router to the 64-iteration limit and left one net shorted to a lane's TopMetal1 strap; the fourth round (`flow/suppressor/eco4.tcl`) reroutes such nets with a blockage over each short. It mends what the router leaves rather than the cause, which was not found.
 - The global router keeps only clock nets that drive no sink on the clock layers, so the top's tree stage now puts a buffer beside each block's clock pin; the lanes' clock pins are one buffer later than the tree builder balanced them (`runs/top_route4.rst`).
 - Sign-off now counts each lane at the 105.1 mW of its own run (444.6 mW at the top, against 23.9 mW before), but the top's static IR drop read the same 1.56% (18.7 mV) as before; we have not looked into whether the drop analysis draws the lanes' current.
-- The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top puts a diode beside every lane input and every gate a lane drives (518). The kit's antenna deck made stricter as the sign-off tool's notes give it, run once on this pass's top GDS as a probe, marks 40 gates (80 markers, 70 in the top's band and 10 at the lanes' south edges) at cumulative ratios of 200.3 to 832.3 against 200, 72 markers over 220: those gates' diodes do not count in that deck. Not traced or mended; the probe is not a committed check (`signoff/pending`, antenna_strict).
+- The lane abstract carries no antenna data (no `ANTENNAGATEAREA` on its inputs), so sign-off's antenna check skips the lane's inputs at the top. The top puts a diode beside every lane input and every gate a lane drives (518), but the router may join such a diode, and the driver, to a lane pin's trunk only through a higher metal: the stricter antenna deck of the sign-off tool's notes, run as a probe (not a committed check), found three lane gates so exposed (ratios 310 to 832) and 34 gates on the frontend's nets, whose placeholder layout has no devices; the top's seventh ECO round mends them one by one (repeaters at three lane pins, a diode beside each of the 47 inputs on the frontend's outputs), not at the cause, and the probe on its GDS finds only four gates at up to 220 (200.3 to 204.0), which the notes let stand. Another route may expose other lane pins; only that probe would show it.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's DRC has no verdict on this pass either: run alone at `-j 3`, two of the deck's parts, which run flat over the whole die with the four lanes' layout, were killed by the kernel's out-of-memory killer at 20.4 and 19.9 GB resident on this 47 GB machine; a first start at `-j 4` beside the other groups had been stopped at 46 GB in use. One part at a time would fit but would take many hours. On the route before the last, 35 minutes into the run, every part but two had found nothing; the kit's latch-up rules (LU.c, LU.c1) and one part of 179 further rules run flat on one thread over the 17 mm2 die and were still running when these figures were committed. On the route before, the latch-up part had not ended after more than two hours. The kit's extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells leaves them out; on the first route they were killed by the machine's memory at 22.5 GB.
+- The top's `drc` group gives no verdict on this machine, which is the command's doing (a `tool:` row in `signoff/pending`): it leaves the kit's extra rules out only for a design of over 10,000 cells, counts for that the top's own 5,668 cells with signal pins and not the four lanes' cells inside the GDS it checks, and then runs those rules flat, one thread a part, over the whole 17 mm2 die. Two parts were killed at 20.4 and 19.9 GB on this 47 GB machine; on the lane alone the same parts took 194 minutes of one-thread time, so the die would need some 15 hours. An earlier version of this README said the extra rules were left out at the top by `decks.extra_rules = false`; the command's own note says that the setting does not hold under 10,000 cells. The stand-in (`scripts/kit_drc.py`, `make kit-drc`) runs the kit's decks as the kit ships them, in modes that fit the machine: on this pass's GDS its front-end rules (deep mode, 3,387 s, 7.3 GB) find nothing, and its back-end, grid, angle, pin and forbidden-layer rules find nothing outside the black boxes, both tiled on 6 threads (5,456 s, 23.6 GB) and in deep mode (3,654 s, 11.7 GB); inside the 20 SRAMs they mark 20,480 `metal1_pin_Offgrid` places of the kit's own layout (24 cell markers in deep mode). The kit's extra rules gave no verdict: the maximal deck derives every layer it needs before its first rule, and had reported no rule after 3.7 hours in deep mode over the whole GDS, nor after 2.4 hours flat over the top's cell with the lanes left empty (`--empty lane`; the lane's own sign-off run passed them on its GDS), when both were stopped for this commit. It is not sign-off, and it does not hold the black boxes' abstracts as sign-off does, so a marker inside a macro's box is not counted even where it involves the top's metal.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit 40a2590 passed in 2,844 s on this machine beside the lane's ECO and sign-off runs (`make test` 2,839 s, the top's mutants 1,087 s, the lane's 456 s); one of commit 69f4fca passed in 2,860 s on this machine beside the top's DRC and flat checks (`make test` 2,856 s, the top's mutants 1,061 s, 26 of 30), one of commit 9628ab7 in 2,461 s earlier the same day. Commit 10abf9c's steps were run on a clean clone in pieces beside sign-off runs and all passed (`runs/top_eco_flat.rst`); its `.ci/run` was not timed whole.
+- CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit e419415 passed in 2,588 s on this machine beside two of the DRC stand-in's runs (`make test` 2,585 s: the top's mutants 1,017 s at `-j 12`, the lane's 402 s, the two benches 188 s and 195 s, the lane through placement about 12 minutes, the DRC stand-in's self-test 24 s); earlier ones of commits 40a2590, 69f4fca and 9628ab7 took 2,844 s, 2,860 s and 2,461 s. The mutant runs and the lane's placement take most of it.
 
 ## Layout of the repository
 
@@ -110,11 +120,11 @@ bench of commit bd59088. `build/` is not committed.
 | `rtl/` | SystemVerilog of both levels, one module per file; `lane_pkg.sv` is generated by `model/coefficients.py` |
 | `model/` | bit-exact reference model (Python, NumPy), coefficient generator, convergence study, case generator |
 | `tb/` | self-checking top-level testbench and the frontend's simulation model |
-| `tests/cases/` | bench cases written by `model/scenarios.py` |
+| `tests/cases/` | bench cases written by `model/scenarios.py`; `drc/make_cases.py` writes the DRC stand-in's clean and bad layouts |
 | `views/frontend/` | frontend macro LEF and Liberty (generated by `make_views.py`), placeholder GDS script |
 | `flow/` | synthesis settings (ORFS), our own Tcl stages from floorplan to GDS, scan stitching, constraints by mode for each level |
 | `signoff/` | sign-off configuration of each level, locked limits, open items (`pending`) |
-| `scripts/` | our own checks that `signoff` does not make (floorplan and utilization, scan flush, four-state run, flat timing, clock insertion and skew) and the layout picture |
+| `scripts/` | our own checks that `signoff` does not make (floorplan and utilization, scan flush, four-state run, flat timing, clock insertion and skew), the kit-deck DRC that stands in for the top's `drc` group (`kit_drc.py`), and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, layout pictures |
 
 ## Tools
@@ -124,17 +134,21 @@ SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA
 and Yosys (with its built-in `read_slang`), Verilator 5, Icarus Verilog,
 KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `.ci/run` installs the Python packages and checks that the
-tools are there.
+tools are there. Where the `signoff` command cannot serve the design (the
+top's `drc` group, a `tool:` row in `signoff/pending`), the smallest own
+check stands in and says so: `scripts/kit_drc.py` runs the kit's own
+KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 
 ## Use
 
 ```
-make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check
+make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
 make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
-make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth and sixth rounds took 110 s and 247 s on 6)
+make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
+make kit-drc         # the kit's DRC decks on the top's GDS, standing in for its drc group (front end, back end and extra rules; hours)
 python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
