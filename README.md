@@ -107,7 +107,7 @@ bench of commit bd59088. `build/` is not committed.
 - The north margin of the top has no rows, so the port buffers of the north-edge pins stand in the channel between the lane rows, 2.2 mm from their pins; the top's ECO upsizes them (its third round every buffer over three quarters of its limit), since rerouting those 2.25 mm nets moved their load by up to 17%.
 - The lane's own tree takes about 3 ns at slow as the corrected views read it (seven `sg13g2_buf_16` delay buffers at its root alone, and leaf buffers far from their registers), so the flat design misses 5.1 ns of insertion and 0.8 ns of skew: the top's tree delays its own registers to the lanes' latest, 6.09 ns, while the lanes' earliest come at 4.91 ns. It needs a new lane tree. Two scratch runs of the tree stage (`-balance_levels`, and the clock wire estimated at upper-layer figures) did not narrow the spread (`runs/lane_route3.rst`).
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
-- The top's `drc` group gives no verdict on this machine, which is the command's doing (a `tool:` row in `signoff/pending`): it leaves the kit's extra rules out only for a design of over 10,000 cells, counts for that the top's own 5,668 cells with signal pins and not the four lanes' cells inside the GDS it checks, and then runs those rules flat, one thread a part, over the whole 17 mm2 die. Two parts were killed at 20.4 and 19.9 GB on this 47 GB machine; on the lane alone the same parts took 194 minutes of one-thread time, so the die would need some 15 hours. An earlier version of this README said the extra rules were left out at the top by `decks.extra_rules = false`; the command's own note says that the setting does not hold under 10,000 cells. The stand-in (`scripts/kit_drc.py`, `make kit-drc`) runs the kit's decks as the kit ships them, in modes that fit the machine: on this pass's GDS its front-end rules (deep mode, 3,387 s, 7.3 GB) find nothing, and its back-end, grid, angle, pin and forbidden-layer rules find nothing outside the black boxes, both tiled on 6 threads (5,456 s, 23.6 GB) and in deep mode (3,654 s, 11.7 GB); inside the 20 SRAMs they mark 20,480 `metal1_pin_Offgrid` places of the kit's own layout (24 cell markers in deep mode). The kit's extra rules gave no verdict: the maximal deck derives every layer it needs before its first rule, and had reported no rule after 3.7 hours in deep mode over the whole GDS, nor after 2.4 hours flat over the top's cell with the lanes left empty (`--empty lane`; the lane's own sign-off run passed them on its GDS), when both were stopped for this commit. It is not sign-off, and it does not hold the black boxes' abstracts as sign-off does, so a marker inside a macro's box is not counted even where it involves the top's metal.
+- The top's `drc` group gives no verdict on this machine, which is the command's doing (a `tool:` row in `signoff/pending`): it leaves the kit's extra rules out only for a design of over 10,000 cells, counts for that the top's own 5,668 cells with signal pins and not the four lanes' cells inside the GDS it checks, and then runs those rules flat, one thread a part, over the whole 17 mm2 die. Two parts were killed at 20.4 and 19.9 GB on this 47 GB machine; on the lane alone the same parts took 194 minutes of one-thread time, so the die would need some 15 hours. An earlier version of this README said the extra rules were left out at the top by `decks.extra_rules = false`; the command's help says that the setting holds only over 10,000 cells, and its source (read, not run to that note, since no top DRC run ended) counts for that the top's own instances. The stand-in (`scripts/kit_drc.py`, `make kit-drc`) runs the kit's decks as the kit ships them, in modes that fit the machine: on this pass's GDS its front-end rules (deep mode, 3,387 s, 7.3 GB) find nothing, and its back-end, grid, angle, pin and forbidden-layer rules find nothing outside the black boxes, both tiled on 6 threads (5,456 s, 23.6 GB) and in deep mode (3,654 s, 11.7 GB); inside the 20 SRAMs they mark 20,480 `metal1_pin_Offgrid` places of the kit's own layout (24 cell markers in deep mode). The kit's extra rules gave no verdict: the maximal deck derives every layer it needs before its first rule, and had reported no rule after 3.7 hours in deep mode over the whole GDS, nor after 2.4 hours flat over the top's cell with the lanes left empty (`--empty lane`; the lane's own sign-off run passed them on its GDS), when both were stopped for this commit. It is not sign-off, and it does not hold the black boxes' abstracts as sign-off does, so a marker inside a macro's box is not counted even where it involves the top's metal.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
 - CI takes 41 to 53 minutes against the 20 we aim at: a clean `.ci/run` of commit e419415 passed in 2,588 s on this machine beside two of the DRC stand-in's runs (`make test` 2,585 s: the top's mutants 1,017 s at `-j 12`, the lane's 402 s, the two benches 188 s and 195 s, the lane through placement about 12 minutes, the DRC stand-in's self-test 24 s); earlier ones of commits 40a2590, 69f4fca and 9628ab7 took 2,844 s, 2,860 s and 2,461 s. The mutant runs and the lane's placement take most of it.
