@@ -515,22 +515,30 @@ clean-suppressor:
 # levels, the lane through placement with its floorplan check, and early
 # sign-off of the placed lane and of the top's synthesized netlist on the
 # placed lane's views. Every
-# step prints its run time and stops the target when it fails. The steps
-# run CI_PARALLEL at a time, the lane's flow first, so that it runs beside
-# the benches and mutants, which need no layout.
+# step prints its run time and stops its stream when it fails. The steps
+# run in three streams side by side, each a make of its own, since make -j
+# would start the lane's flow only after the later steps: the top's
+# mutants, which take longest, the lane's flow with the early sign-off runs
+# on it, and the model, the benches, the lane's mutants and the DRC
+# stand-in's self-test.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 2
-CI_PARALLEL ?= 2
 STEP = /usr/bin/time -f "$@: %e s"
-CI_STEPS := test-floorplan-lane test-early-lane test-early-suppressor \
-            test-model test-bench-lane test-bench-suppressor \
-            test-mutants-lane test-mutants-suppressor test-kit-drc
+CI_STREAMS := "test-mutants-suppressor" \
+              "test-floorplan-lane test-early-lane test-early-suppressor" \
+              "test-model test-bench-lane test-bench-suppressor test-mutants-lane test-kit-drc"
+CI_STEPS := $(subst ",,$(CI_STREAMS))
 
 .PHONY: test $(CI_STEPS)
 test:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_PARALLEL) $(CI_STEPS) LANE_VIEW_SOURCE=3_place.odb; \
+	@start=$$(date +%s); pids=(); \
+	for stream in $(CI_STREAMS); do \
+	  $(MAKE) --no-print-directory $$stream LANE_VIEW_SOURCE=3_place.odb & pids+=($$!); \
+	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "make test failed"; exit 1; fi; \
 	echo "make test passed in $$(( $$(date +%s) - start )) s"
 
 test-model:
