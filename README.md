@@ -71,7 +71,7 @@ bench of commit bd59088. `build/` is not committed.
 | line and branch coverage | at least 90% each | top 99.85% / 99.10% (this pass's top run), lane 99.83% / 99.15%, met | `signoff` coverage group, in `make test` |
 | mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff` mutants group, this pass's lane and top runs |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
-| lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** | `signoff --only size`, lane synthesis |
+| lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
 | die outline | near 3:2 | 3,352.80 x 5,038.74 um (16.9 mm2), 1.503, met | top floorplan |
 | lane utilization | 53% +- 2 | 54% at placement (third route), met | lane placement |
@@ -116,7 +116,6 @@ bench of commit bd59088. `build/` is not committed.
 - The top's `drc` group gives no verdict on this machine, which is the command's doing (a `tool:` row in `signoff/pending`): it leaves the kit's extra rules out only for a design of over 10,000 cells, counts for that the top's own 5,666 cells with signal pins (5,668 before the eighth ECO round) and not the four lanes' cells inside the GDS it checks, and then runs those rules flat, one thread a part, over the whole 17 mm2 die. Two parts were killed at 20.4 and 19.9 GB on this 47 GB machine; on the lane alone the same parts took 194 minutes of one-thread time, so the die would need some 15 hours. An earlier version of this README said the extra rules were left out at the top by `decks.extra_rules = false`; the command's help says that the setting holds only over 10,000 cells, and its source (read, not run to that note, since no top DRC run ended) counts for that the top's own instances. The stand-in (`scripts/kit_drc.py`, `make kit-drc`) runs the kit's decks as the kit ships them, in modes that fit the machine: on this pass's GDS its front-end rules (deep mode, 3,136 s, 7.6 GB) find nothing, and its back-end, grid, angle, pin and forbidden-layer rules (deep mode, 3,527 s, 11.6 GB) find nothing outside the black boxes; on the seventh round's GDS they read the same, tiled on 6 threads as well (5,456 s, 23.6 GB), and inside the 20 SRAMs they mark 20,480 `metal1_pin_Offgrid` places of the kit's own layout (24 cell markers in deep mode). The kit's extra rules gave no verdict: the maximal deck derives every layer it needs before its first rule, and had reported no rule after 3.7 hours in deep mode over the seventh round's whole GDS, nor after 2.4 hours flat over the top's cell with the lanes left empty (`--empty lane`; the lane's own sign-off run passed them on its GDS), when both were stopped. Sign-off's `drc` group was tried again in this session on this pass's GDS (same version, 1.6d, one job): it went straight to the kit's extra rules (`sg13g2_maximal.drc`, flat, one thread, over the whole die as sign-off writes it), which reported nothing in 1 hour 47 minutes (3.1 GB), and it was stopped for this commit without a verdict. It is not sign-off, and it does not hold the black boxes' abstracts as sign-off does, so a marker inside a macro's box is not counted even where it involves the top's metal.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
-- CI takes about 26 minutes against the 20 we aim at: a clean `.ci/run` of commit e8842b8, whose `make test` runs two steps at a time, passed in 1,553 s on this machine beside sign-off's top DRC (`make test` 1,550 s: the top's mutants 1,068 s at `-j 12`, the lane's 442 s, the two benches 214 s and 216 s side by side, the lane through placement about 12 minutes beside the top's mutants, the DRC stand-in's self-test 35 s). One step at a time, commit 813d6dc took 2,594 s, and earlier ones of commits e419415, 40a2590, 69f4fca and 9628ab7 took 2,588 s, 2,844 s, 2,860 s and 2,461 s. The top's mutants take most of it. `make test` lists the lane's flow first, but make started it only after the lane's mutants and the DRC self-test.
 
 ## Layout of the repository
 
@@ -159,10 +158,14 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`.ci/run` took 26 minutes in a clean clone here (commit e8842b8, 1,553 s,
-8 threads, 12 jobs and two steps at a time, beside sign-off's top DRC),
-18 of them in the top's mutants (1,068 s), so it is over the 20 minutes we
-aim at.
+`.ci/run` took 18 minutes in a clean clone here (commit b3d6d48, 1,062 s,
+8 threads and 12 jobs): `make test` runs three streams side by side, the
+top's mutants (1,058 s) in one, the lane through placement with the early
+sign-off runs (about 15 minutes) in another, and the model, the benches
+(207 s and 225 s), the lane's mutants (443 s) and the DRC stand-in's
+self-test (27 s) in the third. With make's own `-j 2` it had taken
+1,553 s, since make started the lane's flow only after the later steps,
+and one step at a time about 2,600 s.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
