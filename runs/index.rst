@@ -363,3 +363,12 @@ ten rounds where marked.
      - 0 (router, 0 antenna); stricter antenna probe: the same 4 gates at up to 204.0; DRC by the kit's decks as a stand-in (``tool:`` row)
      - 123,194 (sign-off cell area, lanes not counted)
      - :doc:`top_eco8`
+   * - lane and top rebuilt from synthesis in clean clones of commit 1df7e32 (8 threads each, side by side)
+     - GDS and views
+     - lane +0.026, top +0.218 (identical databases)
+     - 0
+     - lane +0.029, top +0.137 (identical databases)
+     - 0
+     - 0 (router, 0 antenna); every database, netlist, abstract and Liberty view identical to those of the lane's fourth ECO round and the top's ninth, each GDS apart from its header dates
+     - unchanged
+     - :doc:`rebuild`

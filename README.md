@@ -38,7 +38,11 @@ hold +0.029 ns, inside the lanes; across the lane boundary setup
 0.952 ns, over 0.8: the frontend's registers stand at its pin plus a
 fixed 1.4 ns, while every other sink comes within 0.376 ns; the check
 judges the slow corner only. The scan flush passes at both levels. Every
-open item stands in `signoff/pending` with its figure.
+open item stands in `signoff/pending` with its figure. Both levels were
+rebuilt from synthesis in clean clones of commit 1df7e32 (same flow as
+813d6dc), and every database, the netlists, the abstract and the Liberty
+views came out identical to the ones behind these figures, the GDS files
+apart from their header dates (`runs/rebuild.rst`).
 
 The RTL, the reference model and the testbench are complete, the bench
 passes and coverage is above its limit at both levels, and CI runs
@@ -114,6 +118,7 @@ bench of commit bd59088. `build/` is not committed.
 - The top's trunk of `clk` has a buffer at the port in the top rows of the column channel, which the floorplan otherwise keeps free of cells: the eighth ECO round stops the channel's placement blockage 28 um short of the north edge. The channel's TopMetal1 is full (seven signal nets over its whole length beside the grid's vias), so the routers put the old south trunk on Metal4 whatever layers they were given; the trunk now crosses lane 1 on TopMetal1 between the lane's straps.
 - `report_clock_skew` misreads the lane's skew (2.35 ns for a tree whose registers' arrivals spread over 0.65 ns), so the flow's skew figures come from the registers' arrivals and sign-off.
 - The top's `drc` group gives no verdict on this machine, which is the command's doing (a `tool:` row in `signoff/pending`): it leaves the kit's extra rules out only for a design of over 10,000 cells, counts for that the top's own 5,666 cells with signal pins (5,668 before the eighth ECO round) and not the four lanes' cells inside the GDS it checks, and then runs those rules flat, one thread a part, over the whole 17 mm2 die. Two parts were killed at 20.4 and 19.9 GB on this 47 GB machine; on the lane alone the same parts took 194 minutes of one-thread time, so the die would need some 15 hours. An earlier version of this README said the extra rules were left out at the top by `decks.extra_rules = false`; the command's help says that the setting holds only over 10,000 cells, and its source (read, not run to that note, since no top DRC run ended) counts for that the top's own instances. The stand-in (`scripts/kit_drc.py`, `make kit-drc`) runs the kit's decks as the kit ships them, in modes that fit the machine: on this pass's GDS its front-end rules (deep mode, 3,136 s, 7.6 GB) find nothing, and its back-end, grid, angle, pin and forbidden-layer rules (deep mode, 3,527 s, 11.6 GB) find nothing outside the black boxes; on the seventh round's GDS they read the same, tiled on 6 threads as well (5,456 s, 23.6 GB), and inside the 20 SRAMs they mark 20,480 `metal1_pin_Offgrid` places of the kit's own layout (24 cell markers in deep mode). The kit's extra rules gave no verdict: the maximal deck derives every layer it needs before its first rule, and had reported no rule after 3.7 hours in deep mode over the seventh round's whole GDS, nor after 2.4 hours flat over the top's cell with the lanes left empty (`--empty lane`; the lane's own sign-off run passed them on its GDS), when both were stopped. Sign-off's `drc` group was tried again in this session on this pass's GDS (same version, 1.6d, one job): it went straight to the kit's extra rules (`sg13g2_maximal.drc`, flat, one thread, over the whole die as sign-off writes it), which reported nothing in 1 hour 47 minutes (3.1 GB), and it was stopped for this commit without a verdict. It is not sign-off, and it does not hold the black boxes' abstracts as sign-off does, so a marker inside a macro's box is not counted even where it involves the top's metal.
+- The stamps that decide when a stage reruns hash the RTL by its absolute path, so a checkout at another path reruns every stage once, even with a copied `build/` folder.
 - The frontend stubs' Via3 cuts are now kept 0.22 um from the rails' Via3 arrays; the back-end deck, which holds the Via3 rules, found nothing on the third route.
 - On the first route the kit's deck marked 1,024 `metal1_pin_Offgrid` places in each SRAM instance (20,480 at the top), all inside the kit's SRAM layout. On the third route the back-end deck, which runs that rule, found none; we have not looked into why the two runs differ.
 
