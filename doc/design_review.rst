@@ -253,7 +253,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
      - moderate
      - The top flow sets Metal4, Metal5 and TopMetal1 to the figures fitted
        over the first top route's extraction, and its ECO repairs on
-       extraction. The lane flow still has the platform's figures.
+       extraction. The lane flow sets Metal4 and Metal5 to the same fitted
+       figures, not fitted on the lane's own extraction.
      - sign-off electrical, top's first route
    * - 26
      - The frontend's ``VDD`` stubs laid Via3 cuts at a 1 um pitch over

@@ -260,11 +260,15 @@ Global registers
      - sticky, lane ``k``'s merge queue was full when the lane gave a sample
 
 Any other address in 0x000 to 0x3FF completes with ``apb_slverr``, and a
-read of it returns 0. The lanes' own status is read in their windows.
+read of it returns 0. Bits outside the listed fields read 0 and ignore
+writes. The lanes' own status is read in their windows.
 
-``core_ready`` rises 80 ``clk`` cycles after the top's own reset
-synchronizer releases, which covers the lanes' synchronizers and their 64
-clearing cycles with margin, and falls as soon as ``rst_n`` asserts.
+``core_ready`` falls as soon as ``rst_n`` asserts. Counting the first
+``clk`` edge that sees ``rst_n`` released as edge 1, ``core_ready`` rises at
+edge 82, and the first sample accepted is the one the frontend launches at
+edge 81. That is 80 cycles after the top's own reset synchronizer releases,
+which covers the lanes' synchronizers and their 64 clearing cycles with
+margin.
 
 Frontend window
 ~~~~~~~~~~~~~~~
@@ -299,14 +303,13 @@ its old value or the written one. An access whose request falls while the
 ``clk`` side is still performing it finishes on the lane without raising
 ``acknowledge``, so its read data can never answer a later transfer. After
 ``presetn`` is released the ``pclk`` side waits for ``acknowledge`` to be
-low before it accepts a transfer, and its first access takes two extra wait
-states while its synchronizers fill.
+low before it accepts a transfer.
 
 If ``rst_n`` asserts during a transfer, ``core_ready`` falls, the APB
-transfer completes with ``apb_slverr`` and the ``pclk`` side lowers
-``request``. After its reset the ``clk`` side ignores ``request`` until it
-has seen it low with ``core_ready`` at 1 (the synchronizer's own reset value
-of 0 does not count), so a stale request is never performed.
+transfer completes with ``apb_slverr`` and reads 0, and the ``pclk`` side
+lowers ``request``. After its reset the ``clk`` side ignores ``request``
+until it has seen it low with ``core_ready`` at 1 (the synchronizer's own
+reset value of 0 does not count), so a stale request is never performed.
 
 Lane ports
 ----------
@@ -367,7 +370,8 @@ Lane registers
 ~~~~~~~~~~~~~~
 
 Channel ``c`` (0 or 1) has its registers at ``cfg_addr = 0x20*c + offset``.
-Unlisted words read 0 and ignore writes.
+Unlisted words read 0 and ignore writes. Bits outside the listed fields
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -538,16 +542,19 @@ them.
 * Writes to ``ID`` and ``STATUS`` are ignored and complete without an error.
   ``pclk`` registers take a write at the edge that ends the setup phase, and
   a transfer starts on ``apb_sel``, so ``apb_enable`` is not read.
-* The first APB access after ``presetn`` is released takes three wait
-  states, whatever its address, while the ``pclk`` side's synchronizers
-  refill.
+* An APB access set up in the first ``pclk`` cycle after the release of
+  ``presetn`` gets four extra wait states (4 on ``ID`` instead of 0, 5 in
+  the frontend window instead of 1), one fewer for each later cycle, and none
+  from the fifth cycle on, because the slave waits for two synchronizer
+  stages and two startup states.
 * A lane-window write answers with the register's old value on ``cfg_rdata``.
   ``PROFILE_PUSH`` reads 0. ``GAIN_*`` fields are zero-extended and read 0
   before the first fetch.
 * ``dm_i``, ``dm_q`` and ``dm_channel`` hold the last sample while
   ``dm_valid`` is 0. A lane gives at most one sample every 4 cycles,
-  alternating between its channels, which matches the merge's service of one
-  lane in four cycles and its four-entry queues.
+  taking turns between its channels when both have a sample waiting, which
+  matches the merge's service of one lane in four cycles and its four-entry
+  queues.
 * A burst start's sample count ``n`` is the sample's own index, the value of
   ``SAMPLE_COUNT`` before that sample is counted. A sample dropped for a full
   input queue, or while the lane clears, is not counted and its flags are
@@ -573,8 +580,10 @@ Where requests meet
        halves of each regressor word (bit mask), so the results do not depend
        on the order. A channel's band updates finish within its block.
    * - A register fetch (``GAIN_SELECT``) and a band update of the same word
-     - Order free. The fetched word is the word before or after that block's
-       update, never a mixture.
+     - Order free. The fetched word is the gains word as it stands at one
+       cycle between the ``GAIN_SELECT`` write's arrival at the lane and its
+       completion: after every band update finished by then, before any not
+       yet started, never a mixture.
    * - A setting (``MU``, ``NOTCH_FLOOR``, ``COMMIT_THRESHOLD``,
        ``CTRL.adapt_enable``) written while blocks are being updated
      - The write takes effect from a block update that starts after it.

@@ -73,9 +73,14 @@ Convergence
 All runs use ``T = 6``, frontend noise of 6 LSB rms, bursts of raised-cosine
 symbols at the nominal levels of the slicer, and a tone of amplitude 700 at a
 band centre. The figures are medians of ``|G|`` over the last quarter of the
-run unless a sample is named. "Spec" takes ``P_start`` after the 16th block
-of a burst as the specification says; "proposed" after block ``2T + 16 = 28``
-(see the findings).
+run unless a sample is named. Each figure comes from one run with one seed;
+with other seeds a notch can stall well above it.
+
+The specification and the model take ``P_start`` after block ``2T + 16``
+(28) of a burst. The notch and every-band tables give each run under two
+rules, in columns named by the block after which ``P_start`` is taken
+(block 16 and block ``2T + 16``), so that the findings can compare them. The
+recovery runs take ``P_start`` after block 16.
 
 Notch from unity, band 2, 30,000 samples:
 
@@ -84,9 +89,9 @@ Notch from unity, band 2, 30,000 samples:
 
    * - traffic
      - ``MU``
-     - spec
-     - proposed
-     - least clean band (proposed)
+     - block 16
+     - block ``2T + 16``
+     - least clean band (block ``2T + 16``)
    * - 64-QAM data (600 symbols) and QPSK requests (150)
      - 6
      - 0.296
@@ -161,8 +166,8 @@ every odd band then turns to near 0.
    :header-rows: 1
 
    * - band
-     - spec
-     - proposed
+     - block 16
+     - block ``2T + 16``
      - phase
      - with ``L + 1``
    * - 0
@@ -254,28 +259,29 @@ saturated in any run.
 Findings
 --------
 
-``P_start`` is taken too early. The error analysis window is ``2T`` blocks
-long and the error ring holds zeros before a burst, so ``E`` only reaches its
-full level ``2T`` blocks into a burst, and ``P_recent`` starts from 0 and
-follows with a time constant of 8 blocks. After the 16th block it has seen
-only 4 blocks of full error, so ``P_start`` is far below the burst's real
-starting error. A band whose error has fallen is then restored all the same,
-and every burst end throws its progress away: with the rule as written only
-3 of 16 bands notch at ``MU = 6``. Taking ``P_start`` after block
-``2T + 16`` (and asking for that many blocks at the burst end) notches 14 of
-16. We propose that change to Gain update, steps 2 and 3. The model keeps
-the current rule (``POWER_START_BLOCK = 16`` in ``lane_model.py``) until the
-specification changes, and the cases are built with it.
+``P_start`` taken after block 16 is taken too early. The error analysis
+window is ``2T`` blocks long and the error ring holds zeros before a burst,
+so ``E`` only reaches its full level ``2T`` blocks into a burst, and
+``P_recent`` starts from 0 and follows with a time constant of 8 blocks.
+After the 16th block it has seen only 4 blocks of full error, so a snapshot
+there is far below the burst's real starting error. A band whose error has
+fallen is then restored all the same, and every burst end throws its
+progress away: with the snapshot at block 16 only 3 of 16 bands notch at
+``MU = 6``. Taking ``P_start`` after block ``2T + 16`` (and asking for that
+many blocks at the burst end) notches 14 of 16. That is the rule of the
+specification (Bursts at the update stage, steps 2 and 3) and of the model
+(``POWER_START_EXTRA = 16`` in ``lane_model.py``), and the cases are built
+with it.
 
 64-QAM alone cannot start a deep notch. Decision-directed errors only point
 the right way while the tone left at the slicer is smaller than ``A_mod``
 (158 for 64-QAM). Above that the decision error is a sawtooth in the tone
-that hardly correlates with it, and the gain stalls between 0.35 and 0.6
-for a 700 LSB tone. QPSK bursts (request bursts on a real channel) tolerate a tone up to
-the QPSK decision distance of 724 and carry the notch, and 64-QAM bursts then
-hold it. A tone above that distance can look like a QPSK signal: in the
-model a 1000 LSB tone sometimes drove every clean band to the floor while
-its own band stayed near 1.
+that hardly correlates with it, and the gain stalls between 0.35 and 0.6 for
+a 700 LSB tone. QPSK bursts (request bursts on a real channel) tolerate a
+tone up to the QPSK decision distance of 724 and can carry the notch, and
+64-QAM bursts then hold it. A tone above that distance can look like a QPSK
+signal: in the model a 1000 LSB tone sometimes drove every clean band to the
+floor while its own band stayed near 1.
 
 Bands 6 to 10 lie outside the signal (roll-off 0.25), so a gain there gets
 no pull back to unity and wanders between the floor and 1 under the sign
@@ -347,5 +353,8 @@ active channel's final ``SAMPLE_COUNT`` and ``PROFILE_STATUS``, and in
 magnitude and limit. The ``lag`` case gives ``lag_limit_cycles`` (288, three
 blocks at 12-cycle spacing).
 
-The cases have not been run on RTL yet, so their Verilator run times are not
-known.
+The testbench plays every case that ``scenarios.py`` writes on the RTL
+under Verilator, from the frontend model through ``dm_*``, and compares every
+output sample with ``expected.hex`` and the end registers and gains words
+with ``meta.txt``. The runs that play them, and their times, are in
+Verification (Runs, and Running the bench).

@@ -48,6 +48,8 @@ Clocks, modes and resets
      - 50 MHz (20 ns), asynchronous to ``clk``
      - 25 MHz (40 ns)
 
+``pclk`` may be stopped while ``apb_sel`` is 0.
+
 In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_en``
 and ``test_mode`` at 1. No scan chain mixes the two clock domains, so no
 lockup latch is needed.
@@ -94,11 +96,12 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``TAPS`` (``T``) is the number of taps per polyphase branch, a parameter of
-``lane`` with its default in the RTL. The figures below are written for
-``T = 6``. In general the filters have ``16T`` taps, the bank delay is
-``D = 16T - 1`` samples, the loop delay is ``L = 2T + 1`` blocks (so that
-``8L - D - c = 0`` with ``c = 9``), the analysis ring has ``8T + 4`` words
-and the synthesis memory ``8T`` words.
+``lane`` with its default in the RTL. The suppressor's lanes use
+``TAPS = 6``. The figures below are written for ``T = 6``. In general the
+filters have ``16T`` taps, the bank delay is ``D = 16T - 1`` samples, the
+loop delay is ``L = 2T + 1`` blocks (so that ``8L - D - c = 0`` with
+``c = 9``), the analysis ring has ``8T + 4`` words and the synthesis memory
+``8T`` words.
 
 Analysis
 ~~~~~~~~
@@ -207,10 +210,10 @@ burst's modulation. Each part is mapped to the nearest level
      - 158
 
 Each ``A_mod`` gives an average power of about 1024^2. A part exactly on a
-decision threshold goes to the larger level. 32-QAM leaves out the four
-corners (+-5, +-5): where both parts decide 5, the part with the smaller
-magnitude is moved to 3 (I when the magnitudes are equal). The error is
-``err = sat8(round(d - y, S_ERR))`` on each part.
+decision threshold goes to the larger (more positive) level. 32-QAM leaves
+out the four corners (+-5, +-5): where both parts decide 5, the part with
+the smaller magnitude is moved to 3 (I when the magnitudes are equal). The
+error is ``err = sat8(round(d - y, S_ERR))`` on each part.
 
 Error ring
 ~~~~~~~~~~
@@ -300,9 +303,11 @@ Adaptation on means the burst had a matched profile and
 
 If the marks of one output block hold an end and then a start (a guard of
 under eight samples), the active burst ends at that error block and the new
-one starts at the next block. A start mark while a burst is active first
-ends the active one as at step 3. An end mark with no active burst is
-ignored.
+one starts at the next block. If they hold two ends, or two starts and an
+end (bursts or guards shorter than eight samples, one-sample bursts
+included), the adaptation, commit and restore of the bursts involved are
+free. A start mark while a burst is active first ends the active one as at
+step 3. An end mark with no active burst is ignored.
 
 Further rules of the update stage:
 
@@ -326,14 +331,15 @@ Limits of the adaptation
 The loop is decision directed, so it can only start a notch while the
 interference left at the slicer is smaller than the constellation's
 ``A_mod``. QPSK bursts, such as the request bursts of a real channel,
-tolerate a tone up to 724 and carry the notch; 64-QAM bursts alone stall
+tolerate a tone up to 724 and can carry the notch; 64-QAM bursts alone stall
 between 0.35 and 0.6 for a 700 LSB tone, and then hold a notch that QPSK has
 made. A tone above the QPSK decision distance can look like a QPSK signal
 and was seen to drive clean bands to the floor in the model. Bands 6 to 10
 lie outside the channel's signal (roll-off 0.25), so their gains are driven
 only by errors aliased from band ``k - 8`` and wander between the floor and
 unity; they pass little but noise, so the output hardly depends on them. The
-figures are in the reference model's document.
+figures are in the reference model's document. Each figure comes from one
+run with one seed; with other seeds a notch can stall well above it.
 
 Burst profiles
 ~~~~~~~~~~~~~~
@@ -354,7 +360,8 @@ entries, filled over the ``cfg`` port. At an input sample with
 The burst's modulation and adaptation travel with its start mark through
 the 95-sample delay to the slicer and the update stage. A channel keeps at
 most eight marks in flight; a mark beyond that is lost and sets the
-``LANE_STATUS`` mark-overflow flag.
+``LANE_STATUS`` mark-overflow flag. A mark is in flight from the
+acceptance of its sample until its output reaches the slicer.
 
 Memories
 --------
