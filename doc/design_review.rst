@@ -4,8 +4,8 @@ Design review
 The plan was read against the customer's requirements by reviewers who had
 no part in it, each looking for one kind of failure. A second reading of the
 plan found six more cases (rows 15 to 20). Row 21 was found by the first
-synthesis, not by a review, and its fix has not yet had a review of its
-own. Each row gives the failing case,
+synthesis and row 27 by a bench run, not by a review, and their fixes have
+not yet had a review of their own. Each row gives the failing case,
 its severity, what the design does about it, and the test or run that covers
 it. Bench runs are named by their ``+test=`` plusarg (see
 :doc:`verification`).
@@ -194,8 +194,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        the lanes.
      - serious
      - Partly fixed: clock gates in synthesis and Booth multipliers bring the
-       lane to 79,700 logic cells; the die is re-derived at 3:2 for the real
-       lane (3.35 x 5.04 mm). The size limit is still missed and stays open;
+       lane to 79,700 logic cells, and the gained buffers of row 27 add
+       4,100; the die is re-derived at 3:2 for the real lane. The size limit is still missed and stays open;
        closing it needs a transform and filter-bank architecture with fewer
        buffers and shared multipliers.
      - sign-off size check (open); floorplan check (outline, utilization)
@@ -265,3 +265,17 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        query of the cut positions finds no close pair; no DRC deck has run
        on the new grid yet.
      - sign-off DRC tables, top's first route
+   * - 27
+     - A lane's channels at different spacings within the interface (13 and
+       12 cycles a sample) share the gains port, which one channel's block
+       holds for 34 cycles. The band transform kept a block's gained bands
+       in its work buffer until its ``V`` transform, so the next block's
+       bins left about 72 cycles after the last grant, and with the other
+       channel's block in the way the faster channel fell behind by 8
+       cycles a block until samples were dropped.
+     - serious
+     - Two gained buffers of their own free the work buffer once its last
+       bin has left. The engine runs a ``V`` job first and lets it stop an
+       ``XE`` job that has not opened its bins, so neither job waits long
+       for the other (Lane units, last paragraph).
+     - bench ``lag`` (cases ``spacing`` and ``spacing_reverse``)

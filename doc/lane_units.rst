@@ -127,3 +127,17 @@ Schedule per channel block at the rated load (96 cycles):
      - 96 multiply-adds into 44 accumulator words kept in the memory and
        8 in registers
      - 44 reads, 44 writes at most
+
+The gains port serves one channel block at a time, so a block can wait up to
+34 cycles for the other channel's block, and at 12 cycles a sample a channel
+must be ready for the port again within 96 cycles of its last grant, wait
+included. In ``band_transform`` the next block's ``X`` and ``E`` therefore
+never wait for the last block's gains or ``V``: the gained bands come back
+into two gained buffers of their own, and the work buffer is free once its
+last bin has left. The transform engine is shared by the two jobs, and
+neither may wait long. A ``V`` job goes first and may stop an ``XE`` job at
+a pass boundary until that job opens its bins after its third pass, so an
+``XE`` job loses at most the 16 cycles of one ``V`` job and a ``V`` job
+waits at most 20 cycles for an ``XE`` job. A late ``V`` job would delay the outputs whose
+errors the analysis pass of two blocks on waits for, and the synthesis
+bank, busy for most of a block, could not win that time back.

@@ -108,7 +108,8 @@ run:
    * - ``samples_per_channel``, ``lane_sample_spacing``
      - workload size and the rated input spacing of a lane (6 cycles)
    * - ``lag_limit_cycles``, ``lag_block_samples``, ``lag_channels``
-     - must equal 288 and 8; channels whose lag is measured
+     - must equal 288 and 8; channels whose lag is measured, in any case
+       that gives them
    * - ``same_latency_lanes``
      - lanes whose every block must leave with lane 0's latency
 
@@ -157,7 +158,9 @@ Runs
      - Gain-update lag with both channels of lane 0 one cycle apart. Prints
        ``FIGURE lag_cycles`` and fails above 288. Then the ``lanes`` case,
        the same traffic on every lane, holds each lane's block latency to
-       lane 0's and every channel's lag to 288.
+       lane 0's and every channel's lag to 288, and the ``spacing`` and
+       ``spacing_reverse`` cases hold the lag of a lane's channels at 13 and
+       12 cycles a sample, and at 12 and 13, to 288.
      - Loop delay
    * - ``jitter``
      - All eight channels, each with its own random sample spacing of 12
@@ -211,7 +214,24 @@ frontend pins to the edge at which output ``N_m``, the block's first,
 appears on ``dm_*``. The error of that output joins the analysis
 ``c = 8L - 95 = 9`` samples later, which at 12 cycles a sample adds 108
 cycles, so the printed lag is ``108 + P`` for the worst block. The limit is 3
-blocks at 12-cycle spacing, 288 cycles.
+blocks at 12-cycle spacing, 288 cycles. The bench fails as soon as a block's
+first output is more than 180 cycles late, so a block that never leaves
+fails too, and ``+lag_trace`` prints ``P`` for every block.
+
+The ``spacing`` case sends channel 0 of lane 0 a sample every 13 cycles and
+channel 1 every 12 (400 and 433 blocks over 41,588 cycles), and
+``spacing_reverse`` the other way round, with complex noise of 300 LSB rms
+and no flags. The two channels close their blocks at every relative phase in
+turn, and the faster one runs at the full rate, so the gains port, which
+one channel's block holds for 34 cycles, keeps making the faster channel
+wait. Where the two grids meet in one port cycle the slower channel's sample
+waits a cycle (266 of its 3200 samples). Both cases also check every
+output, ``SAMPLE_COUNT`` and ``LANE_STATUS``. On the RTL before the band
+transform's gained buffers the faster channel's ``P`` rose by 8 cycles a
+block from block 8 and ``spacing`` failed at block 20 (180 cycles at block
+19), ``spacing_reverse`` at block 18. On the present RTL the worst ``P`` is
+153 cycles in ``spacing`` (channel 1, block 15) and 145 in
+``spacing_reverse`` (channel 0, block 13), with every output correct.
 
 Every other case feeds each channel at a fixed spacing, which holds the two
 channels of a lane at one relative phase for the whole run. The ``jitter``

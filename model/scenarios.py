@@ -289,6 +289,53 @@ def jittered_arrivals(rng, samples):
     return arrivals
 
 
+# fixed unequal spacings -----------------------------------------------------------
+
+SPACING_BLOCKS = 400
+SPACING_NOISE_RMS = 300.0
+
+
+def fixed_spacing_arrivals(spacings, offsets, lengths):
+    """Arrival cycles of two channels, each on its own fixed grid. Where both
+    grids meet in one cycle, the sample of the channel with the longer spacing
+    waits one cycle, so its gaps there are one longer and one shorter but never
+    under SPACING, and the other channel keeps its grid exactly."""
+    grids = [offset + spacing * np.arange(length) for spacing, offset, length in zip(spacings, offsets, lengths)]
+    waiting = int(np.argmax(spacings))
+    other = set(grids[1 - waiting].tolist())
+    moved = np.array([cycle in other for cycle in grids[waiting].tolist()])
+    grids[waiting] = grids[waiting] + moved
+    for grid in grids:
+        if np.min(np.diff(grid)) < SPACING:
+            raise ValueError("fixed spacings give a gap under the channel spacing")
+    if set(grids[0].tolist()) & set(grids[1].tolist()):
+        raise ValueError("fixed spacings still meet in one cycle")
+    return grids, waiting, int(moved.sum())
+
+
+def spacing_case(name, seed, spacings):
+    span = SPACING_BLOCKS * lm.BLOCK * max(spacings)
+    lengths = [span // (lm.BLOCK * spacing) * lm.BLOCK for spacing in spacings]
+    case = Case(name, seed, f"Channel 0 of lane 0 sends a sample every {spacings[0]} cycles and channel 1 "
+                f"every {spacings[1]}, {lengths[0] // lm.BLOCK} and {lengths[1] // lm.BLOCK} blocks over the "
+                "same span, so the two channels close their blocks at every relative phase in turn and the "
+                "faster one at the full rate of one sample per 12 cycles. The samples are complex noise of "
+                f"{SPACING_NOISE_RMS:.0f} LSB rms with no on-time or burst flags, and no register is written "
+                "after the lane has cleared. The bench measures, for every block m of both channels, the "
+                "cycles P from the arrival of input sample N_m to the departure of output sample N_m, and "
+                "fails as soon as 108 + P would exceed lag_limit_cycles, whether or not that output ever "
+                "leaves. Every output is checked against the model, and LANE_STATUS must read 0 at the end.")
+    grids, waiting, moved = fixed_spacing_arrivals(spacings, (0, 6), lengths)
+    for channel in (0, 1):
+        case.channel(channel, lengths[channel], int(grids[channel][0]), SPACING_NOISE_RMS, arrivals=grids[channel])
+    case.notes.append(f"Where the two grids meet in one cycle, channel {waiting}'s sample waits one cycle; "
+                      f"{moved} of its {lengths[waiting]} samples do.")
+    case.meta["lag_limit_cycles"] = LAG_LIMIT_CYCLES
+    case.meta["lag_block_samples"] = lm.BLOCK
+    case.meta["lag_channels"] = "0,1"
+    return case
+
+
 # cases -------------------------------------------------------------------------
 
 
@@ -698,6 +745,14 @@ def lanes():
     return case
 
 
+def spacing():
+    return spacing_case("spacing", 23, (13, 12))
+
+
+def spacing_reverse():
+    return spacing_case("spacing_reverse", 24, (12, 13))
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -710,6 +765,8 @@ CASES = {
     "carry": carry,
     "clamp": clamp,
     "lanes": lanes,
+    "spacing": spacing,
+    "spacing_reverse": spacing_reverse,
 }
 
 

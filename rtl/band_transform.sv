@@ -4,11 +4,10 @@
 // buffer, so a new block can arrive while the engine still reads the last one.
 // The engine works one row k1 of the 4x4 decomposition at a time: four column
 // sums into the twiddle multiplier, then the row's four outputs from the row
-// buffer. X and E wait in the work buffer until gain_update takes them, the
-// gained bands come back into the freed halves, and V is computed from there.
-// The analysis bank starts a pass only while the input buffer is empty, and
-// the V job starts only once the synthesis bank has taken every value of the
-// last block, so no buffer is ever overwritten early.
+// buffer. X and E wait in the work buffer until gain_update takes them, and
+// the gained bands come back into one of two gained buffers, from which the V
+// job works. The work buffer is free again once its last bin has left, so the
+// next block's XE job and bins never wait for this block's gains or V job.
 module band_transform (
   input  logic        clk,
   input  logic        rst_n,
@@ -81,22 +80,26 @@ module band_transform (
   logic [15:0][63:0] source_buffer;
   logic              source_full;
 
-  // Work buffer: entry 4*k1 + k2 holds band k1 + 4*k2, X low and E high, and
-  // later the gained band in whichever half was free when it came
+  // Work buffer: entry 4*k1 + k2 holds band k1 + 4*k2, X low and E high
   logic [15:0]       low_write;
   logic [15:0]       high_write;
   logic [15:0][31:0] work_low;
   logic [15:0][31:0] work_high;
-  logic [15:0]       gained_high;
-  logic [31:0]       low_data;
-  logic [31:0]       high_data;
-  logic [3:0]        gained_entry;
-  logic              gained_to_high;
-  logic [4:0]        gained_count;
   logic              work_loaded;
-  logic [1:0]        work_row;
   logic [3:0][31:0]  row_low;
   logic [3:0][31:0]  row_high;
+
+  // Gained buffers, same entry order as the work buffer, one block each
+  logic [1:0][15:0]       gained_write;
+  logic [1:0][15:0][31:0] gained_buffer;
+  logic [3:0]        gained_entry;
+  logic [3:0]        gained_count;
+  logic              gained_bank;
+  logic [1:0]        gained_full;
+  logic              values_bank;
+  logic [4:0]        bands_out;
+  logic              gains_free;
+  logic              values_ready;
 
   // Engine sequencer, one column a cycle, four columns a pass
   logic              engine_busy;
@@ -110,6 +113,11 @@ module band_transform (
   logic              job_end;
   logic              start_xe;
   logic              start_v;
+  logic              new_xe;
+  logic              suspend_xe;
+  logic              xe_suspended;
+  logic [2:0]        xe_resume_pass;
+  logic              bins_open;
 
   // Column values, registered, then their sum
   logic [3:0][15:0]  column_i;
@@ -257,12 +265,26 @@ module band_transform (
     end
   end
 
-  // Engine sequencer: an XE job of eight passes (X and E of each row), then,
-  // once every gained band is back and the synthesis bank is free, a V job of
-  // four passes. The V job runs rows 1, 2, 3, 0 so that V[1] and V[2], which
-  // the first outputs need, come first.
-  assign start_xe = ~engine_busy & ~work_loaded & (source_full | copy);
-  assign start_v = ~engine_busy & work_loaded & values_free & ((gained_count == 5'd16) | ((gained_count == 5'd15) & gained_valid));
+  // Engine sequencer: an XE job of eight passes (X and E of each row) once a
+  // block is in and the work buffer is free, and a V job of four passes once a
+  // block's gained bands are all back and the synthesis bank is free. The V
+  // job runs rows 1, 2, 3, 0 so that V[1] and V[2], which the first outputs
+  // need, come first.
+  //
+  // Neither job may wait long for the other. A late XE job holds the next
+  // block's bins back from the gains port, which the other channel shares, and
+  // a late V job delays the outputs whose errors the analysis bank needs two
+  // blocks on, and the synthesis bank, busy for most of a block, cannot win
+  // the time back. So a V job goes first, and stops an XE job at the end of a
+  // pass for as long as that job has not opened its bins; the XE job resumes
+  // with its next pass. Bins open after the third pass, so a V job waits at
+  // most for the XE job's last five passes.
+  assign values_ready = values_free & (gained_full[values_bank] |
+                        (gained_valid & (gained_count == 4'd15) & (gained_bank == values_bank)));
+  assign start_v = ~engine_busy & values_ready;
+  assign new_xe = ~xe_suspended & ~work_loaded & (source_full | copy);
+  assign start_xe = ~engine_busy & ~values_ready & (xe_suspended | new_xe);
+  assign suspend_xe = engine_busy & ~engine_job_v & (engine_column == 2'd3) & ~last_pass & ~bins_open & values_ready;
   assign engine_row = engine_job_v ? engine_pass[1:0] + 2'd1 : engine_pass[2:1];
   assign engine_slot = engine_job_v ? SLOT_V : {1'b0, engine_pass[0]};
   assign last_pass = engine_job_v ? (engine_pass == 3'd3) : (engine_pass == 3'd7);
@@ -276,51 +298,57 @@ module band_transform (
       engine_column <= '0;
       engine_bank <= 1'b0;
       work_loaded <= 1'b0;
+      xe_suspended <= 1'b0;
+      xe_resume_pass <= '0;
+      bins_open <= 1'b0;
     end else begin
       if (start_xe || start_v) begin
         engine_busy <= 1'b1;
         engine_job_v <= start_v;
-        engine_pass <= '0;
+        engine_pass <= (start_xe && xe_suspended) ? xe_resume_pass : '0;
         engine_column <= '0;
       end else if (engine_busy) begin
         engine_column <= engine_column + 2'd1;
         if (engine_column == 2'd3) begin
           engine_pass <= engine_pass + 3'd1;
           engine_bank <= ~engine_bank;
-          engine_busy <= ~last_pass;
+          engine_busy <= ~last_pass & ~suspend_xe;
         end
       end
-      if (start_xe) begin
+      if (suspend_xe) begin
+        xe_suspended <= 1'b1;
+        xe_resume_pass <= engine_pass + 3'd1;
+      end else if (start_xe) begin
+        xe_suspended <= 1'b0;
+      end
+      if (start_xe && !xe_suspended) begin
+        bins_open <= 1'b0;
+      end else if (engine_busy && !engine_job_v && engine_column == 2'd3 && engine_pass >= 3'd2 && !suspend_xe) begin
+        bins_open <= 1'b1;
+      end
+      if (start_xe && !xe_suspended) begin
         work_loaded <= 1'b1;
-      end else if (job_end && engine_job_v) begin
+      end else if (bin_load && bin_next == 5'd15) begin
         work_loaded <= 1'b0;
       end
     end
   end
 
-  // One row of the work buffer is read at a time: by the V job, or else by
-  // the bins, which are all taken before a V job starts
-  assign work_row = engine_job_v ? engine_column : bin_next[3:2];
-
+  // The bins read the work buffer one row at a time
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      row_low[n] = work_low[{work_row, 2'(n)}];
-      row_high[n] = work_high[{work_row, 2'(n)}];
+      row_low[n] = work_low[{bin_next[3:2], 2'(n)}];
+      row_high[n] = work_high[{bin_next[3:2], 2'(n)}];
     end
   end
 
-  // Column sums: column n2 holds source entries n2 + 4*n1, or for V the
-  // gained bands n2 + 4*n1, which sit in work entries 4*n2 + n1
+  // Column sums: column n2 holds source entries n2 + 4*n1, or for V the gained
+  // bands n2 + 4*n1, which sit in gained entries 4*n2 + n1
   always_comb begin
     for (int n1 = 0; n1 < 4; n1++) begin
       if (engine_job_v) begin
-        if (gained_high[{engine_column, 2'(n1)}]) begin
-          column_i[n1] = row_high[n1][15:0];
-          column_q[n1] = row_high[n1][31:16];
-        end else begin
-          column_i[n1] = row_low[n1][15:0];
-          column_q[n1] = row_low[n1][31:16];
-        end
+        column_i[n1] = gained_buffer[values_bank][{engine_column, 2'(n1)}][15:0];
+        column_q[n1] = gained_buffer[values_bank][{engine_column, 2'(n1)}][31:16];
       end else if (engine_slot == SLOT_E) begin
         column_i[n1] = source_buffer[{2'(n1), engine_column}][47:32];
         column_q[n1] = source_buffer[{2'(n1), engine_column}][63:48];
@@ -523,21 +551,15 @@ module band_transform (
     result_v = c_valid & (c_slot == SLOT_V);
   end
 
-  // Work buffer. A gained band takes the half that the engine is not writing
-  // in that cycle, and its entry remembers which.
-  assign gained_entry = {gained_index[1:0], gained_index[3:2]};
-  assign gained_to_high = result_x;
-  assign low_data = result_x ? {result_q, result_i} : {gained_q, gained_i};
-  assign high_data = result_e ? {result_q, result_i} : {gained_q, gained_i};
-
+  // Work buffer
   for (genvar entry = 0; entry < 16; entry++) begin : gen_work
     logic        low_clock;
     logic        high_clock;
     logic [31:0] low_stored;
     logic [31:0] high_stored;
 
-    assign low_write[entry] = (result_x & (result_entry == 4'(entry))) | (gained_valid & ~gained_to_high & (gained_entry == 4'(entry)));
-    assign high_write[entry] = (result_e & (result_entry == 4'(entry))) | (gained_valid & gained_to_high & (gained_entry == 4'(entry)));
+    assign low_write[entry] = result_x & (result_entry == 4'(entry));
+    assign high_write[entry] = result_e & (result_entry == 4'(entry));
 
     clock_gate u_low_gate (
       .clk         (clk),
@@ -557,7 +579,7 @@ module band_transform (
       if (!rst_n) begin
         low_stored <= '0;
       end else begin
-        low_stored <= low_data;
+        low_stored <= {result_q, result_i};
       end
     end
 
@@ -565,7 +587,7 @@ module band_transform (
       if (!rst_n) begin
         high_stored <= '0;
       end else begin
-        high_stored <= high_data;
+        high_stored <= {result_q, result_i};
       end
     end
 
@@ -573,26 +595,70 @@ module band_transform (
     assign work_high[entry] = high_stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gained_high <= '0;
-      gained_count <= '0;
-    end else begin
-      for (int entry = 0; entry < 16; entry++) begin
-        if (gained_valid && gained_entry == 4'(entry)) begin
-          gained_high[entry] <= gained_to_high;
+  // Gained buffers
+  assign gained_entry = {gained_index[1:0], gained_index[3:2]};
+
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_gained
+    for (genvar entry = 0; entry < 16; entry++) begin : gen_entry
+      logic        entry_clock;
+      logic [31:0] stored;
+
+      assign gained_write[bank][entry] = gained_valid & (gained_bank == 1'(bank)) & (gained_entry == 4'(entry));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (gained_write[bank][entry]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= {gained_q, gained_i};
         end
       end
-      if (start_v) begin
-        gained_count <= '0;
-      end else if (gained_valid) begin
-        gained_count <= gained_count + 5'd1;
-      end
+
+      assign gained_buffer[bank][entry] = stored;
     end
   end
 
+  // A block's bands fill one gained buffer, which its V job then frees. A
+  // block's first bin waits until the last block's bands are all back and the
+  // next buffer is free, so that no gained band lands in a full buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gained_count <= '0;
+      gained_bank <= 1'b0;
+      gained_full <= '0;
+      values_bank <= 1'b0;
+      bands_out <= '0;
+    end else begin
+      if (gained_valid) begin
+        gained_count <= gained_count + 4'd1;
+      end
+      if (gained_valid && gained_count == 4'd15) begin
+        gained_bank <= ~gained_bank;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (gained_valid && gained_count == 4'd15 && gained_bank == 1'(bank)) begin
+          gained_full[bank] <= 1'b1;
+        end else if (job_end && engine_job_v && values_bank == 1'(bank)) begin
+          gained_full[bank] <= 1'b0;
+        end
+      end
+      if (job_end && engine_job_v) begin
+        values_bank <= ~values_bank;
+      end
+      bands_out <= bands_out + 5'(bin_valid & bin_ready) - 5'(gained_valid);
+    end
+  end
+
+  assign gains_free = (bands_out == 5'd0) & (gained_count == 4'd0) & ~gained_full[gained_bank];
+
   // Bins leave in work entry order, each once its E has been written
-  assign bin_load = (bin_next < entries_ready) & (~bin_valid | bin_ready);
+  assign bin_load = (bin_next < entries_ready) & (~bin_valid | bin_ready) & ((bin_next != 5'd0) | (gains_free & bins_open));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -605,13 +671,13 @@ module band_transform (
       bin_e_i <= '0;
       bin_e_q <= '0;
     end else begin
-      if (start_xe) begin
+      if (start_xe && !xe_suspended) begin
         entries_ready <= '0;
       end else if (result_e) begin
         entries_ready <= entries_ready + 5'd1;
       end
 
-      if (start_xe) begin
+      if (start_xe && !xe_suspended) begin
         bin_next <= '0;
       end else if (bin_load) begin
         bin_next <= bin_next + 5'd1;

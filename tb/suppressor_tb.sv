@@ -684,6 +684,7 @@ module suppressor_tb;
   task automatic load_case(input string name);
     case_name = name;
     load_meta();
+    load_lag();
     load_stream();
     load_expected();
     load_setup();
@@ -704,6 +705,99 @@ module suppressor_tb;
   int input_count [8];
   int unsigned block_output [8][MAX_BLOCKS];
   int unsigned block_arrival [8][MAX_BLOCKS];
+
+  // Lag channels of the case. The error of output N_m joins the analysis
+  // 8L - 95 samples after input N_m, so P, from the arrival of input N_m to
+  // the departure of output N_m, may take what that leaves of the limit.
+  localparam int LOOP_OFFSET_CYCLES = (8 * LOOP_DELAY_BLOCKS - BANK_DELAY) * SAMPLE_SPACING;
+  localparam int P_LIMIT_CYCLES = LAG_LIMIT_CYCLES - LOOP_OFFSET_CYCLES;
+  bit lag_channel [8];
+  bit lag_trace = 1'b0;
+  int lag_worst [8];
+  int lag_worst_block [8];
+
+  task automatic load_lag();
+    logic [63:0] value;
+    int channel;
+    string list;
+    foreach (lag_channel[index]) begin
+      lag_channel[index] = 1'b0;
+    end
+    if (!meta.exists("lag_channels") && !meta.exists("lag_limit_cycles") && !meta.exists("lag_block_samples")) begin
+      return;
+    end
+    meta_number("lag_limit_cycles", value);
+    if (value != LAG_LIMIT_CYCLES) begin
+      fail($sformatf("meta.txt gives a lag limit of %0d cycles, the specification %0d", value, LAG_LIMIT_CYCLES));
+    end
+    meta_number("lag_block_samples", value);
+    if (value != 8) begin
+      fail($sformatf("meta.txt gives %0d samples a block", value));
+    end
+    if (!meta.exists("lag_channels")) begin
+      fail($sformatf("meta.txt of %s gives a lag limit and no lag_channels", case_name));
+    end
+    list = meta["lag_channels"];
+    if (list.len() % 2 == 0) begin
+      fail({"lag_channels cannot be parsed: ", list});
+    end
+    for (int index = 0; index < list.len(); index += 2) begin
+      channel = list.getc(index) - 8'h30;
+      if (channel < 0 || channel > 7 || (index + 1 < list.len() && list.getc(index + 1) != ",")) begin
+        fail({"lag_channels cannot be parsed: ", list});
+      end
+      if (expected_count[channel] < 8 || expected_count[channel] / 8 > MAX_BLOCKS) begin
+        fail($sformatf("channel %0d of lag_channels has %0d outputs, so its lag cannot be measured", channel,
+                       expected_count[channel]));
+      end
+      lag_channel[channel] = 1'b1;
+    end
+  endtask
+
+  task automatic note_block_lag(input int channel, input int block);
+    int latency;
+    if (input_count[channel] < 8 * block + 8) begin
+      fail($sformatf("channel %0d gave output %0d before its input %0d", channel, 8 * block, 8 * block + 7));
+    end
+    latency = int'(cycle) - 1 - int'(block_arrival[channel][block]);
+    if (lag_trace) begin
+      $display("lag trace: channel %0d block %0d P %0d", channel, block, latency);
+    end
+    if (latency > lag_worst[channel]) begin
+      lag_worst[channel] = latency;
+      lag_worst_block[channel] = block;
+    end
+  endtask
+
+  // A block whose first output is later than P allows fails at once, so a
+  // block that never leaves fails as well. The check runs at the falling
+  // edge, after the rising edge's outputs have been counted, because at the
+  // rising edge it would race with the monitor and let a block one cycle
+  // over the limit through. The cycle count then already names the next
+  // edge, and an output first seen there left in the cycle before it.
+  task automatic check_block_due(input int channel);
+    int block = (output_count[channel] + 7) / 8;
+    int waited;
+    if (block >= MAX_BLOCKS || input_count[channel] < 8 * block + 8) begin
+      return;
+    end
+    waited = int'(cycle) - 1 - int'(block_arrival[channel][block]);
+    if (waited > P_LIMIT_CYCLES) begin
+      fail($sformatf("channel %0d block %0d: output %0d has not left %0d cycles after input %0d arrived, so P exceeds %0d cycles and the gain-update lag %0d (worst P before: %0d at block %0d)",
+                     channel, block, 8 * block, waited, 8 * block + 7, P_LIMIT_CYCLES, LAG_LIMIT_CYCLES,
+                     lag_worst[channel], lag_worst_block[channel]));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (monitor_mode == MONITOR_CHECK) begin
+      for (int channel = 0; channel < 8; channel++) begin
+        if (lag_channel[channel]) begin
+          check_block_due(channel);
+        end
+      end
+    end
+  end
 
   function automatic string output_text(input logic [26:0] word);
     return $sformatf("flags %0d i %0d q %0d", word[26:24], $signed(word[23:12]), $signed(word[11:0]));
@@ -726,6 +820,9 @@ module suppressor_tb;
     end
     if (index % 8 == 0 && index / 8 < MAX_BLOCKS) begin
       block_output[channel][index / 8] = cycle - 1;
+      if (lag_channel[channel]) begin
+        note_block_lag(channel, index / 8);
+      end
     end
     output_count[channel]++;
   endtask
@@ -773,6 +870,8 @@ module suppressor_tb;
     foreach (output_count[channel]) begin
       output_count[channel] = 0;
       input_count[channel] = 0;
+      lag_worst[channel] = -1;
+      lag_worst_block[channel] = 0;
     end
   endtask
 
@@ -1088,7 +1187,7 @@ module suppressor_tb;
     end
   endtask
 
-  task automatic finish_case();
+  task automatic finish_case(input bit lag_figure = 1'b0);
     int unsigned deadline;
     wait (stream_done == 1'b1);
     deadline = cycle + drain_cycles;
@@ -1103,13 +1202,16 @@ module suppressor_tb;
     check_status_registers();
     check_meta_results();
     $display("case %s: every output matched:%s", case_name, output_progress());
+    if (lag_figure || meta.exists("lag_channels")) begin
+      report_lag(lag_figure);
+    end
   endtask
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit lag_figure = 1'b0);
     load_case(name);
     apply_setup();
     start_case();
-    finish_case();
+    finish_case(lag_figure);
   endtask
 
   // Figures
@@ -1165,52 +1267,44 @@ module suppressor_tb;
   endtask
 
   // Lag from the arrival of a block's last sample N_m to the departure of
-  // output N_m, the first of that block, on the lag case's channels
+  // output N_m, the first of that block, over every block of the lag channels
   task automatic report_lag(input bit figure);
-    logic [63:0] value;
     int worst = -1;
     int worst_channel = 0;
     int worst_block = 0;
+    int channel_worst;
+    int channel_block;
     int latency;
     int lag;
-    int channel;
-    bit measured [8];
-    meta_number("lag_limit_cycles", value);
-    if (value != LAG_LIMIT_CYCLES) begin
-      fail($sformatf("meta.txt gives a lag limit of %0d cycles, the specification %0d", value, LAG_LIMIT_CYCLES));
-    end
-    meta_number("lag_block_samples", value);
-    if (value != 8) begin
-      fail($sformatf("meta.txt gives %0d samples a block", value));
-    end
-    if (!meta.exists("lag_channels")) begin
-      fail("meta.txt of the lag case names no channels");
-    end
-    foreach (measured[index]) begin
-      measured[index] = 1'b0;
-    end
-    for (int index = 0; index < meta["lag_channels"].len(); index += 2) begin
-      channel = meta["lag_channels"].getc(index) - 8'h30;
-      if (channel < 0 || channel > 7 || (index + 1 < meta["lag_channels"].len() &&
-                                         meta["lag_channels"].getc(index + 1) != ",")) begin
-        fail({"lag_channels cannot be parsed: ", meta["lag_channels"]});
+    for (int channel = 0; channel < 8; channel++) begin
+      if (!lag_channel[channel]) begin
+        continue;
       end
-      measured[channel] = 1'b1;
-    end
-    for (channel = 0; channel < 8; channel++) begin
-      for (int block = 0; measured[channel] && block < output_count[channel] / 8 && block < MAX_BLOCKS; block++) begin
+      if (output_count[channel] != expected_count[channel]) begin
+        fail($sformatf("channel %0d gave %0d of %0d outputs, so not every block's lag was measured", channel,
+                       output_count[channel], expected_count[channel]));
+      end
+      channel_worst = -1;
+      channel_block = 0;
+      for (int block = 0; block < expected_count[channel] / 8; block++) begin
         latency = int'(block_output[channel][block]) - int'(block_arrival[channel][block]);
-        if (latency > worst) begin
-          worst = latency;
-          worst_channel = channel;
-          worst_block = block;
+        if (latency > channel_worst) begin
+          channel_worst = latency;
+          channel_block = block;
         end
+      end
+      $display("case %s: channel %0d, %0d blocks, worst P %0d cycles at block %0d", case_name, channel,
+               expected_count[channel] / 8, channel_worst, channel_block);
+      if (channel_worst > worst) begin
+        worst = channel_worst;
+        worst_channel = channel;
+        worst_block = channel_block;
       end
     end
     if (worst < 0) begin
       fail("no output block to measure the gain-update lag on");
     end
-    lag = (8 * LOOP_DELAY_BLOCKS - BANK_DELAY) * SAMPLE_SPACING + worst;
+    lag = LOOP_OFFSET_CYCLES + worst;
     $display("block %0d of channel %0d: %0d cycles from its last input to its first output", worst_block,
              worst_channel, worst);
     if (figure) begin
@@ -1609,6 +1703,7 @@ module suppressor_tb;
     automatic string test = "smoke";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", case_dir));
+    lag_trace = $test$plusargs("lag_trace");
     $display("test %s, clk period %0.4f ns", test, clk_period_ns);
     case (test)
       "workload": begin
@@ -1618,12 +1713,14 @@ module suppressor_tb;
       end
       "lag": begin
         reset_all();
-        run_case("lag");
-        report_lag(1'b1);
+        run_case("lag", 1'b1);
         reset_all();
         run_case("lanes");
-        report_lag(1'b0);
         check_lane_latency();
+        reset_all();
+        run_case("spacing");
+        reset_all();
+        run_case("spacing_reverse");
       end
       "tone": begin
         reset_all();
@@ -1631,7 +1728,7 @@ module suppressor_tb;
         reset_all();
         run_case("clamp");
       end
-      "guard", "profiles", "phase", "jitter", "carry", "smoke": begin
+      "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse": begin
         reset_all();
         run_case(test);
       end
