@@ -245,7 +245,8 @@ gap falls below 12. The 2600 samples of each channel span 38,120 cycles with
 a mean spacing of 13.4 to 14.7 cycles, 43 to 70% of the gaps are exactly
 12, and the channels of every lane meet at each offset from 1 to 11 cycles.
 The outputs, the end registers and the gains words of the four tone bands
-are checked as in the other data runs. Note that ``jitter`` catches an
+are checked as in the other data runs, and every block of every channel is
+held to the lag limit (worst ``P`` 154 cycles, channel 4). Note that ``jitter`` catches an
 overwrite of the synthesis bank's values that only drifting phases cause,
 and which every fixed-spacing case misses.
 

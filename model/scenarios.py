@@ -547,7 +547,11 @@ def jitter():
                 "cycles (one sample per 6 cycles per lane) alternate with spans of small jitter, "
                 "slower stretches and rare pauses, so the channels drift against each other. "
                 "Bursts of every modulation with matched profiles, ingress tones on channels 0, "
-                "3, 5 and 6, and the gains of the tone bands read back at the end.")
+                "3, 5 and 6, and the gains of the tone bands read back at the end. The bench holds "
+                "every block of every channel to the lag limit, as in the lag case.")
+    case.meta["lag_limit_cycles"] = LAG_LIMIT_CYCLES
+    case.meta["lag_block_samples"] = lm.BLOCK
+    case.meta["lag_channels"] = ",".join(str(channel) for channel in range(top.CHANNELS))
     samples = 2600
     arrivals = jittered_arrivals(case.rng, samples)
     tones = {0: (3, 500, 0), 3: (10, 400, 0), 5: (14, 600, 900), 6: (7, 450, 0)}
