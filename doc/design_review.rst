@@ -194,8 +194,9 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        the lanes.
      - serious
      - Partly fixed: clock gates in synthesis and Booth multipliers bring the
-       lane to 79,700 logic cells, and the gained buffers of row 27 add
-       4,100; the die is re-derived at 3:2 for the real lane. The size limit is still missed and stays open;
+       lane to 79,700 logic cells, and the gained buffers and second engine
+       of row 27 take it to 96,500; the die is re-derived at 3:2 for the real
+       lane. The size limit is still missed and stays open;
        closing it needs a transform and filter-bank architecture with fewer
        buffers and shared multipliers.
      - sign-off size check (open); floorplan check (outline, utilization)
@@ -275,7 +276,6 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        cycles a block until samples were dropped.
      - serious
      - Two gained buffers of their own free the work buffer once its last
-       bin has left. The engine runs a ``V`` job first and lets it stop an
-       ``XE`` job that has not opened its bins, so neither job waits long
-       for the other (Lane units, last paragraph).
-     - bench ``lag`` (cases ``spacing`` and ``spacing_reverse``)
+       bin has left, and the ``V`` transform has an engine of its own, so
+       neither transform waits for the other (Lane units, last paragraph).
+     - bench ``lag`` (cases ``spacing``, ``spacing_reverse`` and ``drift``)

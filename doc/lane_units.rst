@@ -118,7 +118,7 @@ Schedule per channel block at the rated load (96 cycles):
      - 56 of 96
    * - ``band_transform``
      - three transforms (``X``, ``E``, ``V``)
-     - 48 of 96 engine cycles at most
+     - 32 of 96 cycles of the forward engine, 16 of 96 of the inverse one
    * - ``gain_update``
      - 16 reads and 16 writes of gains words, one regressor read and one
        masked regressor write
@@ -133,11 +133,11 @@ The gains port serves one channel block at a time, so a block can wait up to
 must be ready for the port again within 96 cycles of its last grant, wait
 included. In ``band_transform`` the next block's ``X`` and ``E`` therefore
 never wait for the last block's gains or ``V``: the gained bands come back
-into two gained buffers of their own, and the work buffer is free once its
-last bin has left. The transform engine is shared by the two jobs, and
-neither may wait long. A ``V`` job goes first and may stop an ``XE`` job at
-a pass boundary until that job opens its bins after its third pass, so an
-``XE`` job loses at most the 16 cycles of one ``V`` job and a ``V`` job
-waits at most 20 cycles for an ``XE`` job. A late ``V`` job would delay the outputs whose
-errors the analysis pass of two blocks on waits for, and the synthesis
-bank, busy for most of a block, could not win that time back.
+into two gained buffers of their own, the work buffer is free once its last
+bin has left, and ``X``, ``E`` and ``V`` run on two engines of their own.
+With one shared engine, either order made one job wait for the other. A
+late ``XE`` job holds the next block's bins back behind the other channel's
+block, and a late ``V`` job delays the outputs and the synthesis bank,
+which is busy for most of a block and cannot win the time back; where the
+two channels drift slowly against each other, either delay came back block
+after block and ``P`` grew without bound.

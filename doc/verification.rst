@@ -158,9 +158,9 @@ Runs
      - Gain-update lag with both channels of lane 0 one cycle apart. Prints
        ``FIGURE lag_cycles`` and fails above 288. Then the ``lanes`` case,
        the same traffic on every lane, holds each lane's block latency to
-       lane 0's and every channel's lag to 288, and the ``spacing`` and
-       ``spacing_reverse`` cases hold the lag of a lane's channels at 13 and
-       12 cycles a sample, and at 12 and 13, to 288.
+       lane 0's and every channel's lag to 288, and the ``spacing``,
+       ``spacing_reverse`` and ``drift`` cases hold the lag of a lane's two
+       channels at different spacings to 288.
      - Loop delay
    * - ``jitter``
      - All eight channels, each with its own random sample spacing of 12
@@ -226,12 +226,16 @@ turn, and the faster one runs at the full rate, so the gains port, which
 one channel's block holds for 34 cycles, keeps making the faster channel
 wait. Where the two grids meet in one port cycle the slower channel's sample
 waits a cycle (266 of its 3200 samples). Both cases also check every
-output, ``SAMPLE_COUNT`` and ``LANE_STATUS``. On the RTL before the band
-transform's gained buffers the faster channel's ``P`` rose by 8 cycles a
-block from block 8 and ``spacing`` failed at block 20 (180 cycles at block
-19), ``spacing_reverse`` at block 18. On the present RTL the worst ``P`` is
-153 cycles in ``spacing`` (channel 1, block 15) and 145 in
-``spacing_reverse`` (channel 0, block 13), with every output correct.
+output, ``SAMPLE_COUNT`` and ``LANE_STATUS``. The ``drift`` case holds
+channel 1 at 12 cycles and gives channel 0 gaps of 12 seven times and then
+13, a block every 97 cycles, so the two drift one cycle a block against each
+other and stay for dozens of blocks at the phase where the faster channel
+waits longest for the gains port. The cases were seen to fail on the RTL
+with one transform engine and the gained bands in the work buffer
+(``spacing`` at block 20, ``spacing_reverse`` at block 18, ``drift`` at
+block 51), and ``drift`` also on one with the gained buffers but a shared
+engine (block 48). On the present RTL the worst ``P`` is 130 cycles in ``spacing``, 129 in
+``spacing_reverse`` and 131 in ``drift``, with every output correct.
 
 Every other case feeds each channel at a fixed spacing, which holds the two
 channels of a lane at one relative phase for the whole run. The ``jitter``
@@ -246,7 +250,7 @@ a mean spacing of 13.4 to 14.7 cycles, 43 to 70% of the gaps are exactly
 12, and the channels of every lane meet at each offset from 1 to 11 cycles.
 The outputs, the end registers and the gains words of the four tone bands
 are checked as in the other data runs, and every block of every channel is
-held to the lag limit (worst ``P`` 154 cycles, channel 4). Note that ``jitter`` catches an
+held to the lag limit (worst ``P`` 133 cycles). Note that ``jitter`` catches an
 overwrite of the synthesis bank's values that only drifting phases cause,
 and which every fixed-spacing case misses.
 

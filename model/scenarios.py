@@ -5,6 +5,7 @@ Run from the repository root: python3 model/scenarios.py [case ...]
 """
 
 import heapq
+import itertools
 import pathlib
 import sys
 
@@ -292,6 +293,7 @@ def jittered_arrivals(rng, samples):
 # fixed unequal spacings -----------------------------------------------------------
 
 SPACING_BLOCKS = 400
+DRIFT_BLOCKS = 300
 SPACING_NOISE_RMS = 300.0
 
 
@@ -334,6 +336,26 @@ def spacing_case(name, seed, spacings):
     case.meta["lag_block_samples"] = lm.BLOCK
     case.meta["lag_channels"] = "0,1"
     return case
+
+
+def drift_arrivals(patterns, offsets, span):
+    """Arrival cycles of channels 0 and 1, each repeating its own gap pattern over
+    the span. Where both meet in one cycle, channel 0's sample waits a cycle and
+    its next gap counts from there, so no gap falls under its pattern."""
+    taken = set()
+    arrivals = {}
+    for channel in (1, 0):
+        gaps = itertools.cycle(patterns[channel])
+        cycle = offsets[channel]
+        grid = []
+        while cycle < span:
+            while cycle in taken:
+                cycle += 1
+            taken.add(cycle)
+            grid.append(cycle)
+            cycle += next(gaps)
+        arrivals[channel] = np.array(grid[:len(grid) // lm.BLOCK * lm.BLOCK])
+    return arrivals
 
 
 # cases -------------------------------------------------------------------------
@@ -757,6 +779,25 @@ def spacing_reverse():
     return spacing_case("spacing_reverse", 24, (12, 13))
 
 
+def drift():
+    case = Case("drift", 25, "Channel 0 of lane 0 repeats gaps of 12 cycles seven times and then one "
+                "of 13, a block every 97 cycles, and channel 1 sends a sample every 12 cycles, a block "
+                "every 96, so the two channels drift one cycle a block against each other and stay "
+                "for dozens of blocks at each relative phase, the one where the faster channel waits "
+                "longest for the gains port included. The samples are complex noise of "
+                f"{SPACING_NOISE_RMS:.0f} LSB rms with no on-time or burst flags. The bench holds "
+                "every block of both channels to the lag limit and checks every output and LANE_STATUS.")
+    arrivals = drift_arrivals({0: [SPACING] * 7 + [SPACING + 1], 1: [SPACING]}, {0: 0, 1: 6},
+                              DRIFT_BLOCKS * lm.BLOCK * (SPACING + 1))
+    for channel in (0, 1):
+        grid = arrivals[channel]
+        case.channel(channel, len(grid), int(grid[0]), SPACING_NOISE_RMS, arrivals=grid)
+    case.meta["lag_limit_cycles"] = LAG_LIMIT_CYCLES
+    case.meta["lag_block_samples"] = lm.BLOCK
+    case.meta["lag_channels"] = "0,1"
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -771,6 +812,7 @@ CASES = {
     "lanes": lanes,
     "spacing": spacing,
     "spacing_reverse": spacing_reverse,
+    "drift": drift,
 }
 
 

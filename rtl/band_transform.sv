@@ -1,13 +1,12 @@
 // Band transforms of one channel: X and E for gain_update, V for synthesis
 //
 // Branch sums land in the input buffer and are copied whole into the source
-// buffer, so a new block can arrive while the engine still reads the last one.
-// The engine works one row k1 of the 4x4 decomposition at a time: four column
-// sums into the twiddle multiplier, then the row's four outputs from the row
-// buffer. X and E wait in the work buffer until gain_update takes them, and
-// the gained bands come back into one of two gained buffers, from which the V
-// job works. The work buffer is free again once its last bin has left, so the
-// next block's XE job and bins never wait for this block's gains or V job.
+// buffer, so a new block can arrive while the forward engine still reads the
+// last one. The forward engine computes X and E, which wait in the work
+// buffer until gain_update takes them, and the gained bands come back into
+// one of two gained buffers, from which an inverse engine computes V. The
+// work buffer is free again once its last bin has left, so the next block's
+// XE job and bins never wait for this block's gains or V job.
 module band_transform (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,28 +42,6 @@ module band_transform (
 
   localparam logic [1:0] SLOT_X = 2'd0;
   localparam logic [1:0] SLOT_E = 2'd1;
-  localparam logic [1:0] SLOT_V = 2'd2;
-
-  // Round by the transform's shift, then clamp to 16 bits
-  function automatic logic [31:0] rounding_half(input logic [1:0] slot);
-    int shift;
-    case (slot)
-      SLOT_X:  shift = lane_pkg::S_FX;
-      SLOT_E:  shift = lane_pkg::S_FE;
-      default: shift = lane_pkg::S_FY;
-    endcase
-    return (shift > 0) ? 32'(1) << (shift - 1) : 32'(0);
-  endfunction
-
-  function automatic logic [15:0] saturate(input logic signed [21:0] value);
-    if (value > 22'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (value < -22'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
 
   // Input buffer, written by branch index
   logic [15:0]       input_write;
@@ -101,86 +78,34 @@ module band_transform (
   logic              gains_free;
   logic              values_ready;
 
-  // Engine sequencer, one column a cycle, four columns a pass
-  logic              engine_busy;
-  logic              engine_job_v;
-  logic [2:0]        engine_pass;
-  logic [1:0]        engine_column;
-  logic              engine_bank;
-  logic [1:0]        engine_row;
-  logic [1:0]        engine_slot;
-  logic              last_pass;
-  logic              job_end;
+  // Engines
   logic              start_xe;
   logic              start_v;
-  logic              new_xe;
-  logic              suspend_xe;
-  logic              xe_suspended;
-  logic [2:0]        xe_resume_pass;
-  logic              bins_open;
-
-  // Column values, registered, then their sum
-  logic [3:0][15:0]  column_i;
-  logic [3:0][15:0]  column_q;
-  logic              s_valid;
-  logic [3:0][15:0]  s_i;
-  logic [3:0][15:0]  s_q;
-  logic [1:0]        s_frequency;
-  logic [3:0]        s_twiddle;
-  logic              s_bank;
-  logic [1:0]        s_column;
-  logic [1:0]        s_row;
-  logic [1:0]        s_slot;
-  logic [17:0]       sum_i;
-  logic [17:0]       sum_q;
-  logic              a_valid;
-  logic [17:0]       a_i;
-  logic [17:0]       a_q;
-  logic [3:0]        a_twiddle;
-  logic              a_bank;
-  logic [1:0]        a_column;
-  logic [1:0]        a_row;
-  logic [1:0]        a_slot;
-
-  // Twiddle products
-  logic [18:0]       b_i;
-  logic [18:0]       b_q;
-  logic              b_valid;
-  logic              b_bank;
-  logic [1:0]        b_column;
-  logic [1:0]        b_row;
-  logic [1:0]        b_slot;
-
-  // Row buffer, two banks so that one row is read while the next is written
-  logic [7:0]        row_write;
-  logic [7:0][37:0]  row_buffer;
-
-  // Row outputs
-  logic              d_active;
-  logic              d_bank;
-  logic [1:0]        d_row;
-  logic [1:0]        d_slot;
-  logic [1:0]        d_frequency;
-  logic [3:0][18:0]  row_i;
-  logic [3:0][18:0]  row_q;
-  logic [20:0]       c_sum_i;
-  logic [20:0]       c_sum_q;
-  logic              c_valid;
-  logic [20:0]       c_i;
-  logic [20:0]       c_q;
-  logic [1:0]        c_row;
-  logic [1:0]        c_slot;
-  logic [1:0]        c_frequency;
-  logic signed [21:0] biased_i;
-  logic signed [21:0] biased_q;
-  logic signed [21:0] shifted_i;
-  logic signed [21:0] shifted_q;
-  logic [15:0]       result_i;
-  logic [15:0]       result_q;
+  logic              xe_busy;
+  logic              xe_end;
+  logic [1:0]        xe_column;
+  logic [1:0]        xe_slot;
+  logic [3:0][15:0]  xe_column_i;
+  logic [3:0][15:0]  xe_column_q;
+  logic              xe_valid;
+  logic [1:0]        xe_result_slot;
+  logic [1:0]        xe_row;
+  logic [1:0]        xe_frequency;
+  logic [15:0]       xe_i;
+  logic [15:0]       xe_q;
+  logic              v_busy;
+  logic              v_end;
+  logic [1:0]        v_column;
+  logic [3:0][15:0]  v_column_i;
+  logic [3:0][15:0]  v_column_q;
+  logic              v_valid;
+  logic [1:0]        v_row;
+  logic [1:0]        v_frequency;
+  logic [15:0]       v_i;
+  logic [15:0]       v_q;
   logic [3:0]        result_entry;
   logic              result_x;
   logic              result_e;
-  logic              result_v;
 
   // Bins
   logic [4:0]        entries_ready;
@@ -260,85 +185,30 @@ module band_transform (
       source_full <= 1'b0;
     end else if (copy) begin
       source_full <= 1'b1;
-    end else if (job_end && !engine_job_v) begin
+    end else if (xe_end) begin
       source_full <= 1'b0;
     end
   end
 
-  // Engine sequencer: an XE job of eight passes (X and E of each row) once a
-  // block is in and the work buffer is free, and a V job of four passes once a
-  // block's gained bands are all back and the synthesis bank is free. The V
-  // job runs rows 1, 2, 3, 0 so that V[1] and V[2], which the first outputs
-  // need, come first.
-  //
-  // Neither job may wait long for the other. A late XE job holds the next
-  // block's bins back from the gains port, which the other channel shares, and
-  // a late V job delays the outputs whose errors the analysis bank needs two
-  // blocks on, and the synthesis bank, busy for most of a block, cannot win
-  // the time back. So a V job goes first, and stops an XE job at the end of a
-  // pass for as long as that job has not opened its bins; the XE job resumes
-  // with its next pass. Bins open after the third pass, so a V job waits at
-  // most for the XE job's last five passes.
+  // Engines: the forward one runs the XE job of a block once it is in and
+  // the work buffer is free, the inverse one the V job once the block's
+  // gained bands are all back and the synthesis bank is free. Each has its
+  // own datapath because neither job can wait for the other: a late XE job
+  // holds the next block's bins back from the gains port, which the other
+  // channel shares, and a late V job delays the outputs and the synthesis
+  // bank, which is busy for most of a block and cannot win the time back.
   assign values_ready = values_free & (gained_full[values_bank] |
                         (gained_valid & (gained_count == 4'd15) & (gained_bank == values_bank)));
-  assign start_v = ~engine_busy & values_ready;
-  assign new_xe = ~xe_suspended & ~work_loaded & (source_full | copy);
-  assign start_xe = ~engine_busy & ~values_ready & (xe_suspended | new_xe);
-  assign suspend_xe = engine_busy & ~engine_job_v & (engine_column == 2'd3) & ~last_pass & ~bins_open & values_ready;
-  assign engine_row = engine_job_v ? engine_pass[1:0] + 2'd1 : engine_pass[2:1];
-  assign engine_slot = engine_job_v ? SLOT_V : {1'b0, engine_pass[0]};
-  assign last_pass = engine_job_v ? (engine_pass == 3'd3) : (engine_pass == 3'd7);
-  assign job_end = engine_busy & (engine_column == 2'd3) & last_pass;
+  assign start_xe = ~xe_busy & ~work_loaded & (source_full | copy);
+  assign start_v = ~v_busy & values_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_busy <= 1'b0;
-      engine_job_v <= 1'b0;
-      engine_pass <= '0;
-      engine_column <= '0;
-      engine_bank <= 1'b0;
       work_loaded <= 1'b0;
-      xe_suspended <= 1'b0;
-      xe_resume_pass <= '0;
-      bins_open <= 1'b0;
-    end else begin
-      if (start_xe || start_v) begin
-        engine_busy <= 1'b1;
-        engine_job_v <= start_v;
-        engine_pass <= (start_xe && xe_suspended) ? xe_resume_pass : '0;
-        engine_column <= '0;
-      end else if (engine_busy) begin
-        engine_column <= engine_column + 2'd1;
-        if (engine_column == 2'd3) begin
-          engine_pass <= engine_pass + 3'd1;
-          engine_bank <= ~engine_bank;
-          engine_busy <= ~last_pass & ~suspend_xe;
-        end
-      end
-      if (suspend_xe) begin
-        xe_suspended <= 1'b1;
-        xe_resume_pass <= engine_pass + 3'd1;
-      end else if (start_xe) begin
-        xe_suspended <= 1'b0;
-      end
-      if (start_xe && !xe_suspended) begin
-        bins_open <= 1'b0;
-      end else if (engine_busy && !engine_job_v && engine_column == 2'd3 && engine_pass >= 3'd2 && !suspend_xe) begin
-        bins_open <= 1'b1;
-      end
-      if (start_xe && !xe_suspended) begin
-        work_loaded <= 1'b1;
-      end else if (bin_load && bin_next == 5'd15) begin
-        work_loaded <= 1'b0;
-      end
-    end
-  end
-
-  // The bins read the work buffer one row at a time
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      row_low[n] = work_low[{bin_next[3:2], 2'(n)}];
-      row_high[n] = work_high[{bin_next[3:2], 2'(n)}];
+    end else if (start_xe) begin
+      work_loaded <= 1'b1;
+    end else if (bin_load && bin_next == 5'd15) begin
+      work_loaded <= 1'b0;
     end
   end
 
@@ -346,209 +216,70 @@ module band_transform (
   // bands n2 + 4*n1, which sit in gained entries 4*n2 + n1
   always_comb begin
     for (int n1 = 0; n1 < 4; n1++) begin
-      if (engine_job_v) begin
-        column_i[n1] = gained_buffer[values_bank][{engine_column, 2'(n1)}][15:0];
-        column_q[n1] = gained_buffer[values_bank][{engine_column, 2'(n1)}][31:16];
-      end else if (engine_slot == SLOT_E) begin
-        column_i[n1] = source_buffer[{2'(n1), engine_column}][47:32];
-        column_q[n1] = source_buffer[{2'(n1), engine_column}][63:48];
+      if (xe_slot == SLOT_E) begin
+        xe_column_i[n1] = source_buffer[{2'(n1), xe_column}][47:32];
+        xe_column_q[n1] = source_buffer[{2'(n1), xe_column}][63:48];
       end else begin
-        column_i[n1] = source_buffer[{2'(n1), engine_column}][15:0];
-        column_q[n1] = source_buffer[{2'(n1), engine_column}][31:16];
+        xe_column_i[n1] = source_buffer[{2'(n1), xe_column}][15:0];
+        xe_column_q[n1] = source_buffer[{2'(n1), xe_column}][31:16];
       end
+      v_column_i[n1] = gained_buffer[values_bank][{v_column, 2'(n1)}][15:0];
+      v_column_q[n1] = gained_buffer[values_bank][{v_column, 2'(n1)}][31:16];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_valid <= 1'b0;
-      s_i <= '0;
-      s_q <= '0;
-      s_frequency <= '0;
-      s_twiddle <= '0;
-      s_bank <= 1'b0;
-      s_column <= '0;
-      s_row <= '0;
-      s_slot <= '0;
-    end else begin
-      s_valid <= engine_busy;
-      s_i <= column_i;
-      s_q <= column_q;
-      s_frequency <= engine_row;
-      s_twiddle <= 4'(engine_column) * 4'(engine_row);
-      s_bank <= engine_bank;
-      s_column <= engine_column;
-      s_row <= engine_row;
-      s_slot <= engine_slot;
-    end
-  end
-
-  dft4_output #(
-    .WIDTH (16)
-  ) u_column_sum (
-    .value_i   (s_i),
-    .value_q   (s_q),
-    .frequency (s_frequency),
-    .result_i  (sum_i),
-    .result_q  (sum_q)
+  transform_engine #(
+    .INVERSE (1'b0)
+  ) u_forward (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .start            (start_xe),
+    .busy             (xe_busy),
+    .job_end          (xe_end),
+    .column           (xe_column),
+    .slot             (xe_slot),
+    .column_i         (xe_column_i),
+    .column_q         (xe_column_q),
+    .result_valid     (xe_valid),
+    .result_slot      (xe_result_slot),
+    .result_row       (xe_row),
+    .result_frequency (xe_frequency),
+    .result_i         (xe_i),
+    .result_q         (xe_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_i <= '0;
-      a_q <= '0;
-      a_twiddle <= '0;
-      a_bank <= 1'b0;
-      a_column <= '0;
-      a_row <= '0;
-      a_slot <= '0;
-    end else begin
-      a_valid <= s_valid;
-      a_i <= sum_i;
-      a_q <= sum_q;
-      a_twiddle <= s_twiddle;
-      a_bank <= s_bank;
-      a_column <= s_column;
-      a_row <= s_row;
-      a_slot <= s_slot;
-    end
-  end
-
-  // Twiddle products, b = round(a * T[n2 * k1], 14)
-  twiddle_multiplier u_twiddle (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .value_i   (a_i),
-    .value_q   (a_q),
-    .twiddle   (a_twiddle),
-    .product_i (b_i),
-    .product_q (b_q)
+  transform_engine #(
+    .INVERSE (1'b1)
+  ) u_inverse (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .start            (start_v),
+    .busy             (v_busy),
+    .job_end          (v_end),
+    .column           (v_column),
+    .slot             (),
+    .column_i         (v_column_i),
+    .column_q         (v_column_q),
+    .result_valid     (v_valid),
+    .result_slot      (),
+    .result_row       (v_row),
+    .result_frequency (v_frequency),
+    .result_i         (v_i),
+    .result_q         (v_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_bank <= 1'b0;
-      b_column <= '0;
-      b_row <= '0;
-      b_slot <= '0;
-    end else begin
-      b_valid <= a_valid;
-      b_bank <= a_bank;
-      b_column <= a_column;
-      b_row <= a_row;
-      b_slot <= a_slot;
-    end
-  end
+  assign result_entry = {xe_row, xe_frequency};
+  assign result_x = xe_valid & (xe_result_slot == SLOT_X);
+  assign result_e = xe_valid & (xe_result_slot == SLOT_E);
 
-  // Row buffer, entry 4*bank + n2. A bank is read for the four cycles after
-  // its last column lands, and its next pass writes column 0 one cycle later,
-  // because every pass takes four cycles and alternates the bank.
-  for (genvar entry = 0; entry < 8; entry++) begin : gen_row
-    logic        entry_clock;
-    logic [37:0] stored;
-
-    assign row_write[entry] = b_valid & ({b_bank, b_column} == 3'(entry));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (row_write[entry]),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= {b_q, b_i};
-      end
-    end
-
-    assign row_buffer[entry] = stored;
-  end
-
-  // Row outputs, U[k1 + 4*k2] for k2 = 0 .. 3
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      d_active <= 1'b0;
-      d_bank <= 1'b0;
-      d_row <= '0;
-      d_slot <= '0;
-      d_frequency <= '0;
-    end else begin
-      if (b_valid && b_column == 2'd3) begin
-        d_active <= 1'b1;
-        d_bank <= b_bank;
-        d_row <= b_row;
-        d_slot <= b_slot;
-        d_frequency <= '0;
-      end else if (d_active) begin
-        d_frequency <= d_frequency + 2'd1;
-        d_active <= (d_frequency != 2'd3);
-      end
-    end
-  end
-
+  // The bins read the work buffer one row at a time
   always_comb begin
-    for (int n2 = 0; n2 < 4; n2++) begin
-      row_i[n2] = row_buffer[{d_bank, 2'(n2)}][18:0];
-      row_q[n2] = row_buffer[{d_bank, 2'(n2)}][37:19];
+    for (int n = 0; n < 4; n++) begin
+      row_low[n] = work_low[{bin_next[3:2], 2'(n)}];
+      row_high[n] = work_high[{bin_next[3:2], 2'(n)}];
     end
-  end
-
-  dft4_output #(
-    .WIDTH (19)
-  ) u_row_output (
-    .value_i   (row_i),
-    .value_q   (row_q),
-    .frequency (d_frequency),
-    .result_i  (c_sum_i),
-    .result_q  (c_sum_q)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_i <= '0;
-      c_q <= '0;
-      c_row <= '0;
-      c_slot <= '0;
-      c_frequency <= '0;
-    end else begin
-      c_valid <= d_active;
-      c_i <= c_sum_i;
-      c_q <= c_sum_q;
-      c_row <= d_row;
-      c_slot <= d_slot;
-      c_frequency <= d_frequency;
-    end
-  end
-
-  always_comb begin
-    biased_i = 22'(signed'(c_i)) + 22'(rounding_half(c_slot));
-    biased_q = 22'(signed'(c_q)) + 22'(rounding_half(c_slot));
-    case (c_slot)
-      SLOT_X: begin
-        shifted_i = biased_i >>> lane_pkg::S_FX;
-        shifted_q = biased_q >>> lane_pkg::S_FX;
-      end
-      SLOT_E: begin
-        shifted_i = biased_i >>> lane_pkg::S_FE;
-        shifted_q = biased_q >>> lane_pkg::S_FE;
-      end
-      default: begin
-        shifted_i = biased_i >>> lane_pkg::S_FY;
-        shifted_q = biased_q >>> lane_pkg::S_FY;
-      end
-    endcase
-    result_i = saturate(shifted_i);
-    result_q = saturate(shifted_q);
-    result_entry = {c_row, c_frequency};
-    result_x = c_valid & (c_slot == SLOT_X);
-    result_e = c_valid & (c_slot == SLOT_E);
-    result_v = c_valid & (c_slot == SLOT_V);
   end
 
   // Work buffer
@@ -579,7 +310,7 @@ module band_transform (
       if (!rst_n) begin
         low_stored <= '0;
       end else begin
-        low_stored <= {result_q, result_i};
+        low_stored <= {xe_q, xe_i};
       end
     end
 
@@ -587,7 +318,7 @@ module band_transform (
       if (!rst_n) begin
         high_stored <= '0;
       end else begin
-        high_stored <= {result_q, result_i};
+        high_stored <= {xe_q, xe_i};
       end
     end
 
@@ -644,11 +375,11 @@ module band_transform (
       for (int bank = 0; bank < 2; bank++) begin
         if (gained_valid && gained_count == 4'd15 && gained_bank == 1'(bank)) begin
           gained_full[bank] <= 1'b1;
-        end else if (job_end && engine_job_v && values_bank == 1'(bank)) begin
+        end else if (v_end && values_bank == 1'(bank)) begin
           gained_full[bank] <= 1'b0;
         end
       end
-      if (job_end && engine_job_v) begin
+      if (v_end) begin
         values_bank <= ~values_bank;
       end
       bands_out <= bands_out + 5'(bin_valid & bin_ready) - 5'(gained_valid);
@@ -658,7 +389,7 @@ module band_transform (
   assign gains_free = (bands_out == 5'd0) & (gained_count == 4'd0) & ~gained_full[gained_bank];
 
   // Bins leave in work entry order, each once its E has been written
-  assign bin_load = (bin_next < entries_ready) & (~bin_valid | bin_ready) & ((bin_next != 5'd0) | (gains_free & bins_open));
+  assign bin_load = (bin_next < entries_ready) & (~bin_valid | bin_ready) & ((bin_next != 5'd0) | gains_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -671,13 +402,13 @@ module band_transform (
       bin_e_i <= '0;
       bin_e_q <= '0;
     end else begin
-      if (start_xe && !xe_suspended) begin
+      if (start_xe) begin
         entries_ready <= '0;
       end else if (result_e) begin
         entries_ready <= entries_ready + 5'd1;
       end
 
-      if (start_xe && !xe_suspended) begin
+      if (start_xe) begin
         bin_next <= '0;
       end else if (bin_load) begin
         bin_next <= bin_next + 5'd1;
@@ -704,11 +435,11 @@ module band_transform (
       synth_i <= '0;
       synth_q <= '0;
     end else begin
-      synth_valid <= result_v;
-      if (result_v) begin
-        synth_index <= {c_frequency, c_row};
-        synth_i <= result_i;
-        synth_q <= result_q;
+      synth_valid <= v_valid;
+      if (v_valid) begin
+        synth_index <= {v_frequency, v_row};
+        synth_i <= v_i;
+        synth_q <= v_q;
       end
     end
   end

@@ -1721,6 +1721,8 @@ module suppressor_tb;
         run_case("spacing");
         reset_all();
         run_case("spacing_reverse");
+        reset_all();
+        run_case("drift");
       end
       "tone": begin
         reset_all();
@@ -1728,7 +1730,7 @@ module suppressor_tb;
         reset_all();
         run_case("clamp");
       end
-      "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse": begin
+      "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse", "drift": begin
         reset_all();
         run_case(test);
       end

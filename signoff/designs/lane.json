@@ -17,6 +17,7 @@
     "rtl/slicer.sv",
     "rtl/sram_64x64.sv",
     "rtl/synthesis_bank.sv",
+    "rtl/transform_engine.sv",
     "rtl/twiddle_multiplier.sv"
   ],
   "inc": [],

@@ -26,6 +26,7 @@
     "rtl/suppressor.sv",
     "rtl/sync_cell.sv",
     "rtl/synthesis_bank.sv",
+    "rtl/transform_engine.sv",
     "rtl/twiddle_multiplier.sv"
   ],
   "inc": [],
