@@ -516,18 +516,19 @@ clean-suppressor:
 # sign-off of the placed lane and of the top's synthesized netlist on the
 # placed lane's views. Every
 # step prints its run time and stops its stream when it fails. The steps
-# run in three streams side by side, each a make of its own, since make -j
+# run in four streams side by side, each a make of its own, since make -j
 # would start the lane's flow only after the later steps: the top's
-# mutants, which take longest, the lane's flow with the early sign-off runs
-# on it, and the model, the benches, the lane's mutants and the DRC
+# mutants and the lane's, which take longest, the lane's flow with the
+# early sign-off runs on it, and the model, the benches and the DRC
 # stand-in's self-test.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 2
 STEP = /usr/bin/time -f "$@: %e s"
 CI_STREAMS := "test-mutants-suppressor" \
+              "test-mutants-lane" \
               "test-floorplan-lane test-early-lane test-early-suppressor" \
-              "test-model test-bench-lane test-bench-suppressor test-mutants-lane test-kit-drc"
+              "test-model test-bench-lane test-bench-suppressor test-kit-drc"
 CI_STEPS := $(subst ",,$(CI_STREAMS))
 
 .PHONY: test $(CI_STEPS)

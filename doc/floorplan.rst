@@ -96,9 +96,9 @@ width, which leaves each channel column 276 um. ``H`` is rounded up to whole
 rows of 3.78 um, and the south strip ``H - 878.84`` is never made smaller
 than 120 um.
 
-For the present lane (``A = 1,716,279 um2``) this gives ``L = 3,809,215
-um2``, a core of 1,695.84 x 2,332.26 um and a die of 1,705.44 x 2,339.82
-um, with a south strip of 1,453.42 um. For the plan's estimate of 0.34 mm2
+For the present lane (``A = 1,893,958 um2``) this gives ``L = 4,174,629
+um2``, a core of 1,770.72 x 2,445.66 um and a die of 1,780.32 x 2,453.22
+um, with a south strip of 1,566.82 um. For the plan's estimate of 0.34 mm2
 of cells the same rule gives 913 um, close to the plan's 900 um.
 
 Pins
@@ -172,20 +172,20 @@ The die follows from the lane's size, and the lane's width was chosen for
 it (see `Core size`_). With a 20 um edge margin and the lanes' origins on a
 9.12 um grid, on which the x tracks of Metal1 to Metal5 of the top and of
 the lane coincide, the column channel comes out between 31 and 40 um. For the
-present lane it is 36.48 um:
+present lane it is 34.56 um:
 
-``W = 27.36 + 1,705.44 + 36.48 + 1,705.44 + 20 = 3,494.72 um``
+``W = 27.36 + 1,780.32 + 34.56 + 1,780.32 + 20 = 3,642.56 um``
 
-rounded up to a site, 3,494.88 um. The band along the south edge is as tall
+rounded up to a site, 3,642.72 um. The band along the south edge is as tall
 as the frontend, its 25 um ring and 25 um of clearance (500 um, or more if
 the top-logic fence needs it). The rows of lanes follow, with a channel of
 at most 40 um between them, and a 20 um margin at the north edge:
 
-``H = 502.74 + 2 x 2,339.82 + 37.8 + 20 = 5,240.18 um``
+``H = 502.74 + 2 x 2,453.22 + 37.8 + 20 = 5,466.98 um``
 
-rounded up to a row, 5,242.86 um, a ratio of 1.500. The north lanes stand on
+rounded up to a row, 5,469.66 um, a ratio of 1.502. The north lanes stand on
 the 0.42 um track grid rather than on a row, which makes the channel between
-the rows 39.9 um and gave the global route room at the north lanes' pins. This is 18.3 mm2
+the rows 39.9 um and gave the global route room at the north lanes' pins. This is 19.9 mm2
 against the plan's 5.4 mm2 (1.90 x 2.85 mm), because the lane holds about
 five times the plan's cells.
 

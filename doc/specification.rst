@@ -660,7 +660,7 @@ opened the clock gate of ``SCRATCH`` during reset, because the gate-level
 ``apb`` run read the register's random start after reset.
 
 The die outline follows from the utilization targets: a lane core of
-1,695.84 x 2,332.26 um at 53% beside its SRAMs, and a top-logic region at
-57% in the 500 um band. The die is 3,494.88 um wide and 5,242.86 um tall
-(18.32 mm2, a ratio of 1.500), and the floorplan scripts compute it from
+1,770.72 x 2,445.66 um at 53% beside its SRAMs, and a top-logic region at
+57% in the 500 um band. The die is 3,642.72 um wide and 5,469.66 um tall
+(19.92 mm2, a ratio of 1.502), and the floorplan scripts compute it from
 the synthesized netlists, so it moves only if the RTL does.

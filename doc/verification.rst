@@ -424,11 +424,10 @@ SRAM models and standard-cell models (for ``sg13g2_slgcp_1`` in
      tb/bench_pkg.sv tb/frontend_model.sv tb/suppressor_tb.sv
    obj_dir/Vsuppressor_tb +test=workload
 
-The twelve runs of the sign-off configuration took 22.1 s of simulation
-(before the ``clamp`` case was added to ``tone`` and the ``lanes`` case
-to ``lag``; with both, a run of the same command took 27.8 s) together when ``signoff run signoff/suppressor.toml --only lock,design,bench
--j 3`` ran them three at a time, the longest ``reset_core`` with ``carry``
-as its fresh case (3.2 s) and ``carry`` (2.8 s).
+The twelve runs of the sign-off configuration took 69 s of simulation
+together when ``signoff run signoff/suppressor.toml --only
+lock,design,bench,coverage -j 3`` ran them three at a time, the ``lag`` run
+with its five cases the longest.
 
 Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
 primitive included, so no model of our own is needed. ``+cases=DIR`` reads
@@ -450,10 +449,10 @@ Coverage and mutants
      - branches
    * - ``suppressor``
      - 99.85% (2023 of 2026)
-     - 99.10% (662 of 668)
+     - 99.10% (658 of 664)
    * - ``lane``
      - 99.83% (1769 of 1772)
-     - 99.15% (581 of 586)
+     - 99.14% (577 of 582)
 
 The limit is 90% of each. The points left are the ``test_mode`` bypass of
 ``reset_sync`` and of the bridge's reset (scan only), the branch of
@@ -463,12 +462,13 @@ there), and two that no case reaches: a band error power above 255, and a
 burst-mark queue of the update stage that is pushed and popped in one cycle
 while it holds two marks.
 
-``signoff run ... --only mutants`` catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic at the lane, and 26 of 30 and 17 of
+``signoff run ... --only mutants`` catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic at the lane, and 26 of 30 and 18 of
 20 at the top, where 26 of 30 and 14 of 20 are needed, so both levels meet
-their mutant bars. The top's figures come from ``signoff run
-signoff/suppressor.toml --only mutants -j 3`` on the bench and cases of this
-document (1951 s). Three checks were added for survivors of earlier runs,
+their mutant bars. The figures come from ``signoff run
+signoff/suppressor.toml --only mutants -j 3`` (2,534 s) and the same for
+``signoff/lane.toml`` at ``-j 2`` (2,074 s) on the bench and cases of this
+document, on a machine that was also running the lane's flow. Three checks were added for survivors of earlier runs,
 which caught 23 and then 25 of 30:
 
 * The ``tone`` run plays a second case, ``clamp``, after ``tone``. Channel 6
@@ -525,14 +525,12 @@ the repeat 5 ``pclk`` cycles after the write to 0x49), and ``lag`` on a
 copy whose ``u_lane2`` alone instantiates an ``analysis_bank`` with bit 1
 of ``read_offset`` inverted in the sample part of ``read_allowed`` ("block
 0 of channel 4 leaves 135 cycles after its last input, on channel 0 94
-cycles"). The ``lanes`` case passes on the RTL, and the bench's twelve runs
-took 27.8 s of simulation together in ``signoff run ... --only
-lock,design,bench,coverage -j 3``.
+cycles"). The ``lanes`` case passes on the RTL.
 
-The lane's two survivors and the top's seven are listed below with our
+The lane's three survivors and the top's six are listed below with our
 reasoning, which was worked out from the RTL and is no proof. Of the top's
 four over all modules, three change nothing at the ports and one changes
-only a cycle that the design absorbs before the ports. Three are in control
+only a cycle that the design absorbs before the ports. Two are in control
 logic. The specification gives no exact cycle count for the path from input
 to output, only the lag limit of Loop delay and the throughput. The exact
 ``gain_update.sv:495`` mutation gave a lag of 240 cycles, as the RTL,
@@ -585,17 +583,18 @@ to output, only the lag limit of Loop delay and the throughput. The exact
    * - ``ingress_channel.sv:175``, ``entry_distance`` without reset
      - An entry is read only while ``profile_count`` counts it, and every
        counted entry was written by its push after the reset.
-   * - ``band_transform.sv:269``, ``job_end`` inverted
-     - The source buffer is marked free as soon as a forward job starts, but
-       the next block's sums cannot arrive before the job's 32 cycles are
-       over at the rated input spacing of 12 cycles a channel.
    * - ``gain_update.sv:978``, ``fetch_done`` without reset
      - Its next value comes from reset registers, so it is 0 after the first
        clock edge in reset, while the rest of the lane is still in reset.
    * - lane: ``lane.sv:83``, ``boundary_burst_end`` without reset
      - It follows ``in_burst_end``, which the top holds at 0 in reset, and
        samples are dropped during the 64 clearing cycles.
-   * - lane: ``band_transform.sv:230``, ``input_full_next`` ignored in
+   * - lane: ``band_transform.sv:346``, an entry of a gained buffer without
+       reset
+     - The inverse engine reads a gained buffer only once all 16 bands of a
+       block have been written into it, one to each entry, so no entry is
+       read before its first write after reset.
+   * - lane: ``band_transform.sv:163``, ``input_full_next`` ignored in
        ``branch_ready``
      - The next block's branch sums cannot arrive before the full input
        buffer has been copied at the rated input spacing.

@@ -372,3 +372,21 @@ ten rounds where marked.
      - 0 (router, 0 antenna); every database, netlist, abstract and Liberty view identical to those of the lane's fourth ECO round and the top's ninth, each GDS apart from its header dates
      - unchanged
      - :doc:`rebuild`
+   * - lane, RTL of commit 5fbf7a2 (two gained buffers, one shared transform engine)
+     - global route
+     - -8.138 after the first global route
+     - -1,067.0
+     - -0.753
+     - 0 after the first global route; the repair's incremental route stopped on ``GRT-0232``
+     -
+     - 1,858,238 (standard cells, floorplan check; utilization 52.7%)
+     - :doc:`spacing_fix`
+   * - lane, RTL of commit f44dc1a (gained buffers and an inverse engine of its own)
+     - GRT_STAGE
+     - GRT_WNS
+     - GRT_TNS
+     - GRT_HOLD
+     - GRT_OVERFLOW
+     -
+     - 2,307,763
+     - :doc:`spacing_fix`

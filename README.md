@@ -9,9 +9,25 @@ the channels for the demodulator. The top (`suppressor`) captures the
 frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
-**Status: not signed off. RTL frozen. Both levels routed to GDS.**
-**Latest pass (`runs/top_eco8.rst`), lane and top flows of commit
-813d6dc:** the lane is unchanged (`runs/lane_eco.rst`: four
+**Status: not signed off. The RTL changed after its layout, and the new
+RTL is not yet laid out.** The band transform now returns a block's gained
+bands into two gained buffers of their own and runs its inverse transform
+on an engine of its own, so that neither transform waits for the other
+(`runs/spacing_fix.rst`): a lane's two channels at 13 and 12 cycles a
+sample, or drifting slowly against each other, had held the faster one to
+the slower one's rate until samples were dropped. The bench, coverage, lag
+and throughput figures below come from this RTL, as does the lane's size
+(96,454 cells in synthesis). Every layout,
+timing, power, IR, DRC, LVS, scan and flat figure below comes from the RTL
+of commit f722c61 and is not yet repeated on this one: the lane's flow has
+reached placement and global routing on it (`runs/spacing_fix.rst`), the
+top's not. The committed ECO rounds were written for that earlier layout
+and name its cells and nets; they run at commit f722c61 (`make signoff`
+there rebuilds the figures below), and at this commit only as far as they
+still apply.
+
+**Layout of the RTL of commit f722c61 (`runs/top_eco8.rst`), lane and top
+flows of commit 813d6dc:** the lane is unchanged (`runs/lane_eco.rst`: four
 post-route ECO rounds); the top's chain now has nine ECO rounds. The
 eighth rebuilds the trunk of `clk`: a buffer at the port, the south
 trunk across lane 1 on TopMetal1 (it had run down the column channel on
@@ -46,7 +62,8 @@ apart from their header dates (`runs/rebuild.rst`).
 
 The RTL, the reference model and the testbench are complete, the bench
 passes and coverage is above its limit at both levels, and CI runs
-coverage. The RTL is frozen (see the specification, RTL freeze). Both
+coverage. The RTL was frozen (see the specification, RTL freeze) and has
+changed once since, in the band transform, for the spacing fault above. Both
 levels go from synthesis to GDS with the committed flow. The record of
 the previous pair (lane third route, top flow of commit 69f4fca) is
 `runs/top_route4.rst`; its figures are replaced in the table below where
@@ -69,18 +86,19 @@ bench of commit bd59088. `build/` is not committed.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput (`bench_cycles_per_sample`) | at most 6 cycles a sample | 6, met | bench, `workload` run |
-| lag, both channels aligned | at most 288 cycles | 240, met | bench, `lag` run |
-| bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane) | `signoff --only lock,design,bench` |
-| line and branch coverage | at least 90% each | top 99.85% / 99.10% (this pass's top run), lane 99.83% / 99.15%, met | `signoff` coverage group, in `make test` |
-| mutants caught, all modules | at least 85% | lane 29 of 30 (this pass's lane run), met; top 26 of 30 (86.7%; 17 of 20 in control logic against 70%), met | `signoff` mutants group, this pass's lane and top runs |
+| throughput (`bench_cycles_per_sample`) | at most 6 cycles a sample | 6, met (this RTL) | bench, `workload` run |
+| lag, both channels aligned | at most 288 cycles | 240, met (this RTL) | bench, `lag` run |
+| lag of a lane's channels at different spacings: 13 and 12 cycles a sample, 12 and 13, and 12 against a block every 97 cycles | `P` at most 180 cycles on every block | 130, 129 and 131 (this RTL; on the RTL of f722c61 over 180 from blocks 20, 18 and 51), met; `jitter`, all eight channels: 133 | bench, `lag` run, cases `spacing`, `spacing_reverse` and `drift`; `jitter` run |
+| bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane), this RTL | `signoff --only lock,design,bench` |
+| line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.14% (this RTL), met | `signoff` coverage group, in `make test` |
+| mutants caught, all modules | at least 85% | this RTL: lane 28 of 30 (93.3%; 19 of 20 in control logic), top 26 of 30 (86.7%; 18 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
-| lane size | at most 54,000 cells (36,000 planned) | 79,055, **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
+| lane size | at most 54,000 cells (36,000 planned) | 83,802 in this RTL's synthesis (79,055 in the laid-out RTL), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
-| die outline | near 3:2 | 3,352.80 x 5,038.74 um (16.9 mm2), 1.503, met | top floorplan |
-| lane utilization | 53% +- 2 | 54% at placement (third route), met | lane placement |
-| top-logic utilization | 57% +- 3 | 56.9% at placement, met | `scripts/check_floorplan.py`, top placement |
-| channels between lanes | at most 40 um | 32.64 um across, 39.90 um between rows, met | `scripts/check_floorplan.py` |
+| die outline | near 3:2 | this RTL: 3,642.72 x 5,469.66 um (19.9 mm2), 1.502, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
+| lane utilization | 53% +- 2 | this RTL: 52.7% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
+| top-logic utilization | 57% +- 3 | this RTL: 57.5% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
+| channels between lanes | at most 40 um | this RTL: 34.56 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
 | detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
@@ -98,6 +116,9 @@ bench of commit bd59088. `build/` is not committed.
 
 ## Known weaknesses
 
+- The RTL of this commit is not laid out. Its lane reached placement (52.6% utilization, floorplan check passes) and its first global route routed without overflow, but the repair after it ended in `GRT-0232` (routing congestion) on the incremental route, with setup at -8.1 ns after the first global route and -2.3 ns after slew repair (`runs/spacing_fix.rst`); the lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
+- The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
+- The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
 - The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
