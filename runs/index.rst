@@ -382,11 +382,11 @@ ten rounds where marked.
      - 1,858,238 (standard cells, floorplan check; utilization 52.7%)
      - :doc:`spacing_fix`
    * - lane, RTL of commit f44dc1a (gained buffers and an inverse engine of its own)
-     - GRT_STAGE
-     - GRT_WNS
-     - GRT_TNS
-     - GRT_HOLD
-     - GRT_OVERFLOW
+     - global route, hold repair not finished
+     - -4.323 after the first global route, -2.389 after slew repair, -1.587 after setup repair
+     - -1,022.6
+     - -0.063
+     - 0 after the first global route (18 extra rounds)
      -
      - 2,307,763
      - :doc:`spacing_fix`

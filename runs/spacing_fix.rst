@@ -131,3 +131,50 @@ The second engine and the gained buffers take the lane's synthesis from
 79,055 to 96,454 cells (flops from about 14,700 to 17,940) and its cell area from
 1,558,673 to 1,893,958 um2. The floorplan grows with it at the same
 utilization: lane core 1,770.72 x 2,445.66 um (1,626.72 x 2,230.20 before).
+
+Lane flow on the new RTL
+------------------------
+
+The lane flow ran from synthesis at 8 threads on each RTL in turn. The
+floorplan check passes on both placements (utilization 52.7%, pins, SRAM
+orientation and halos, scan chains, TopMetal1 tracks), and the top placed
+on the two-engine lane's tree-stage views passes its floorplan check too
+(die 3,642.72 x 5,469.66 um, ratio 1.502, column channel 34.56 um, rows
+39.90 um apart, top-logic utilization 57.5%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - gained buffers, shared engine (5fbf7a2)
+     - two engines (f44dc1a)
+   * - synthesis, cells (size check)
+     - 83,802
+     - 96,454
+   * - tree stage, setup / hold (ns)
+     - -0.000 / +0.058
+     - -0.238 (TNS -5.152) / +0.056
+   * - first global route
+     - no overflow; setup -8.138 ns, TNS -1,067.0 ns, hold -0.753 ns
+     - no overflow after 18 extra rounds; setup -4.323 ns, TNS -1,022.6 ns,
+       hold -0.063 ns
+   * - repair on global-route parasitics
+     - slew repair, then setup repair from -2.327 ns; its incremental route
+       stopped the stage::
+
+          [ERROR GRT-0232] Routing congestion too high.
+
+     - slew repair (203 buffers, 76 cells resized), then setup repair from
+       -2.389 ns at 2,642 endpoints, the worst in ``u_gain``
+       (``stage2_sum_q[16]``), on one thread for an hour: -1.587 ns at 1,319
+       endpoints (1,205 buffers, 2,389 cells sized up), "Unable to repair
+       all setup violations"; hold repair (1,416 endpoints) was running when
+       the session's runs were stopped
+
+The old RTL's lane had reached -2.048 ns at the same point, and its repair
+-0.572 ns (lane global route record). The paths now run through a lane
+about 7% wider and taller, from the channels' columns to ``u_gain`` and its
+SRAM on the north edge. Detailed routing, the ECO rounds, the views, the
+top's flow and every sign-off run on the new RTL are still to do; the
+committed ECO rounds of both levels were written for the earlier layout.
+

@@ -15,9 +15,11 @@ bands into two gained buffers of their own and runs its inverse transform
 on an engine of its own, so that neither transform waits for the other
 (`runs/spacing_fix.rst`): a lane's two channels at 13 and 12 cycles a
 sample, or drifting slowly against each other, had held the faster one to
-the slower one's rate until samples were dropped. The bench, coverage, lag
-and throughput figures below come from this RTL, as does the lane's size
-(96,454 cells in synthesis). Every layout,
+the slower one's rate until samples were dropped. The rows marked "this RTL"
+below (bench, coverage, mutants, four-state run, lag and throughput, the
+lane's size of 96,454 cells in synthesis, and the floorplan checks of
+placements of both levels) come from runs on the RTL of commit f44dc1a,
+which is unchanged since. Every layout,
 timing, power, IR, DRC, LVS, scan and flat figure below comes from the RTL
 of commit f722c61 and is not yet repeated on this one: the lane's flow has
 reached placement and global routing on it (`runs/spacing_fix.rst`), the
@@ -92,7 +94,7 @@ bench of commit bd59088. `build/` is not committed.
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane), this RTL | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.14% (this RTL), met | `signoff` coverage group, in `make test` |
 | mutants caught, all modules | at least 85% | this RTL: lane 28 of 30 (93.3%; 19 of 20 in control logic), top 26 of 30 (86.7%; 18 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
-| four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged) | `make four-state`, RTL of the freeze |
+| four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged), this RTL | `make four-state` |
 | lane size | at most 54,000 cells (36,000 planned) | 83,802 in this RTL's synthesis (79,055 in the laid-out RTL), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
 | die outline | near 3:2 | this RTL: 3,642.72 x 5,469.66 um (19.9 mm2), 1.502, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
@@ -116,7 +118,7 @@ bench of commit bd59088. `build/` is not committed.
 
 ## Known weaknesses
 
-- The RTL of this commit is not laid out. Its lane reached placement (52.6% utilization, floorplan check passes) and its first global route routed without overflow, but the repair after it ended in `GRT-0232` (routing congestion) on the incremental route, with setup at -8.1 ns after the first global route and -2.3 ns after slew repair (`runs/spacing_fix.rst`); the lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
+- The RTL of this commit is not laid out. Its lane reached placement (52.7% utilization, floorplan check passes) and its first global route routed without overflow, with setup at -4.3 ns before repair, -2.4 ns after slew repair and -1.6 ns after setup repair; hold repair was still running when this session's runs stopped (`runs/spacing_fix.rst`), and the shared-engine version's repair had stopped on `GRT-0232` (routing congestion). The lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
 - The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
@@ -175,8 +177,8 @@ KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
-make suppressor-final   # the top to its GDS on the lane's views (1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
+make lane-final      # the lane to its GDS (for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
+make suppressor-final   # the top to its GDS on the lane's views (for the RTL of f722c61: 1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
 make kit-drc         # the kit's DRC decks on the top's GDS, standing in for its drc group (front end, back end and extra rules; hours)
@@ -184,14 +186,15 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`.ci/run` took 18 minutes in a clean clone here (commit b3d6d48, 1,062 s,
-8 threads and 12 jobs): `make test` runs three streams side by side, the
-top's mutants (1,058 s) in one, the lane through placement with the early
-sign-off runs (about 15 minutes) in another, and the model, the benches
-(207 s and 225 s), the lane's mutants (443 s) and the DRC stand-in's
-self-test (27 s) in the third. With make's own `-j 2` it had taken
-1,553 s, since make started the lane's flow only after the later steps,
-and one step at a time about 2,600 s.
+`.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
+8 threads and 12 jobs, beside one thread of the lane's flow), over the
+20-minute aim: `make test` runs four streams side by side, the top's
+mutants (1,747 s) and the lane's (1,172 s) in one each, the lane through
+placement with the early sign-off runs in another, and the model, the
+benches (526 s and 771 s) and the DRC stand-in's self-test (43 s) in the
+last. The bench's `lag` run now plays five cases with `P` checked on every
+block, which every mutant run repeats; at commit b3d6d48, in three streams,
+the same took 1,062 s.
 
 `build/` holds every result; it is not committed and may be a link to a
 cache folder. `LANE_VIEW_SOURCE=5_1_grt.odb` lets the top go ahead on the
