@@ -382,7 +382,7 @@ ten rounds where marked.
      - 1,858,238 (standard cells, floorplan check; utilization 52.7%)
      - :doc:`spacing_fix`
    * - lane, RTL of commit f44dc1a (gained buffers and an inverse engine of its own)
-     - global route, hold repair not finished
+     - global route; the incremental route after setup and hold repair stopped on ``GRT-0116`` (congestion)
      - -4.323 after the first global route, -2.389 after slew repair, -1.587 after setup repair
      - -1,022.6
      - -0.063

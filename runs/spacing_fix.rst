@@ -168,8 +168,13 @@ on the two-engine lane's tree-stage views passes its floorplan check too
        -2.389 ns at 2,642 endpoints, the worst in ``u_gain``
        (``stage2_sum_q[16]``), on one thread for an hour: -1.587 ns at 1,319
        endpoints (1,205 buffers, 2,389 cells sized up), "Unable to repair
-       all setup violations"; hold repair (1,416 endpoints) was running when
-       the session's runs were stopped
+       all setup violations"; hold repair then put 1,419 buffers at 1,416
+       endpoints (its margin is 0.1 ns), and the incremental route after it
+       stopped the stage::
+
+          [ERROR GRT-0116] Global routing finished with congestion.
+
+       The stage wrote no congestion report of its own for this route
 
 The old RTL's lane had reached -2.048 ns at the same point, and its repair
 -0.572 ns (lane global route record). The paths now run through a lane

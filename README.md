@@ -118,7 +118,7 @@ bench of commit bd59088. `build/` is not committed.
 
 ## Known weaknesses
 
-- The RTL of this commit is not laid out. Its lane reached placement (52.7% utilization, floorplan check passes) and its first global route routed without overflow, with setup at -4.3 ns before repair, -2.4 ns after slew repair and -1.6 ns after setup repair; hold repair was still running when this session's runs stopped (`runs/spacing_fix.rst`), and the shared-engine version's repair had stopped on `GRT-0232` (routing congestion). The lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
+- The RTL of this commit is not laid out. Its lane reached placement (52.7% utilization, floorplan check passes) and its first global route routed without overflow, with setup at -4.3 ns before repair, -2.4 ns after slew repair and -1.6 ns after setup repair; after hold repair (1,419 buffers) the incremental route stopped the stage on `GRT-0116` (congestion), as the shared-engine version's had on `GRT-0232` (`runs/spacing_fix.rst`). The flow's global-route stage needs mending for the larger lane before it can be routed. The lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
 - The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
