@@ -207,13 +207,14 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        there go round the wall, up to 2 mm long, and repair on them moves
        other nets round it in turn.
      - serious
-     - Open. The lane routes with no global overflow. The first route missed
-       setup by 0.93 ns at sign-off on a net that global routing had taken
-       round the wall; the second route misses it by 1.05 ns on 20
-       endpoints in ``u_transform1``, behind a ``sg13g2_buf_1`` that drives
-       301 fF. The next floorplan leaves a routing channel between the two
-       SRAMs or moves one of them.
-     - lane global route (run record); sign-off slack and routing
+     - Fixed in the floorplan: each channel's analysis and synthesis SRAMs
+       stand one above the other on its own core edge, and nothing stands
+       between the two channel columns. On the lane of the two transform
+       engines the first global route read -1.014 ns of setup with the SRAM
+       columns on the edges, against -4.323 ns with the synthesis pair in
+       the middle, where the gain logic's nets went round the wall.
+     - floorplan check (SRAM columns); lane SRAM columns record; sign-off
+       slack and routing
    * - 23
      - Clock insertion of 5.1 ns from the top's ``clk`` port to every
        register does not fit the present sizes: the routed lane's own tree

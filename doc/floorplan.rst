@@ -17,7 +17,8 @@ Columns and SRAMs
 The five ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros are 784.48 x 64.36 um with
 all signal pins on their long south edge. Four of them are turned 90 degrees,
 so they stand 784.48 um tall and Metal5, which runs east to west, crosses
-them. Seen from the west, the core holds:
+them. They stand in two columns, one on each core edge, and nothing stands
+between the two channel columns. Seen from the west, the core holds:
 
 .. list-table::
    :header-rows: 1
@@ -26,34 +27,33 @@ them. Seen from the west, the core holds:
      - orientation
      - pins face
      - width with halos (um)
-   * - ``u_analysis0`` SRAM, on the west core edge
-     - R90
+   * - ``u_analysis0`` SRAM on the west core edge, ``u_synthesis0`` SRAM
+       below it, 20 um apart
+     - R90, R90
      - east
      - 64.36 + 20 = 84.36
    * - channel 0 column
      -
      -
-     - (W - 347.44) / 2, 661.00 for the present lane
-   * - ``u_synthesis0`` and ``u_synthesis1`` SRAMs, back to back, 10 um apart
-     - R270, R90
-     - west, east
-     - 2 x 64.36 + 10 + 2 x 20 = 178.72
+     - (W - 168.72) / 2, 800.04 for the present lane
    * - channel 1 column
      -
      -
      - the same
-   * - ``u_analysis1`` SRAM, on the east core edge
-     - R270
+   * - ``u_analysis1`` SRAM on the east core edge, ``u_synthesis1`` SRAM
+       below it, 20 um apart
+     - R270, R270
      - west
      - 84.36
 
-Each channel's logic sits in its own column between the two SRAMs that it
-reads, with their pins facing it. The gains SRAM lies in R0 along the north
-edge, centred, with its pins facing south. The tops of the turned SRAMs
-stand 30 um below it (their 10 um halo and its 20 um pin-side halo), which
-leaves the routing gap of at least 15 um that its middle pins (address and
-controls, near x = 390 um of the macro) need, right above the synthesis
-pair. The south strip under the turned SRAMs holds ingress, egress and
+Each channel's logic sits in its own column beside the two SRAMs that it
+reads, with their pins facing it: the analysis SRAM on top and the
+synthesis SRAM below, nearer the egress in the south strip. The gains SRAM
+lies in R0 along the north edge, centred, with its pins facing south, and
+the shared gain logic fills the middle of the lane under it, where the two
+columns meet with no SRAM between them. The tops of the turned SRAMs stand
+30 um below the gains SRAM's band (their 10 um halo and its 20 um pin-side
+halo). The south strip under the turned SRAMs holds ingress, egress and
 registers beside the pins.
 
 Halos are 10 um, and 20 um on the pin side. They are hard placement
@@ -75,11 +75,11 @@ the size of its scan twin, the cells need ``1.09 A / 0.53`` of placeable
 area. The factor 1.09 covers the port buffers, tie cells and repair buffers
 that placement adds, as measured on the lane with clock gates (1,801,471
 um2 placed against 1,654,315 um2 synthesized). The turned SRAMs with their
-halos block ``347.44 x 804.48 = 279,509 um2`` whatever the width, and the
+halos block ``168.72 x 1,608.96 = 271,464 um2`` whatever the width, and the
 gains SRAM's band takes the top 84.36 um of the core. The area below that
 band is therefore
 
-``L = 1.09 A / 0.53 + 279,509 um2``
+``L = 1.09 A / 0.53 + 271,464 um2``
 
 and a core ``W`` wide is ``H = L / W + 84.36`` tall.
 
@@ -92,14 +92,14 @@ the positive root of
 ``1.5 W^2 - 297.52 W - L = 0``
 
 rounded up to whole sites of 0.48 um and never less than 900 um, the plan's
-width, which leaves each channel column 276 um. ``H`` is rounded up to whole
-rows of 3.78 um, and the south strip ``H - 878.84`` is never made smaller
+width, which leaves each channel column 366 um. ``H`` is rounded up to whole
+rows of 3.78 um, and the south strip ``H - 1,683.32`` is never made smaller
 than 120 um.
 
-For the present lane (``A = 1,893,958 um2``) this gives ``L = 4,174,629
-um2``, a core of 1,770.72 x 2,445.66 um and a die of 1,780.32 x 2,453.22
-um, with a south strip of 1,566.82 um. For the plan's estimate of 0.34 mm2
-of cells the same rule gives 913 um, close to the plan's 900 um.
+For the present lane (``A = 1,893,958 um2``) this gives ``L = 4,166,585
+um2``, a core of 1,768.80 x 2,441.88 um and a die of 1,778.40 x 2,449.44
+um, with a south strip of 758.56 um. For the plan's estimate of 0.34 mm2
+of cells the same rule gives 910 um, close to the plan's 900 um.
 
 Pins
 ~~~~
@@ -125,8 +125,8 @@ at 12.2 um and another at 52.2 um from the west edge, with a VSS strap
 between them, land on both parts in either orientation, with about 5 um to
 spare on each side. A macro grid with only a Metal4 to TopMetal1 connection
 then drops stacked vias onto every bar that a strap crosses. The vias are
-two cuts tall, because only Metal5 crosses the middle pair of SRAMs and full
-arrays on every bar took much of it.
+two cuts tall, so that most of the Metal5 tracks over the SRAMs stay free
+for signals.
 
 The cell columns get their own TopMetal1 pairs at a 75.6 um pitch, starting
 20 um clear of the SRAM straps. Metal5 straps, 2 um wide on a 52.92 um
@@ -172,18 +172,18 @@ The die follows from the lane's size, and the lane's width was chosen for
 it (see `Core size`_). With a 20 um edge margin and the lanes' origins on a
 9.12 um grid, on which the x tracks of Metal1 to Metal5 of the top and of
 the lane coincide, the column channel comes out between 31 and 40 um. For the
-present lane it is 34.56 um:
+present lane it is 36.48 um:
 
-``W = 27.36 + 1,780.32 + 34.56 + 1,780.32 + 20 = 3,642.56 um``
+``W = 27.36 + 1,778.40 + 36.48 + 1,778.40 + 20 = 3,640.64 um``
 
-rounded up to a site, 3,642.72 um. The band along the south edge is as tall
+rounded up to a site, 3,640.80 um. The band along the south edge is as tall
 as the frontend, its 25 um ring and 25 um of clearance (500 um, or more if
 the top-logic fence needs it). The rows of lanes follow, with a channel of
 at most 40 um between them, and a 20 um margin at the north edge:
 
-``H = 502.74 + 2 x 2,453.22 + 37.8 + 20 = 5,466.98 um``
+``H = 502.74 + 2 x 2,449.44 + 37.8 + 20 = 5,459.42 um``
 
-rounded up to a row, 5,469.66 um, a ratio of 1.502. The north lanes stand on
+rounded up to a row, 5,462.10 um, a ratio of 1.500. The north lanes stand on
 the 0.42 um track grid rather than on a row, which makes the channel between
 the rows 39.9 um and gave the global route room at the north lanes' pins. This is 19.9 mm2
 against the plan's 5.4 mm2 (1.90 x 2.85 mm), because the lane holds about
@@ -317,7 +317,8 @@ In the lane it checks:
   20 um margins are put together,
 * utilization, as above,
 * the orientation and pin face of each SRAM, found by instance name, and the
-  west-to-east order of the turned ones,
+  two SRAM columns: each channel's analysis and synthesis SRAMs on their own
+  core edge, the analysis SRAM above the synthesis SRAM,
 * the gains SRAM on the north edge, at least 15 um above the others,
 * no placeable area inside any halo,
 * every signal pin on the south edge within the east 280 um, and the supply

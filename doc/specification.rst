@@ -660,7 +660,8 @@ opened the clock gate of ``SCRATCH`` during reset, because the gate-level
 ``apb`` run read the register's random start after reset.
 
 The die outline follows from the utilization targets: a lane core of
-1,770.72 x 2,445.66 um at 53% beside its SRAMs, and a top-logic region at
-57% in the 500 um band. The die is 3,642.72 um wide and 5,469.66 um tall
-(19.92 mm2, a ratio of 1.502), and the floorplan scripts compute it from
-the synthesized netlists, so it moves only if the RTL does.
+1,768.80 x 2,441.88 um at 53% beside its SRAMs, and a top-logic region at
+57% in the 500 um band. The die is 3,640.80 um wide and 5,462.10 um tall
+(19.89 mm2, a ratio of 1.500), and the floorplan scripts compute it from
+the synthesized netlists and the lane's SRAM arrangement, so it moves only
+if one of them does.

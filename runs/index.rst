@@ -390,3 +390,12 @@ ten rounds where marked.
      -
      - 2,307,763
      - :doc:`spacing_fix`
+   * - lane, RTL of commit f44dc1a, SRAM columns on the core edges
+     - global route and its repair stage
+     - -1.014 after the first global route, -0.396 after setup repair, -0.475 at the end of the stage
+     - -52.4
+     - +0.095
+     - 0 after the first global route; the incremental routes after repair without overflow
+     -
+     - 2,555,150 (59%)
+     - :doc:`lane_edge_columns`

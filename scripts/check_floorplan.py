@@ -384,17 +384,30 @@ def check_lane(design, macros, layers, report):
     if len(roles) == 5:
         boxes = {role: outline(c, macros) for role, c in roles.items()}
         faces = {role: PIN_FACE.get(c["orient"], "?") for role, c in roles.items()}
-        middle = (die[0] + die[2]) / 2
-        wanted = {"u_analysis0": "east", "u_analysis1": "west", "u_synthesis0": "west",
-                  "u_synthesis1": "east", "u_gain": "south"}
+        wanted = {"u_analysis0": "east", "u_analysis1": "west", "u_synthesis0": "east",
+                  "u_synthesis1": "west", "u_gain": "south"}
         for role, face in wanted.items():
             report.check(f"SRAM {role} orientation", faces[role] == face,
                          f"{roles[role]['orient']}, pins face {faces[role]} (target {face})")
-        order = sorted(("u_analysis0", "u_synthesis0", "u_synthesis1", "u_analysis1"),
-                       key=lambda role: boxes[role][0])
-        report.check("SRAM columns", order == ["u_analysis0", "u_synthesis0", "u_synthesis1", "u_analysis1"]
-                     and boxes["u_synthesis0"][2] <= middle <= boxes["u_synthesis1"][0],
-                     "west to east: " + ", ".join(order))
+        # Each channel's analysis SRAM stands above its synthesis SRAM on
+        # its own core edge, and nothing stands between the two columns
+        core = (min(row[0] for row in design.rows), max(row[2] for row in design.rows))
+        columns = []
+        for analysis, synthesis, edge in (("u_analysis0", "u_synthesis0", "west"),
+                                          ("u_analysis1", "u_synthesis1", "east")):
+            a, s_ = boxes[analysis], boxes[synthesis]
+            if edge == "west":
+                on_edge = abs(a[0] - core[0]) <= 1.0 and abs(s_[0] - core[0]) <= 1.0
+            else:
+                on_edge = abs(a[2] - core[1]) <= 1.0 and abs(s_[2] - core[1]) <= 1.0
+            stacked = s_[3] <= a[1]
+            columns.append((edge, on_edge and stacked, f"{edge}: {analysis} {a[1]:.0f}..{a[3]:.0f}, "
+                            f"{synthesis} {s_[1]:.0f}..{s_[3]:.0f} um"
+                            + ("" if on_edge else ", off the core edge")
+                            + ("" if stacked else ", not below the analysis SRAM")))
+        report.check("SRAM columns", all(ok for _, ok, _ in columns),
+                     "; ".join(text for _, _, text in columns))
+        order = ("u_analysis0", "u_synthesis0", "u_synthesis1", "u_analysis1")
         turned_top = max(boxes[role][3] for role in order)
         gap = boxes["u_gain"][1] - turned_top
         report.check("gains SRAM along the north edge", gap >= GAINS_GAP

@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 
 # Core size. The cells need their area at 53% utilization once placement
 # has added its port buffers, tie cells and repair buffers (9% on the
-# lane with clock gates), beside the turned SRAMs with their halos and under the
-# north band of the gains SRAM (lower_area, the core below that band).
+# lane with clock gates), beside the two edge columns of turned SRAMs with
+# their halos and under the north band of the gains SRAM (lower_area, the core
+# below that band).
 set utilization 0.53
 set placement_growth 1.09
 set site_width 0.48
@@ -42,10 +43,9 @@ set sram_long 784.48
 set sram_short 64.36
 set halo 10.0
 set pin_halo 20.0
-set pair_gap 10.0
-set turned_blocked_width [expr { 2 * ($sram_short + $pin_halo) \
-                                 + 2 * $sram_short + $pair_gap + 2 * $pin_halo }]
-set turned_blocked_height [expr { $sram_long + 2 * $halo }]
+set stack_gap [expr { 2 * $halo }]
+set turned_blocked_width [expr { 2 * ($sram_short + $pin_halo) }]
+set turned_blocked_height [expr { 2 * $sram_long + $stack_gap + 2 * $halo }]
 set north_band [expr { $sram_short + $pin_halo }]
 set lower_area [expr { $cell_area * $placement_growth / $utilization \
                       + $turned_blocked_width * $turned_blocked_height }]
@@ -55,7 +55,7 @@ set lower_area [expr { $cell_area * $placement_growth / $utilization \
 # channel, the 500 um band and a 20 um margin tall, so a core of width W
 # must be 1.5 W + offset tall. With H = lower_area / W + north_band, W is the
 # root of a quadratic. It is never less than 900 um, the plan's width, which
-# leaves each channel column 276 um.
+# leaves each channel column 366 um.
 set margin_x [expr { 10 * $site_width }]
 set margin_y $row_height
 set die_ratio 1.5
@@ -71,7 +71,7 @@ set core_width [expr { max(900.0, ceil($core_width / $site_width) * $site_width)
 set core_height [expr { $lower_area / $core_width + $north_band }]
 
 # The south strip holds ingress, egress and registers beside the pins
-set north_stack [expr { $sram_long + $halo + $pin_halo + $sram_short }]
+set north_stack [expr { 2 * $sram_long + $stack_gap + $halo + $pin_halo + $sram_short }]
 set min_strip 120.0
 if { $core_height - $north_stack < $min_strip } {
   set core_height [expr { $north_stack + $min_strip }]
@@ -123,15 +123,19 @@ set synthesis0 [find_sram *u_synthesis0.*]
 set synthesis1 [find_sram *u_synthesis1.*]
 set gains [find_sram *u_gain.*]
 
-# Turned SRAMs: R90 faces the pins east, R270 west. The analysis SRAMs
-# stand at the core edges facing inward, the synthesis pair back to back in
-# the middle facing its own channel's column.
+# Turned SRAMs: R90 faces the pins east, R270 west. Each channel's two
+# SRAMs stand one above the other on its own core edge, facing inward: the
+# analysis SRAM on top, the synthesis SRAM below it, nearer the egress in
+# the south strip. Nothing stands between the two channel columns, so the
+# shared gain logic under the gains SRAM and the nets between the columns
+# cross the middle of the lane on every layer. (With the synthesis pair
+# back to back in the middle, only Metal5 crossed it, and global routing
+# took the gain logic's nets round it.)
 set core_x $margin_x
 set core_y $margin_y
 set middle [expr { $core_x + $core_width / 2 }]
-set turned_y [expr { $core_y + $strip }]
-set west_pair [expr { $middle - $pair_gap / 2 - $sram_short }]
-set east_pair [expr { $middle + $pair_gap / 2 }]
+set synthesis_y [expr { $core_y + $strip }]
+set analysis_y [expr { $synthesis_y + $sram_long + $stack_gap }]
 set east_edge [expr { $core_x + $core_width - $sram_short }]
 set gains_x [expr { $middle - $sram_long / 2 }]
 set gains_y [expr { $core_y + $core_height - $sram_short }]
@@ -142,10 +146,10 @@ proc place_sram { inst orient x y } {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
 }
-place_sram $analysis0 R90 $core_x $turned_y
-place_sram $analysis1 R270 $east_edge $turned_y
-place_sram $synthesis0 R270 $west_pair $turned_y
-place_sram $synthesis1 R90 $east_pair $turned_y
+place_sram $analysis0 R90 $core_x $analysis_y
+place_sram $analysis1 R270 $east_edge $analysis_y
+place_sram $synthesis0 R90 $core_x $synthesis_y
+place_sram $synthesis1 R270 $east_edge $synthesis_y
 
 # Gains SRAM along the north edge, pins south over the routing gap
 place_sram $gains R0 $gains_x $gains_y

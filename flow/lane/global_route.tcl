@@ -24,17 +24,20 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics. The incremental routes may end with
+# overflow (the one after hold repair once stopped the stage on GRT-0116):
+# the next stage routes every net again from scratch, and only its routes
+# go to the detailed router.
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp
 detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # Antennas. Diodes may go on the SRAM output nets too.

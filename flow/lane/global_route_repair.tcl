@@ -31,14 +31,14 @@ report_worst_slack -max -digits 3
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_again.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_again.rpt
 estimate_parasitics -global_routing
 
 # No new buffers on setup paths here, so that no chain comes back
 global_route -start_incremental
 repair_timing -setup_margin 0.05 -hold_margin 0.1 -skip_last_gasp -skip_buffering
 detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_again.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_timing_again.rpt
 estimate_parasitics -global_routing
 
 # Hold cells on the SRAM data inputs left 7 A_DIN pins over the SRAM's
@@ -46,8 +46,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_slew.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_slew.rpt
 estimate_parasitics -global_routing
+
+# The incremental routes above may leave overflow where repair crowded
+# cells. Every net is routed again from scratch, and the stage stops if any
+# overflow is left, so the detailed router starts from a clean global route.
+global_route -congestion_iterations 50 -congestion_report_file reports/congestion_final.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Antennas on the changed nets
 unset_dont_touch [get_nets -of_objects $sram_outputs]

@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
     lappend turned_edges [ord::dbu_to_microns [[$inst getBBox] xMin]]
   }
 }
-set turned_edges [lsort -real $turned_edges]
+# The two SRAMs of an edge column share their x
+set turned_edges [lsort -real -unique $turned_edges]
 set sram_short 64.36
 foreach edge $turned_edges {
   add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 40.0 -number_of_straps 2 \
@@ -61,9 +62,10 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Turned SRAMs take their supply straight from the TopMetal1 straps above
 define_pdn_grid -name turned_sram -macro -cells $sram -orient {R90 R270} -grid_over_boundary \
   -voltage_domains CORE
-# Only Metal5 crosses the two middle SRAM columns, and full via arrays on
-# every bar took its tracks: global routing overflowed on Metal5 over them.
-# Two rows of cuts leave most of the tracks free.
+# Two rows of cuts on each bar leave most of the Metal5 tracks over the
+# SRAMs free. (When two SRAM columns stood in the middle of the lane, full
+# via arrays on every bar took those tracks, and global routing overflowed
+# on Metal5 over them.)
 add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1} -max_rows 2
 
 # Gains SRAM in R0: Metal5 straps across its upright Metal4 bars

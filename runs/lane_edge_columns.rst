@@ -1,0 +1,91 @@
+Lane SRAM columns on the core edges
+===================================
+
+RTL of commit f44dc1a (two transform engines), lane flow at 8 threads.
+
+Cause
+-----
+
+On the lane of the spacing fix (record of the spacing fix), the first
+global route read -4.323 ns of setup where the tree stage had read
+-0.238 ns on placement parasitics. A session of its own (not committed:
+the tree-stage database, ``global_route`` with the stage's layer
+adjustments, then ``report_checks`` with capacitance and slew) showed
+why. The worst path, into ``u_gain.stage2_sum_q[10]``, ran through three
+nets of 0.23, 0.28 and 0.38 pF, each behind a single-size gate
+(``sg13g2_inv_2``, ``sg13g2_and2_1``, ``sg13g2_buf_1``, up to 1.7 ns a
+stage). Their drivers and loads stood on both sides of the two synthesis
+SRAMs, which stood back to back in the middle of the lane's north half
+(x 821 to 960 um, y 1,571 to 2,355 um)::
+
+   _189956_ (inv_2)   x  797 um   ->  _190006_   x  993 um
+   _306702_ (and2_1)  x  988 um   ->  _306712_   x  791 um
+
+The shared gain logic (``u_gain``) serves both channel columns and the
+gains SRAM above them, so placement spread it on both sides of that wall,
+which only Metal5 crosses, and global routing took its nets round it. The
+design review (row 22) had named the wall and asked the next floorplan to
+open a channel through it or move an SRAM.
+
+Fix
+---
+
+Each channel's two SRAMs now stand one above the other on its own core
+edge, facing inward: the analysis SRAM on top, as before, and the
+synthesis SRAM below it, 20 um apart (their halos), nearer the egress in
+the south strip (``flow/lane/floorplan.tcl``). Nothing stands between the
+two channel columns. The core-size rule counts the blocked area of the two
+edge columns (168.72 x 1,608.96 um); the power grid takes the SRAM columns'
+x once each (``flow/lane/pdn.tcl``). The floorplan check asks for the new
+arrangement: each channel's analysis and synthesis SRAMs on their own core
+edge, the analysis SRAM above. It was seen to fail on a copy of the placed
+DEF with ``u_synthesis0`` moved back to the middle (``SRAM columns`` and
+``SRAM halos`` missed, exit 1) and passes on the placement.
+
+The flow's global-route stage let its incremental routes end with
+overflow (``-allow_congestion``): the next stage routes every net again
+from scratch, and at its end, after its own repairs, routes every net once
+more and stops if any overflow is left, so the detailed router starts from
+a clean global route.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - synthesis SRAMs in the middle
+     - SRAM columns on the edges
+   * - lane core, die (um)
+     - 1,770.72 x 2,445.66, 1,780.32 x 2,453.22
+     - 1,768.80 x 2,441.88, 1,778.40 x 2,449.44
+   * - utilization at placement
+     - 52.7%
+     - 52.5%
+   * - setup at placement, tree stage (ns)
+     - -0.238 at the tree stage
+     - -0.070 at placement, +0.006 at the tree stage (hold +0.060)
+   * - first global route: wirelength, overflow
+     - 8,487,777 um, none after 18 extra rounds
+     - 7,992,050 um, none
+   * - setup after the first global route (ns), TNS
+     - -4.323, -1,022.6
+     - -1.014, -734.9
+   * - after slew and setup repair
+     - -1.587 at 1,319 endpoints
+     - -0.396 at 418 endpoints (1,476 buffers, 2,704 cells sized up)
+   * - hold repair
+     - 1,419 buffers, then ``GRT-0116`` on the incremental route
+     - 1,093 buffers, incremental route without overflow
+   * - end of the stage (ns)
+     - stopped
+     - setup -0.475 (TNS -52.4), hold +0.095, 59% with repair cells
+
+The worst path at the end of the stage ran through 24 ``rebuffer`` cells in
+a row in ``u_analysis0``, which the next stage removes before it routes
+again.
+
+The top, placed on the lane's tree-stage views, passes its floorplan check:
+die 3,640.80 x 5,462.10 um (ratio 1.500), column channel 36.48 um, rows
+39.90 um apart, top-logic utilization 57.6%.

@@ -97,10 +97,10 @@ bench of commit bd59088. `build/` is not committed.
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged), this RTL | `make four-state` |
 | lane size | at most 54,000 cells (36,000 planned) | 83,802 in this RTL's synthesis (79,055 in the laid-out RTL), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
-| die outline | near 3:2 | this RTL: 3,642.72 x 5,469.66 um (19.9 mm2), 1.502, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
-| lane utilization | 53% +- 2 | this RTL: 52.7% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
-| top-logic utilization | 57% +- 3 | this RTL: 57.5% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
-| channels between lanes | at most 40 um | this RTL: 34.56 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
+| die outline | near 3:2 | this RTL: 3,640.80 x 5,462.10 um (19.9 mm2), 1.500, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
+| lane utilization | 53% +- 2 | this RTL: 52.5% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
+| top-logic utilization | 57% +- 3 | this RTL: 57.6% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
+| channels between lanes | at most 40 um | this RTL: 36.48 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
 | detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
@@ -118,7 +118,7 @@ bench of commit bd59088. `build/` is not committed.
 
 ## Known weaknesses
 
-- The RTL of this commit is not laid out. Its lane reached placement (52.7% utilization, floorplan check passes) and its first global route routed without overflow, with setup at -4.3 ns before repair, -2.4 ns after slew repair and -1.6 ns after setup repair; after hold repair (1,419 buffers) the incremental route stopped the stage on `GRT-0116` (congestion), as the shared-engine version's had on `GRT-0232` (`runs/spacing_fix.rst`). The flow's global-route stage needs mending for the larger lane before it can be routed. The lane's routing, ECO rounds, views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
+- The RTL of this commit is not laid out yet. Its lane first reached global routing with the synthesis SRAMs back to back in the middle, where the shared gain logic's nets went round them (setup -4.3 ns at the first route, and the stage stopped on `GRT-0116`; `runs/spacing_fix.rst`). With each channel's SRAMs on its own core edge the first route reads -1.0 ns and the global-route stage ends at -0.475 ns with hold met (`runs/lane_edge_columns.rst`). The lane's detailed routing, ECO rounds and views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
 - The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
