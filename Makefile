@@ -250,7 +250,7 @@ suppressor-place: $(TOP)/3_place.odb
 suppressor-cts: $(TOP)/4_cts.odb
 suppressor-grt: $(TOP)/5_1_grt.odb
 suppressor-route: $(TOP)/5_route.odb
-suppressor-eco: $(TOP)/5_11_eco.odb
+suppressor-eco: $(TOP)/5_8_eco.odb
 suppressor-final: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: $(SUPPRESSOR_SOURCES) flow/synth.tcl flow/suppressor/config.mk flow/suppressor/sources.mk \
@@ -301,7 +301,8 @@ $(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP)/1_synth.sdc flow/suppressor/s
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call openroad_stage,suppressor,place.tcl,3_place)
 
-$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/cts.tcl $(BLACK_BOX_VIEWS) FORCE
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/cts.tcl \
+	  flow/suppressor/clock_trunk.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
@@ -412,44 +413,14 @@ $(TOP)/stamps/eco6: $(TOP)/5_7_eco.odb $(TOP)/reports/eco_after5_slow.spef $(TOP
 $(TOP)/5_8_eco.odb: $(TOP)/stamps/eco6
 	$(call openroad_stage,suppressor,eco6.tcl,5_8_eco,ECO_LOG=logs/5_8_eco.log)
 
-# Round 7: diodes beside the inputs that the frontend's placeholder drives,
-# and repeaters at three lane pins, from the stricter antenna deck's marks
-# on the sixth round's GDS (eco7.tcl)
-$(TOP)/reports/eco_after6_slow.spef $(TOP)/reports/eco_after6_fast.spef: $(TOP)/5_8_eco.odb ;
+# Rounds 7 to 9 (flow/suppressor/eco7.tcl, eco8.tcl, eco9.tcl) name cells,
+# nets and places of the layout of commit f722c61 and run at that commit:
+# diodes and repeaters from the stricter antenna deck's marks on that
+# layout, the trunk of clk rebuilt by hand, and setup on one path that the
+# new trunk cost. The tree stage now builds the trunk itself
+# (flow/suppressor/clock_trunk.tcl), and the chain ends with round 6.
 
-$(TOP)/stamps/eco7: $(TOP)/5_8_eco.odb $(TOP)/reports/eco_after6_slow.spef $(TOP)/reports/eco_after6_fast.spef \
-	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco7.tcl \
-	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
-	$(stamp)
-
-$(TOP)/5_9_eco.odb: $(TOP)/stamps/eco7
-	$(call openroad_stage,suppressor,eco7.tcl,5_9_eco,ECO_LOG=logs/5_9_eco.log)
-
-# Round 8: the trunk of clk, with the lanes fed from it and the top's
-# delay chains shortened, for flat clock insertion and skew (eco8.tcl)
-$(TOP)/reports/eco_after7_slow.spef $(TOP)/reports/eco_after7_fast.spef: $(TOP)/5_9_eco.odb ;
-
-$(TOP)/stamps/eco8: $(TOP)/5_9_eco.odb $(TOP)/reports/eco_after7_slow.spef $(TOP)/reports/eco_after7_fast.spef \
-	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco8.tcl \
-	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
-	$(stamp)
-
-$(TOP)/5_10_eco.odb: $(TOP)/stamps/eco8
-	$(call openroad_stage,suppressor,eco8.tcl,5_10_eco,ECO_LOG=logs/5_10_eco.log)
-
-# Round 9: setup on the eighth round's extraction, for the paths out of
-# the lanes that the new trunk shortened (eco9.tcl)
-$(TOP)/reports/eco_after8_slow.spef $(TOP)/reports/eco_after8_fast.spef: $(TOP)/5_10_eco.odb ;
-
-$(TOP)/stamps/eco9: $(TOP)/5_10_eco.odb $(TOP)/reports/eco_after8_slow.spef $(TOP)/reports/eco_after8_fast.spef \
-	  $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/eco9.tcl \
-	  flow/eco_common.tcl $(BLACK_BOX_VIEWS) FORCE
-	$(stamp)
-
-$(TOP)/5_11_eco.odb: $(TOP)/stamps/eco9
-	$(call openroad_stage,suppressor,eco9.tcl,5_11_eco,ECO_LOG=logs/5_11_eco.log)
-
-$(TOP)/stamps/final: $(TOP)/5_11_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
+$(TOP)/stamps/final: $(TOP)/5_8_eco.odb $(TOP)/1_synth.sdc flow/suppressor/setup.tcl flow/suppressor/final.tcl $(BLACK_BOX_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

@@ -221,9 +221,9 @@ channel carries a placement blockage over its whole length but keeps its
 rows, so that the grid's rails stay whole. Repeaters legalized into it had
 pinned their nets to its 32 um of vertical tracks, where they should cross
 the lanes on TopMetal1 (see the top's global-route run record). The top's
-eighth post-route ECO round stops the blockage 28 um short of the north
-edge, for one cell: the buffer on ``clk`` at its port (see the top's ECO
-rounds 8 and 9 run record). The clock trunk then crosses lane 1 on
+tree stage gives up the blockage over the channel's top row for one cell,
+the buffer on ``clk`` at its port (``flow/suppressor/clock_trunk.tcl``;
+record of the top's clock trunk). The clock trunk then crosses lane 1 on
 TopMetal1, since the column channel's TopMetal1 is full.
 
 Top logic

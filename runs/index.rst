@@ -399,3 +399,12 @@ ten rounds where marked.
      -
      - 2,555,150 (59%)
      - :doc:`lane_edge_columns`
+   * - top on the lane's tree-stage views, clock trunk built in the tree stage (RTL of commit f44dc1a)
+     - tree stage
+     - +1.110
+     - 0
+     - +0.060
+     -
+     -
+     -
+     - :doc:`top_clock_trunk`

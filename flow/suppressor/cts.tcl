@@ -50,6 +50,9 @@ join_fence $group
 detailed_placement -max_displacement {2000 3000}
 estimate_parasitics -placement
 
+# The trunk from the port to the lanes
+source $::env(PROJECT_DIR)/flow/suppressor/clock_trunk.tcl
+
 report_clock_latency -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -1,7 +1,7 @@
 # Top final database, DEF for the GDS, netlist for timing and simulation
 source $::env(PROJECT_DIR)/flow/suppressor/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_11_eco.odb
+read_stage 5_8_eco.odb
 set_propagated_clock [all_clocks]
 
 global_connect
