@@ -110,20 +110,12 @@ foreach port [$block getBTerms] {
 }
 
 # Clock pins over the limit. Sign-off reads the clock-pin slew at the
-# typical corner (150 ps at most), this session at slow and fast; the
-# probe pin, 152.96 ps at typical in sign-off, gives the ratio, and the
-# threshold is 140 ps at typical. Each such pin's leaf driver is made the
-# next size up.
-set probe ""
-foreach pin [get_pins -hierarchical */CLK] {
-  if { [string first {u_transform1.gen_work[13].low_stored[4]$} [get_full_name $pin]] == 0 } {
-    set probe $pin
-  }
-}
-if { $probe eq "" } {
-  utl::error FLW 51 "Clock-pin probe u_transform1.gen_work\[13\].low_stored\[4\] not found"
-}
-set clock_limit_slow [expr { 0.140 * [get_property $probe slew_max] / 0.15296 }]
+# typical corner (150 ps at most), this session at slow and fast. A clock
+# pin's slew scaled from typical to slow by 1.22 on wire-dominated leaf
+# nets and by 1.35 on a cell-dominated one (lane ECO record), so a bar of
+# 0.165 ns at slow stays under 140 ps at typical on either. Each such
+# pin's leaf driver is made the next size up.
+set clock_limit_slow 0.165
 puts "ECO: clock-pin threshold at slow [format %.4f $clock_limit_slow] ns"
 set upsized {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -280,7 +272,16 @@ write_db 5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_routed eco_after
 report_state "after the ECO (extracted)"
-puts "clock-pin slew at slow at [get_full_name $probe]: [get_property $probe slew_max]"
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $worst_clock_slew } {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+puts "worst clock-pin slew at slow: $worst_clock_pin [format %.4f $worst_clock_slew] ns"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_check_types -max_slew -violators

@@ -95,7 +95,7 @@ bench of commit bd59088. `build/` is not committed.
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.14% (this RTL), met | `signoff` coverage group, in `make test` |
 | mutants caught, all modules | at least 85% | this RTL: lane 28 of 30 (93.3%; 19 of 20 in control logic), top 26 of 30 (86.7%; 18 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged), this RTL | `make four-state` |
-| lane size | at most 54,000 cells (36,000 planned) | 83,802 in this RTL's synthesis (79,055 in the laid-out RTL), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
+| lane size | at most 54,000 cells (36,000 planned) | 96,454 in this RTL's synthesis (79,055 in the RTL of commit f722c61), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
 | die outline | near 3:2 | this RTL: 3,640.80 x 5,462.10 um (19.9 mm2), 1.500, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
 | lane utilization | 53% +- 2 | this RTL: 52.5% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
