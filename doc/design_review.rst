@@ -221,10 +221,15 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        takes 2.3 ns at the slow corner over its 1.6 x 2.2 mm, and the top's trunk
        across the 3.4 x 5.0 mm die adds more before the lanes' clock pins.
      - serious
-     - Closed at the slow corner by the top's eighth post-route ECO round:
-       a buffer at the port, the south trunk across lane 1 on TopMetal1,
-       the lanes fed from the trunk and the top's delay chains shortened;
-       flat insertion 4.678 ns with 0.757 ns of skew (6.089 ns and
+     - The top's tree stage builds the trunk (``clock_trunk.tcl``): a
+       buffer at the port, the south trunk across lane 1 on TopMetal1, the
+       lanes fed from the trunk and levelled, each of the builder's delay
+       chains set to its registers' target, the frontend's pin 1.4 ns
+       ahead. On the RTL of commit f44dc1a the routed top puts the lanes'
+       pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns; the
+       flat check has not run on that RTL. On the RTL of commit f722c61 the
+       same shape, built by hand in the top's eighth post-route ECO round,
+       gave flat insertion 4.678 ns with 0.757 ns of skew (6.089 ns and
        1.176 ns before it). The lane's tree is unchanged and its own spread
        of 0.723 ns leaves the top 0.077 ns. At the fast corner the skew is
        0.952 ns, since the frontend's 1.4 ns does not scale with the
@@ -232,8 +237,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        top's tree estimated and routed on Metal5 and TopMetal1, flat
        insertion at the slow corner was 5.45 ns with 1.23 ns of skew (it
        had been up to 9.7 ns).
-     - top clock tree and top ECO rounds 8 and 9 (run records);
-       ``scripts/flat_timing.py insertion``
+     - top clock trunk, top clock tree and top ECO rounds 8 and 9 (run
+       records); ``scripts/flat_timing.py insertion``
    * - 24
      - A register behind a clock gate whose asynchronous reset comes from a
        reset synchronizer is not cleared in simulation when the

@@ -771,7 +771,9 @@ to 2.627 ns; the check now counts that pin once, with its 1.4 ns. After
 the top's eighth ECO round rebuilt the trunk of ``clk``, the insertion
 check passes at slow with 4.678 ns and 0.757 ns of skew (2.659 ns and
 0.952 ns at fast, where the frontend's fixed 1.4 ns sets the skew). The
-figures are in the top's route and ECO records.
+figures are in the top's route and ECO records; they are of the RTL of
+commit f722c61. On the present RTL the trunk is built in the top's tree
+stage, and the check has not run on it yet.
 
 Kit DRC stand-in
 ----------------

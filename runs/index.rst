@@ -408,3 +408,21 @@ ten rounds where marked.
      -
      -
      - :doc:`top_clock_trunk`
+   * - lane, RTL of commit f44dc1a, SRAM columns on the edges: detailed route and first ECO round
+     - first ECO round
+     - +0.041 (flow's extraction)
+     - 0
+     - +0.034
+     - 0
+     - 0 (router, 0 antenna)
+     - 2,558,312 (59%)
+     - :doc:`lane_edge_columns`
+   * - top on the lane's routed views, trunk in the tree stage (RTL of commit f44dc1a)
+     - second ECO round
+     - +0.022 (flow's extraction)
+     - 0
+     - +0.024
+     - 0
+     - 0 (router)
+     -
+     - :doc:`top_clock_trunk`

@@ -89,3 +89,51 @@ again.
 The top, placed on the lane's tree-stage views, passes its floorplan check:
 die 3,640.80 x 5,462.10 um (ratio 1.500), column channel 36.48 um, rows
 39.90 um apart, top-logic utilization 57.6%.
+
+Repair stage, detailed route and the first ECO round
+----------------------------------------------------
+
+``make lane-route`` then ``make lane-eco`` at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - global-route repair stage (``global_route_repair.tcl``)
+     - 304 chained rebuffers removed, a full route without overflow
+       (-0.470 ns), repair without buffering, a last full route without
+       overflow: setup -0.422 ns (TNS -14.6, worst ``u_slicer0.error_q``,
+       a 42-gate path with 0.34 ns of clock skew against it), hold
+       +0.029 ns, 0 antenna nets
+     - 815 s
+   * - detailed route (``route.tcl``)
+     - 67,052 violations after the first pass, 27,837, 25,124, 1,179, then
+       0; antenna repair in three rounds (30, 2, 0 nets); 0 violations,
+       0 antenna nets
+     - 6,319 s
+   * - extraction (``eco_extract.tcl``)
+     - setup +0.036 ns, hold -0.183 ns (the flow's extraction, both
+       corners)
+     - 148 s
+   * - first ECO round (``eco.tcl``)
+     - three scan port buffers, five SRAM-input drivers one size up for
+       the SRAM's slew limit, 64 hold cells at SRAM inputs, hold repair;
+       182 nets touched; route 0 violations, antenna repair (3 nets, then
+       0); extracted after: setup +0.041 ns, hold +0.034 ns, worst
+       clock-pin slew 0.144 ns at slow (bar 0.165)
+     - 2,299 s
+
+The first try of the first round stopped twice. Its clock-pin bar came from
+one probe pin of the earlier layout, whose sign-off slew it scaled: on this
+layout that pin reads 0.043 ns, and the bar came out at 0.039 ns, so that
+the round began to size up nearly every leaf buffer; it was stopped and
+the bar is now 0.165 ns at slow, as the third round's. The second try
+routed, and its antenna repair stopped on ``ODB-0373``: a diode was to go
+on a net that reaches an SRAM pin, which the round holds dont_touch for
+repair. Each round now lifts that before its antenna repair.
+
+Layout after detailed routing:
+
+.. image:: lane_route_edge.png

@@ -87,3 +87,32 @@ stage: within 5.1 ns of insertion and 0.8 ns of skew, before routing, and
 before the lane's own tree is judged in its routed form. The flat check
 (``make clock-insertion``) needs the final lane and top and has not run on
 this pass.
+
+Routed
+------
+
+The top's flow then ran on the lane's views from its routed database
+(``LANE_VIEW_SOURCE=5_route.odb``; its slow view gives 2.941 to 3.537 ns
+of insertion, as the tree-stage view did) through global and detailed
+routing (0 router violations) and its first ECO round. On the extraction
+that round reads before it repairs (same figures as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, extracted
+   * - lanes' clock pins (ns)
+     - 1.166 to 1.223
+   * - top's registers (ns)
+     - 4.382 to 4.718
+   * - frontend's clock pin (ns), and plus 1.4
+     - 3.093, 4.493
+   * - top setup / hold (ns) before and after ECO round 1
+     - -1.695 / -0.041, then -0.124 / +0.041
+
+With the view's insertion added to the lanes' pins, the lanes' registers
+would fall between about 4.11 and 4.76 ns, so every sink between 4.11 and
+4.76 ns: 4.76 ns of insertion and 0.65 ns of skew against 5.1 and 0.8.
+That is an estimate from the view, not the flat check, which needs the
+lane's final netlist and extraction and has not run.

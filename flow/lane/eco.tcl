@@ -254,6 +254,8 @@ write_db 5_3_eco_placed.odb
 
 route_with_retries $block reports/route_eco_drc.rpt
 
+# Diodes may go on the SRAM nets, which stay dont_touch for repair only
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_cells]]
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas -ratio_margin 10

@@ -111,6 +111,8 @@ unroute_touched $block $before
 global_route -end_incremental -congestion_report_file reports/congestion_eco3.rpt
 route_with_retries $block reports/route_eco3_drc.rpt
 
+# Diodes may go on the SRAM nets, which stay dont_touch for repair only
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_cells]]
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas -ratio_margin 10

@@ -9,24 +9,35 @@ the channels for the demodulator. The top (`suppressor`) captures the
 frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
-**Status: not signed off. The RTL changed after its layout, and the new
-RTL is not yet laid out.** The band transform now returns a block's gained
-bands into two gained buffers of their own and runs its inverse transform
-on an engine of its own, so that neither transform waits for the other
+**Status: not signed off. The RTL changed after its layout; the new RTL's
+lane is routed, its top is not finished, and neither level has a sign-off
+run on it.** The band transform now returns a block's gained bands into two
+gained buffers of their own and runs its inverse transform on an engine of
+its own, so that neither transform waits for the other
 (`runs/spacing_fix.rst`): a lane's two channels at 13 and 12 cycles a
 sample, or drifting slowly against each other, had held the faster one to
 the slower one's rate until samples were dropped. The rows marked "this RTL"
 below (bench, coverage, mutants, four-state run, lag and throughput, the
-lane's size of 96,454 cells in synthesis, and the floorplan checks of
-placements of both levels) come from runs on the RTL of commit f44dc1a,
-which is unchanged since. Every layout,
-timing, power, IR, DRC, LVS, scan and flat figure below comes from the RTL
-of commit f722c61 and is not yet repeated on this one: the lane's flow has
-reached placement and global routing on it (`runs/spacing_fix.rst`), the
-top's not. The committed ECO rounds were written for that earlier layout
-and name its cells and nets; they run at commit f722c61 (`make signoff`
-there rebuilds the figures below), and at this commit only as far as they
-still apply.
+lane's size of 96,454 cells in synthesis, the floorplan checks, and the
+layout figures of the flow's own reports) come from runs on the RTL of
+commit f44dc1a, which is unchanged since, with the flow of this commit.
+
+On this RTL the lane's floorplan changed: each channel's analysis and
+synthesis SRAMs now stand on its own core edge, since the synthesis pair in
+the middle split the shared gain logic, whose nets went round it (first
+global route -4.3 ns; now -1.0 ns; `runs/lane_edge_columns.rst`). The lane
+routed with 0 violations and 0 antenna nets, and its own extraction read
+setup +0.036 ns and hold -0.183 ns before its post-route ECO rounds
+and +0.041 ns and +0.034 ns after the first of them (`runs/lane_edge_columns.rst`); the later rounds are in STATUS_LATER. The top's tree stage now builds the trunk of `clk` itself
+(`flow/suppressor/clock_trunk.tcl`, `runs/top_clock_trunk.rst`), in place
+of the hand-made eighth ECO round of the earlier layout, and its chain ends
+with the sixth round. The top was built on the lane's tree-stage and routed
+views as far as its second round, where its own extraction read setup +0.022 ns and hold +0.024 ns; it has no final database on
+this RTL yet, so sign-off of either level, flat timing, clock insertion,
+scan flush, the stricter antenna probe and the kit's DRC stand-in have not
+run on it. Every sign-off, power, IR, DRC, LVS, scan and flat figure below
+comes from the RTL of commit f722c61, whose ECO rounds 7 to 9 of the top
+name that layout's cells and run at that commit.
 
 **Layout of the RTL of commit f722c61 (`runs/top_eco8.rst`), lane and top
 flows of commit 813d6dc:** the lane is unchanged (`runs/lane_eco.rst`: four
@@ -102,12 +113,12 @@ bench of commit bd59088. `build/` is not committed.
 | top-logic utilization | 57% +- 3 | this RTL: 57.6% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | this RTL: 36.48 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
+| detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first two ECO rounds (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, the flow's own extraction, not sign-off: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round; RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | this RTL: not run (the routed top puts the lanes' pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns, `runs/top_clock_trunk.rst`); RTL of f722c61, slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
 | flat timing across both levels | no negative slack | setup +0.026 ns (func, slow, the lane's own paths); hold +0.067 ns at slow and +0.029 ns at fast in both modes (inside the lanes), met; across the lane boundary setup +0.665 ns and hold +0.290 ns | `scripts/flat_timing.py timing`, this pass (the top's SPEFs from this pass's sign-off run) |
 | antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
 | antenna, the kit's deck made stricter as the sign-off tool's notes give it (probe) | ratio at most 200; up to 220 may stand (the notes) | top GDS: 4 gates at 200.3 to 204.0 (hold3640 in the top, three inside the lane cell), none over 220, the same four as before the eighth and ninth ECO rounds; 40 gates at up to 832.3 before the seventh | KLayout on `6_final.gds`, this pass (2,674 s) |
@@ -118,7 +129,11 @@ bench of commit bd59088. `build/` is not committed.
 
 ## Known weaknesses
 
-- The RTL of this commit is not laid out yet. Its lane first reached global routing with the synthesis SRAMs back to back in the middle, where the shared gain logic's nets went round them (setup -4.3 ns at the first route, and the stage stopped on `GRT-0116`; `runs/spacing_fix.rst`). With each channel's SRAMs on its own core edge the first route reads -1.0 ns and the global-route stage ends at -0.475 ns with hold met (`runs/lane_edge_columns.rst`). The lane's detailed routing, ECO rounds and views, the top's flow and every sign-off run on this RTL are still to do. The lane's and the top's ECO rounds name cells, nets and places of the earlier layout.
+Bullets that name ECO rounds, probes or figures without "this RTL" are of the layout of the RTL of commit f722c61.
+
+- This RTL is laid out only in part (see Status): the lane through detailed routing and its first ECO rounds, the top through its second ECO round on the lane's routed views. Neither level has a sign-off run, flat timing, insertion or scan flush on it, and the top has no final database.
+- This RTL: the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
+- This RTL: the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
 - The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
@@ -177,7 +192,7 @@ KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
+make lane-final      # the lane to its GDS (this RTL at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
 make suppressor-final   # the top to its GDS on the lane's views (for the RTL of f722c61: 1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
