@@ -418,10 +418,10 @@ ten rounds where marked.
      - 2,558,312 (59%)
      - :doc:`lane_edge_columns`
    * - top on the lane's routed views, trunk in the tree stage (RTL of commit f44dc1a)
-     - second ECO round
-     - +0.022 (flow's extraction)
+     - fifth ECO round (the fourth and fifth changed nothing)
+     - +0.126 (flow's extraction, after the third round)
      - 0
-     - +0.024
+     - +0.057
      - 0
      - 0 (router)
      -

@@ -137,3 +137,17 @@ repair. Each round now lifts that before its antenna repair.
 Layout after detailed routing:
 
 .. image:: lane_route_edge.png
+
+Second to fourth ECO rounds, final stage
+----------------------------------------
+
+The second round (setup sizing, hold at SRAM inputs, hold repair) found
+nothing to change on the first round's extraction, and so did the third
+(leaf clock buffers whose clock pins are over 0.165 ns; the worst is
+0.144 ns) and the fourth (hold repair). A round that changes no cell or
+net now passes its input database and extraction on (about 2 minutes
+each) instead of running the router over the whole lane again; its first
+form kept the copy's date, so that make ran the rounds again on every
+call, and the copies are now dated when they are made. ``make
+lane-final``: final stage 40 s, GDS 17 s. The lane's views were not
+written from the final database in this pass.

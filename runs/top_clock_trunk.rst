@@ -116,3 +116,12 @@ would fall between about 4.11 and 4.76 ns, so every sink between 4.11 and
 4.76 ns: 4.76 ns of insertion and 0.65 ns of skew against 5.1 and 0.8.
 That is an estimate from the view, not the flat check, which needs the
 lane's final netlist and extraction and has not run.
+
+The later rounds on the same views: the second round read -0.124 ns of
+setup and left +0.022 ns (hold +0.024 ns); the third (593 s) left setup
++0.126 ns and hold +0.057 ns with 0 router violations; the fourth found no
+short in the third round's router report, and the fifth no net over the
+antenna rule and no output over its capacitance limit. The sixth needs the
+lane's final netlist and the extraction of its fast view, and did not run.
+
+.. image:: suppressor_trunk_eco5.png

@@ -148,6 +148,21 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format
 repair_timing -hold -hold_margin 0.01 -skip_pin_swap -skip_gate_cloning -verbose
 report_state "after hold repair"
 
+# A round that changes nothing passes its input on: the database and its
+# extraction are the same, so no cell is legalised and no net is routed
+lassign [snapshot $block] unchanged_insts unchanged_nets
+if { [list $unchanged_insts $unchanged_nets] eq $before } {
+  puts "ECO2: no cell or net changed; 5_3_eco.odb and its extraction pass on unchanged"
+  file copy -force 5_3_eco.odb 5_4_eco.odb
+  foreach suffix {"" _slow _fast} {
+    file copy -force reports/eco_after$suffix.spef reports/eco2_after$suffix.spef
+    file mtime reports/eco2_after$suffix.spef [clock seconds]
+  }
+  # A copy keeps its source's date, which make would read as out of date
+  file mtime 5_4_eco.odb [clock seconds]
+  exit
+}
+
 lassign $before insts_before nets_before
 set locked {}
 foreach inst [$block getInsts] {

@@ -88,6 +88,21 @@ foreach item $over {
 }
 puts "ECO3: [llength $moved] leaf clock buffers moved"
 
+# A round that changes nothing passes its input on: the database and its
+# extraction are the same, so no cell is legalised and no net is routed
+lassign [snapshot $block] unchanged_insts unchanged_nets
+if { [list $unchanged_insts $unchanged_nets] eq $before } {
+  puts "ECO3: no cell or net changed; 5_4_eco.odb and its extraction pass on unchanged"
+  file copy -force 5_4_eco.odb 5_5_eco.odb
+  foreach suffix {"" _slow _fast} {
+    file copy -force reports/eco2_after$suffix.spef reports/eco3_after$suffix.spef
+    file mtime reports/eco3_after$suffix.spef [clock seconds]
+  }
+  # A copy keeps its source's date, which make would read as out of date
+  file mtime 5_5_eco.odb [clock seconds]
+  exit
+}
+
 # Only the moved buffers are legalised
 lassign $before insts_before nets_before
 set locked {}

@@ -33,6 +33,21 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -verbose
 report_state "after hold repair"
 
+# A round that changes nothing passes its input on: the database and its
+# extraction are the same, so no cell is legalised and no net is routed
+lassign [snapshot $block] unchanged_insts unchanged_nets
+if { [list $unchanged_insts $unchanged_nets] eq $before } {
+  puts "ECO4: no cell or net changed; 5_5_eco.odb and its extraction pass on unchanged"
+  file copy -force 5_5_eco.odb 5_6_eco.odb
+  foreach suffix {"" _slow _fast} {
+    file copy -force reports/eco3_after$suffix.spef reports/eco4_after$suffix.spef
+    file mtime reports/eco4_after$suffix.spef [clock seconds]
+  }
+  # A copy keeps its source's date, which make would read as out of date
+  file mtime 5_6_eco.odb [clock seconds]
+  exit
+}
+
 lassign $before insts_before nets_before
 set locked {}
 foreach inst [$block getInsts] {

@@ -28,11 +28,11 @@ the middle split the shared gain logic, whose nets went round it (first
 global route -4.3 ns; now -1.0 ns; `runs/lane_edge_columns.rst`). The lane
 routed with 0 violations and 0 antenna nets, and its own extraction read
 setup +0.036 ns and hold -0.183 ns before its post-route ECO rounds
-and +0.041 ns and +0.034 ns after the first of them (`runs/lane_edge_columns.rst`); the later rounds are in STATUS_LATER. The top's tree stage now builds the trunk of `clk` itself
+and +0.041 ns and +0.034 ns after the first of them (`runs/lane_edge_columns.rst`); its second to fourth rounds found nothing to change and pass that database on. The top's tree stage now builds the trunk of `clk` itself
 (`flow/suppressor/clock_trunk.tcl`, `runs/top_clock_trunk.rst`), in place
 of the hand-made eighth ECO round of the earlier layout, and its chain ends
 with the sixth round. The top was built on the lane's tree-stage and routed
-views as far as its second round, where its own extraction read setup +0.022 ns and hold +0.024 ns; it has no final database on
+views as far as its fifth round, where its own extraction read setup +0.126 ns and hold +0.057 ns; it has no final database on
 this RTL yet, so sign-off of either level, flat timing, clock insertion,
 scan flush, the stricter antenna probe and the kit's DRC stand-in have not
 run on it. Every sign-off, power, IR, DRC, LVS, scan and flat figure below
@@ -84,6 +84,10 @@ this pass measured them.
 
 ![Top, latest pass](runs/suppressor_eco9.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
+This RTL: the top through its fifth ECO round on the lane's routed views, and the lane after detailed routing with its SRAM columns on the core edges:
+
+![Top, this RTL](runs/suppressor_trunk_eco5.png) ![Lane, this RTL](runs/lane_route_edge.png)
+
 ## Targets against results
 
 Rows marked "this pass" come from the lane and top flows of commit
@@ -113,9 +117,9 @@ bench of commit bd59088. `build/` is not committed.
 | top-logic utilization | 57% +- 3 | this RTL: 57.6% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | this RTL: 36.48 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first two ECO rounds (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
+| detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, the flow's own extraction, not sign-off: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round; RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, the flow's own extraction, not sign-off: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | this RTL: not run (the routed top puts the lanes' pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns, `runs/top_clock_trunk.rst`); RTL of f722c61, slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
@@ -131,7 +135,7 @@ bench of commit bd59088. `build/` is not committed.
 
 Bullets that name ECO rounds, probes or figures without "this RTL" are of the layout of the RTL of commit f722c61.
 
-- This RTL is laid out only in part (see Status): the lane through detailed routing and its first ECO rounds, the top through its second ECO round on the lane's routed views. Neither level has a sign-off run, flat timing, insertion or scan flush on it, and the top has no final database.
+- This RTL is laid out only in part (see Status): the lane through detailed routing and its first ECO rounds, the top through its fifth ECO round on the lane's routed views. Neither level has a sign-off run, flat timing, insertion or scan flush on it, and the top has no final database.
 - This RTL: the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
 - This RTL: the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
@@ -192,7 +196,7 @@ KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (this RTL at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
+make lane-final      # the lane to its GDS (this RTL at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38, the other three about 2 each, final stage and GDS 1; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
 make suppressor-final   # the top to its GDS on the lane's views (for the RTL of f722c61: 1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
