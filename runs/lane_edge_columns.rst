@@ -151,3 +151,18 @@ form kept the copy's date, so that make ran the rounds again on every
 call, and the copies are now dated when they are made. ``make
 lane-final``: final stage 40 s, GDS 17 s. The lane's views were not
 written from the final database in this pass.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/lane.toml --only timing -j 6`` on the final
+database and GDS (591 s; excerpt in ``lane_edge_signoff_timing.txt``):
+parasitics, electrical, corners, exceptions, constrained, clocks and sdc
+pass; slack fails on one item. Setup +0.041 ns (func, slow), as the flow's
+own extraction read; hold +0.034 ns (func, fast), +0.097 ns (shift, slow);
+in shift mode at the fast corner the removal checks from ``rst_n`` to the
+two flops of the lane's reset synchronizer miss by 0.0034 and 0.0031 ns.
+The flow's repairs do not time that check against the shift mode's
+budget on ``rst_n``; it stands in ``signoff/pending`` until an ECO round
+puts delay ahead of the synchronizer. No other group of the lane's
+sign-off ran on this layout.

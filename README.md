@@ -10,8 +10,8 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. The RTL changed after its layout; the new RTL's
-lane is routed, its top is not finished, and neither level has a sign-off
-run on it.** The band transform now returns a block's gained bands into two
+lane is laid out to its GDS and misses its sign-off timing by 3.4 ps on
+one check, its top is not finished.** The band transform now returns a block's gained bands into two
 gained buffers of their own and runs its inverse transform on an engine of
 its own, so that neither transform waits for the other
 (`runs/spacing_fix.rst`): a lane's two channels at 13 and 12 cycles a
@@ -33,9 +33,14 @@ and +0.041 ns and +0.034 ns after the first of them (`runs/lane_edge_columns.rst
 of the hand-made eighth ECO round of the earlier layout, and its chain ends
 with the sixth round. The top was built on the lane's tree-stage and routed
 views as far as its fifth round, where its own extraction read setup +0.126 ns and hold +0.057 ns; it has no final database on
-this RTL yet, so sign-off of either level, flat timing, clock insertion,
-scan flush, the stricter antenna probe and the kit's DRC stand-in have not
-run on it. Every sign-off, power, IR, DRC, LVS, scan and flat figure below
+this RTL yet. The lane's sign-off timing groups ran on its final database
+(`runs/lane_edge_signoff_timing.txt`): setup +0.041 ns and hold +0.034 ns
+in the functional mode, every group passing but slack, which misses by
+0.0034 ns on the removal checks from `rst_n` to the lane's reset
+synchronizer in shift mode at the fast corner (a row in `signoff/pending`).
+The lane's other sign-off groups, the top's sign-off, flat timing, clock
+insertion, scan flush, the stricter antenna probe and the kit's DRC
+stand-in have not run on this RTL. Every sign-off, power, IR, DRC, LVS, scan and flat figure below
 comes from the RTL of commit f722c61, whose ECO rounds 7 to 9 of the top
 name that layout's cells and run at that commit.
 
@@ -119,7 +124,7 @@ bench of commit bd59088. `build/` is not committed.
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
 | detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, the flow's own extraction, not sign-off: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, lane sign-off (timing groups): setup +0.041 ns (func, slow), hold +0.034 ns (func, fast), removal -0.0034 ns from `rst_n` to the reset synchronizer in shift at fast, **missed** (`signoff/pending`); this RTL, the flow's own extraction: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
 | clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | this RTL: not run (the routed top puts the lanes' pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns, `runs/top_clock_trunk.rst`); RTL of f722c61, slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
@@ -135,7 +140,8 @@ bench of commit bd59088. `build/` is not committed.
 
 Bullets that name ECO rounds, probes or figures without "this RTL" are of the layout of the RTL of commit f722c61.
 
-- This RTL is laid out only in part (see Status): the lane through detailed routing and its first ECO rounds, the top through its fifth ECO round on the lane's routed views. Neither level has a sign-off run, flat timing, insertion or scan flush on it, and the top has no final database.
+- This RTL is laid out only in part (see Status): the lane to its GDS, the top through its fifth ECO round on the lane's routed views. Only the lane's timing groups of sign-off ran; flat timing, insertion and scan flush have not, and the top has no final database. The lane's views were not written from its final database in this pass.
+- This RTL: the lane misses sign-off's removal check from `rst_n` to its reset synchronizer in shift mode at the fast corner by 0.0034 ns (two flops). The flow's hold repair and ECO rounds do not time that check against the shift mode's `rst_n` budget, so nothing in the flow mends it yet.
 - This RTL: the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
 - This RTL: the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
 - The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
