@@ -40,19 +40,20 @@ in the functional mode, every group passing but slack, which misses by
 synchronizer in shift mode at the fast corner (a row in `signoff/pending`).
 The lane's other sign-off groups, the top's sign-off, flat timing, clock
 insertion, scan flush, the stricter antenna probe and the kit's DRC
-stand-in have not run on this RTL. Every sign-off, power, IR, DRC, LVS, scan and flat figure below
-comes from the RTL of commit f722c61, whose ECO rounds 7 to 9 of the top
+stand-in have not run on this RTL. Every sign-off figure below not marked
+"this RTL", and every power, IR, DRC, LVS, scan and flat figure, comes from
+the RTL of commit f722c61, whose ECO rounds 7 to 9 of the top
 name that layout's cells and run at that commit.
 
 **Layout of the RTL of commit f722c61 (`runs/top_eco8.rst`), lane and top
 flows of commit 813d6dc:** the lane is unchanged (`runs/lane_eco.rst`: four
-post-route ECO rounds); the top's chain now has nine ECO rounds. The
-eighth rebuilds the trunk of `clk`: a buffer at the port, the south
+post-route ECO rounds); the top's chain then had nine ECO rounds. The
+eighth rebuilt the trunk of `clk`: a buffer at the port, the south
 trunk across lane 1 on TopMetal1 (it had run down the column channel on
 Metal4), the lanes fed from the trunk instead of the top's leaves, and the
-top's delay chains shortened to match. Flat clock insertion now meets its
+top's delay chains shortened to match. Flat clock insertion then met its
 limits at the slow corner: 4.678 ns and 0.757 ns of skew, against 5.1 and
-0.8 (6.089 and 1.176 before). The ninth round sizes up the one path out
+0.8 (6.089 and 1.176 before). The ninth round sized up the one path out
 of a lane that the move cost its setup (into
 `u_crossing.access_rdata[0]`). The lane's whole sign-off run reads
 SIGNOFF OPEN: every group passes, DRC included (0 violations), but size.
@@ -211,7 +212,7 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-`.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
+A clean `.ci/run` of commit 25e580d passed here with `make test` at 1,796 s (30 minutes, beside the lane's detailed routing on 8 threads). Before that, `.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
 8 threads and 12 jobs, beside one thread of the lane's flow), over the
 20-minute aim: `make test` runs four streams side by side, the top's
 mutants (1,747 s) and the lane's (1,172 s) in one each, the lane through
