@@ -212,7 +212,7 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-A clean `.ci/run` of commit 25e580d passed here with `make test` at 1,796 s (30 minutes, beside the lane's detailed routing on 8 threads). Before that, `.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
+Clean `.ci/run`s of commits 25e580d and 042ab84 passed here with `make test` at 1,796 s and 1,699 s (30 and 28 minutes, beside the lane's flow on 8 threads). Before that, `.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
 8 threads and 12 jobs, beside one thread of the lane's flow), over the
 20-minute aim: `make test` runs four streams side by side, the top's
 mutants (1,747 s) and the lane's (1,172 s) in one each, the lane through
