@@ -545,6 +545,11 @@ test-early-suppressor: $(TOP)/1_synth.v lane-views
 four-state:
 	scripts/four_state.sh build/four_state
 
+# The lag cases at every allowed TAPS, on copies of the RTL and the bench
+.PHONY: taps-probe
+taps-probe:
+	$(PYTHON) scripts/taps_probe.py --out build/taps_probe --jobs $(THREADS)
+
 # The kit's DRC decks over the top's GDS, the stand-in where signoff's drc
 # group gives the top no verdict on this machine (signoff/pending, the
 # 'tool:' row): the main deck's front-end rules, then the rest, then the
@@ -594,7 +599,7 @@ signoff: lane-final lane-views suppressor-final frontend-views check-floorplan
 	status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j $(CI_JOBS) --out build/signoff/lane || status=1; \
 	$(SIGNOFF) run signoff/suppressor.toml -j $(CI_JOBS) --out build/signoff/suppressor || status=1; \
-	for check in scan-flush four-state flat-timing clock-insertion kit-drc; do \
+	for check in scan-flush four-state taps-probe flat-timing clock-insertion kit-drc; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -194,9 +194,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        the lanes.
      - serious
      - Partly fixed: clock gates in synthesis and Booth multipliers bring the
-       lane to 79,700 logic cells, and the gained buffers and second engine
-       of row 27 take it to 96,500; the die is re-derived at 3:2 for the real
-       lane. The size limit is still missed and stays open;
+       lane to about 78,000 logic cells with the fix of row 27; the die is
+       re-derived at 3:2 for the real lane. The size limit is still missed and stays open;
        closing it needs a transform and filter-bank architecture with fewer
        buffers and shared multipliers.
      - sign-off size check (open); floorplan check (outline, utilization)
@@ -281,7 +280,8 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        channel's block in the way the faster channel fell behind by 8
        cycles a block until samples were dropped.
      - serious
-     - Two gained buffers of their own free the work buffer once its last
-       bin has left, and the ``V`` transform has an engine of its own, so
-       neither transform waits for the other (Lane units, last paragraph).
+     - A block whose source has waited 16 cycles or more for its band
+       transform is marked late, and the gains port serves a late
+       channel's bands ahead of a punctual channel's block (Lane units,
+       last paragraphs).
      - bench ``lag`` (cases ``spacing``, ``spacing_reverse`` and ``drift``)

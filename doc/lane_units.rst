@@ -29,7 +29,7 @@ can be built and tested alone.
    * - ``band_transform[c]``
      - ``gain_update``
      - ``bin_valid``, ``bin_index[3:0]``, ``bin_x_i/q[15:0]``,
-       ``bin_e_i/q[15:0]``; ``bin_ready`` back
+       ``bin_e_i/q[15:0]``, ``bin_late``; ``bin_ready`` back
      - 16 bands, ``X`` and ``E`` of the same band together
    * - ``gain_update``
      - ``band_transform[c]``
@@ -118,7 +118,7 @@ Schedule per channel block at the rated load (96 cycles):
      - 56 of 96
    * - ``band_transform``
      - three transforms (``X``, ``E``, ``V``)
-     - 32 of 96 cycles of the forward engine, 16 of 96 of the inverse one
+     - 48 of 96 engine cycles at most
    * - ``gain_update``
      - 16 reads and 16 writes of gains words, one regressor read and one
        masked regressor write
@@ -128,16 +128,20 @@ Schedule per channel block at the rated load (96 cycles):
        8 in registers
      - 44 reads, 44 writes at most
 
-The gains port serves one channel block at a time, so a block can wait up to
-34 cycles for the other channel's block, and at 12 cycles a sample a channel
-must be ready for the port again within 96 cycles of its last grant, wait
-included. In ``band_transform`` the next block's ``X`` and ``E`` therefore
-never wait for the last block's gains or ``V``: the gained bands come back
-into two gained buffers of their own, the work buffer is free once its last
-bin has left, and ``X``, ``E`` and ``V`` run on two engines of their own.
-With one shared engine, either order made one job wait for the other. A
-late ``XE`` job holds the next block's bins back behind the other channel's
-block, and a late ``V`` job delays the outputs and the synthesis bank,
-which is busy for most of a block and cannot win the time back; where the
-two channels drift slowly against each other, either delay came back block
-after block and ``P`` grew without bound.
+The gains port serves one channel block at a time, and ``band_transform``
+keeps a block's gained bands in its work buffer until its ``V`` transform,
+so a channel's next bins can leave about 72 cycles after its last grant. A
+block that waited for the other channel's whole block (34 cycles) would
+then take 106 cycles, more than the 96 of a channel at 12 cycles a sample.
+Left alone, the faster of two channels at different spacings falls in
+behind the slower one's blocks and loses 8 cycles every block.
+
+We therefore mark a block late (``bin_late``) once its complete source
+block has waited 16 cycles or more for the engine, which happens only when
+the channel is behind its input. ``gain_update`` serves a late channel's
+bands ahead of a punctual channel's, even in the middle of the other's
+block, and otherwise stays with a channel inside its block. The punctual
+channel loses at most one block's 34 cycles, which its slack absorbs, and
+the late one catches up by about 24 cycles a block. Both channels of a
+lane at the same spacing keep their order, since neither block waits that
+long.

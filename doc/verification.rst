@@ -231,11 +231,11 @@ channel 1 at 12 cycles and gives channel 0 gaps of 12 seven times and then
 13, a block every 97 cycles, so the two drift one cycle a block against each
 other and stay for dozens of blocks at the phase where the faster channel
 waits longest for the gains port. The cases were seen to fail on the RTL
-with one transform engine and the gained bands in the work buffer
+whose gains port always finished one channel's block before the other's
 (``spacing`` at block 20, ``spacing_reverse`` at block 18, ``drift`` at
-block 51), and ``drift`` also on one with the gained buffers but a shared
-engine (block 48). On the present RTL the worst ``P`` is 130 cycles in ``spacing``, 129 in
-``spacing_reverse`` and 131 in ``drift``, with every output correct.
+block 51). On the present RTL, whose gains port serves a late channel
+first, the worst ``P`` in the ``lag`` run is 141 cycles in ``spacing``, 145
+in ``spacing_reverse`` and 139 in ``drift``, with every output correct.
 
 Every other case feeds each channel at a fixed spacing, which holds the two
 channels of a lane at one relative phase for the whole run. The ``jitter``
@@ -250,7 +250,7 @@ a mean spacing of 13.4 to 14.7 cycles, 43 to 70% of the gaps are exactly
 12, and the channels of every lane meet at each offset from 1 to 11 cycles.
 The outputs, the end registers and the gains words of the four tone bands
 are checked as in the other data runs, and every block of every channel is
-held to the lag limit (worst ``P`` 133 cycles). Note that ``jitter`` catches an
+held to the lag limit (worst ``P`` 144 cycles). Note that ``jitter`` catches an
 overwrite of the synthesis bank's values that only drifting phases cause,
 and which every fixed-spacing case misses.
 
@@ -433,7 +433,106 @@ Verilator 5.046 accepts the kit's model of ``sg13g2_slgcp_1``, latch
 primitive included, so no model of our own is needed. ``+cases=DIR`` reads
 the cases from another folder. ``+case=NAME`` sets the first case of
 ``reset_core`` and the case of ``reset_apb``, and ``+fresh=NAME`` the case
-that ``reset_core`` runs after its reset.
+that ``reset_core`` runs after its reset. ``+test=case +case=NAME`` plays
+one case folder with the checks that its ``meta.txt`` asks for.
+
+The bench has a parameter ``TAPS`` (6 unless Verilator is given
+``-GTAPS=N``), which must equal the default of ``lane``'s own ``TAPS``. It
+sets the loop delay ``L = 2T + 1`` and the bank delay ``D = 16T - 1`` of the
+lag check (specification, Sizing parameter). Since ``8L - D = 9`` for every
+``T``, ``P`` is held to 180 cycles at every ``TAPS``. The bench cannot read
+the lanes' value, because a netlist has no parameters, but a mismatch fails
+anyway, since the expected outputs come from the model at the case's
+``TAPS``.
+
+Lag at every TAPS
+-----------------
+
+The runs above use the suppressor's ``TAPS = 6``. ``scripts/taps_probe.py``
+repeats the lag check for every ``TAPS`` that ``lane_pkg`` has coefficients
+for (4, 5 and 6), over a wider set of channel spacings. For each value it
+copies the RTL with the default of ``lane``'s ``TAPS`` changed, builds the
+bench as sign-off's bench build does with ``-GTAPS`` added, writes the cases
+with the model at that ``TAPS`` and plays every case on its own:
+
+.. code-block:: sh
+
+   python3 scripts/taps_probe.py [--rtl DIR] [--taps 4,5,6] [--out build/taps_probe] [--jobs 4]
+
+The SRAM models come from ``$FLOW_HOME/platforms/ihp-sg13g2/verilog`` and
+``$PDK_ROOT``, and the model of ``sg13g2_slgcp_1`` is written from the
+statetable in the platform's Liberty, as sign-off writes it. The three builds
+run side by side and take 7 to 8 minutes. The cases are ``spacing``,
+``spacing_reverse``, ``drift`` and ``jitter`` of ``model/scenarios.py`` and
+36 more of complex noise on lane 0, about 300 blocks each, with every block
+of the listed channels held to the lag limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cases
+     - arrivals
+   * - ``fixed_A_B``
+     - channel 0 every A cycles from cycle 0 and channel 1 every B from cycle
+       6, for 12/14, 14/12, 12/16, 13/14, 12/12, 13/13, 14/13 and 15/12
+   * - ``fixed_12_12_offsetK``
+     - both every 12 cycles, channel 1 K cycles after channel 0, for K of 1
+       to 11 except 6
+   * - ``drift_G_channelK``
+     - channel K repeats the gaps G (12 seven times and 13, 12 three times
+       and 13, 12 fifteen times and 13, or 12, 12, 13), the other channel
+       every 12
+   * - ``random_12_13_seedS_channelK``
+     - channel K draws each gap, 13 with probability 0.25, 0.5 or 0.75
+       (seeds 41 to 43) and otherwise 12, the other channel every 12
+   * - ``random_12_15_seedS``
+     - both channels draw each gap from 12 to 15 (seeds 51 to 53)
+   * - ``lanes_13_12``
+     - every lane, its first channel every 13 cycles and its second every 12
+
+At ``TAPS = 6`` the script also checks that the four cases of
+``model/scenarios.py`` that it writes equal the committed ones, byte for
+byte. ``summary.txt`` holds one line per ``TAPS`` and case with the
+verdict, the worst ``P`` and its block, the lag figure and the first
+failure line. A bench that does not build, a case that the model cannot
+write and a run without exactly one verdict line all fail, and so does a
+pass without a worst ``P`` for each lag channel. The script then exits with
+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``TAPS = 4``
+     - ``TAPS = 5``
+     - ``TAPS = 6``
+   * - present RTL
+     - 40 of 40 pass, worst ``P`` 141 (``spacing_reverse``)
+     - 40 of 40, 141 (``spacing_reverse``)
+     - 40 of 40, 145 (``lanes_13_12``)
+   * - commit 3dc11b5, two engines
+     - 40 of 40 pass, worst ``P`` 133 (``jitter``), 129 in the rest
+     - 40 of 40, 133 (``jitter``), 132
+     - 40 of 40, 133 (``jitter``), 132
+   * - commit f722c61
+     - 22 of 40
+     - 22 of 40
+     - 22 of 40
+
+On the RTL of commit f722c61 the same 18 cases fail at each ``TAPS``:
+``spacing`` at block 20, ``spacing_reverse`` at block 18, ``drift`` at
+block 53 (51 at ``TAPS = 6``), every ``drift_`` and
+``random_12_13_`` case and ``lanes_13_12``. The fixed pairs, the 12/12
+offsets, ``random_12_15_`` and ``jitter`` (worst ``P`` 146 to 150) pass
+there. A full run with ``--jobs 4`` took 546 s on the present RTL, 462 s
+of it for the builds and the cases.
+
+Played alone at ``TAPS = 6``, ``spacing``, ``spacing_reverse`` and
+``drift`` reach a worst ``P`` of 140, 144 and 138, against 141, 145 and 139
+inside the ``lag`` run. The bench without the ``TAPS`` parameter gave such
+differences too, so they follow from where the case starts after reset. We
+did not trace them further.
 
 Coverage and mutants
 --------------------

@@ -23,6 +23,7 @@ module gain_update #(
   input  logic [1:0][15:0] bin_e_i,
   input  logic [1:0][15:0] bin_e_q,
   output logic [1:0]       bin_ready,
+  input  logic [1:0]       bin_late,
 
   output logic [1:0]       gained_valid,
   output logic [1:0][3:0]  gained_index,
@@ -132,6 +133,7 @@ module gain_update #(
   logic        grant_channel;
   logic [1:0]  grant_kind;
   logic        prefer_channel;
+  logic        prefer_next;
 
   // Block control of a channel whose first band is granted now
   block_control_t [1:0] next_control;
@@ -407,8 +409,8 @@ module gain_update #(
   end
 
   // Arbitration for the next read slot: regressor operations first, then a
-  // fetch that has waited long, then bands, staying with a channel that is
-  // inside a block, then other fetches. A word that the operations of the
+  // fetch that has waited long, then bands of the preferred channel, then
+  // other fetches. A word that the operations of the
   // last three slots will still write is not read again until they have,
   // which can only happen when a block ends and the next begins with the
   // same band.
@@ -422,7 +424,6 @@ module gain_update #(
     fetch_word_busy = (stage1_valid & (stage1_kind == KIND_BAND) & (stage1_channel == fetch_channel) & (stage1_band == fetch_band))
                     | (stage3_valid & (stage3_kind == KIND_BAND) & (stage3_channel == fetch_channel) & (stage3_band == fetch_band))
                     | (stage5_valid & (stage5_kind == KIND_BAND) & (stage5_channel == fetch_channel) & (stage5_band == fetch_band));
-    prefer_channel = (band_count[last_band_channel] != 5'd0) ? last_band_channel : ~last_band_channel;
     regressor_grant = '0;
     band_grant = '0;
     fetch_grant = 1'b0;
@@ -447,6 +448,29 @@ module gain_update #(
     grant_kind = (|regressor_grant) ? KIND_REGRESSOR : (|band_grant) ? KIND_BAND : KIND_FETCH;
     for (int c = 0; c < 2; c++) begin
       marks_pop[c] = band_grant[c] & (band_count[c] == 5'd0) & block_late[c];
+    end
+  end
+
+  // Preferred channel of the next read slot. A channel whose source block
+  // waited for its band transform goes ahead of a punctual one, even inside
+  // the other's block; otherwise a channel inside a block keeps the port.
+  // Grants only fall in decide cycles, so the state read a cycle early is
+  // the state at the grant.
+  always_comb begin
+    if (bin_late[0] != bin_late[1]) begin
+      prefer_next = bin_late[1];
+    end else if (band_count[last_band_channel] != 5'd0) begin
+      prefer_next = last_band_channel;
+    end else begin
+      prefer_next = ~last_band_channel;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_channel <= 1'b0;
+    end else begin
+      prefer_channel <= prefer_next;
     end
   end
 

@@ -166,6 +166,7 @@ module lane #(
   logic [1:0][15:0] bin_e_i;
   logic [1:0][15:0] bin_e_q;
   logic [1:0]       bin_ready;
+  logic [1:0]       bin_late;
 
   // Gain update to transform
   logic [1:0]       gained_valid;
@@ -288,6 +289,7 @@ module lane #(
     .bin_e_i      (bin_e_i[0]),
     .bin_e_q      (bin_e_q[0]),
     .bin_ready    (bin_ready[0]),
+    .bin_late     (bin_late[0]),
     .gained_valid (gained_valid[0]),
     .gained_index (gained_index[0]),
     .gained_i     (gained_i[0]),
@@ -391,6 +393,7 @@ module lane #(
     .bin_e_i      (bin_e_i[1]),
     .bin_e_q      (bin_e_q[1]),
     .bin_ready    (bin_ready[1]),
+    .bin_late     (bin_late[1]),
     .gained_valid (gained_valid[1]),
     .gained_index (gained_index[1]),
     .gained_i     (gained_i[1]),
@@ -470,6 +473,7 @@ module lane #(
     .bin_e_i          (bin_e_i),
     .bin_e_q          (bin_e_q),
     .bin_ready        (bin_ready),
+    .bin_late         (bin_late),
     .gained_valid     (gained_valid),
     .gained_index     (gained_index),
     .gained_i         (gained_i),

@@ -426,3 +426,30 @@ ten rounds where marked.
      - 0 (router)
      -
      - :doc:`top_clock_trunk`
+   * - lane, present RTL (gains port serves a late channel first): placement
+     - placement
+     - -0.124
+     - -0.188
+     - -0.659 (ideal clocks)
+     -
+     -
+     - 1,923,454 (54%)
+     - :doc:`spacing_arbitration`
+   * - lane, present RTL: tree stage
+     - tree stage
+     - +0.003
+     - 0
+     - +0.058
+     -
+     -
+     - 2,090,598 (58%)
+     - :doc:`spacing_arbitration`
+   * - top, present RTL, on the lane's tree-stage views: placement
+     - placement
+     - +1.411
+     - 0
+     - -0.831 (ideal clocks)
+     -
+     -
+     - 14,833,795
+     - :doc:`spacing_arbitration`

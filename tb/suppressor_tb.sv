@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench of the suppressor
-module suppressor_tb;
+// TAPS must equal the lanes' default, which a netlist does not carry, and it
+// sets the loop delay of the lag check.
+module suppressor_tb #(
+  parameter int TAPS = 6
+);
 
   import bench_pkg::*;
 
@@ -33,8 +37,8 @@ module suppressor_tb;
 
   // Timing rules from the specification
   localparam int CORE_READY_CYCLES = 80;
-  localparam int LOOP_DELAY_BLOCKS = 13;
-  localparam int BANK_DELAY = 95;
+  localparam int LOOP_DELAY_BLOCKS = 2 * TAPS + 1;
+  localparam int BANK_DELAY = 16 * TAPS - 1;
   localparam int SAMPLE_SPACING = 12;
   localparam int LAG_LIMIT_CYCLES = 288;
 
@@ -707,7 +711,7 @@ module suppressor_tb;
   int unsigned block_arrival [8][MAX_BLOCKS];
 
   // Lag channels of the case. The error of output N_m joins the analysis
-  // 8L - 95 samples after input N_m, so P, from the arrival of input N_m to
+  // 8L - D samples after input N_m, so P, from the arrival of input N_m to
   // the departure of output N_m, may take what that leaves of the limit.
   localparam int LOOP_OFFSET_CYCLES = (8 * LOOP_DELAY_BLOCKS - BANK_DELAY) * SAMPLE_SPACING;
   localparam int P_LIMIT_CYCLES = LAG_LIMIT_CYCLES - LOOP_OFFSET_CYCLES;
@@ -1701,10 +1705,12 @@ module suppressor_tb;
   // Test selection
   initial begin
     automatic string test = "smoke";
+    automatic string name = "";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", case_dir));
     lag_trace = $test$plusargs("lag_trace");
     $display("test %s, clk period %0.4f ns", test, clk_period_ns);
+
     case (test)
       "workload": begin
         reset_all();
@@ -1733,6 +1739,13 @@ module suppressor_tb;
       "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse", "drift": begin
         reset_all();
         run_case(test);
+      end
+      "case": begin
+        if (!$value$plusargs("case=%s", name)) begin
+          fail("+test=case needs +case=NAME");
+        end
+        reset_all();
+        run_case(name);
       end
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

@@ -17,7 +17,6 @@
     "rtl/slicer.sv",
     "rtl/sram_64x64.sv",
     "rtl/synthesis_bank.sv",
-    "rtl/transform_engine.sv",
     "rtl/twiddle_multiplier.sv"
   ],
   "inc": [],

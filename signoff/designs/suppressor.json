@@ -26,7 +26,6 @@
     "rtl/suppressor.sv",
     "rtl/sync_cell.sv",
     "rtl/synthesis_bank.sv",
-    "rtl/transform_engine.sv",
     "rtl/twiddle_multiplier.sv"
   ],
   "inc": [],

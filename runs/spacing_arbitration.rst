@@ -1,0 +1,212 @@
+Channels at different spacings, mended at the gains port
+=========================================================
+
+The first mend of the spacing fault (record ``spacing_fix``) gave each band
+transform two gained buffers and an inverse engine of its own, and took the
+lane's synthesis from 79,055 to 96,454 cells. This pass goes back to the
+band transform of commit f722c61, with its one work buffer and one engine,
+and mends the fault where the wait arises, in the gains port's arbitration.
+
+Cause, measured again
+---------------------
+
+On the RTL of f722c61 a channel's next bins leave about 72 cycles after its
+last grant: the 16 bins at two cycles each, about 10 cycles of gain update
+before the last gained band is back, the 16-cycle ``V`` job, and 15 cycles
+of the next ``XE`` job before its first bin. The other channel's block holds
+the port for 34 cycles, so a block that arrives just after the other's grant
+needs 106 cycles, 10 more than a block lasts at 12 cycles a sample. The
+faster channel then falls in behind the slower one's blocks. The bench's
+``spacing`` case on that RTL (Verilator, scratch build)::
+
+   lag trace: channel 1 block 8 P 96
+   lag trace: channel 1 block 9 P 100
+   ...
+   lag trace: channel 1 block 18 P 172
+   BENCH FAIL channel 1 block 19: output 152 has not left 181 cycles after
+   input 159 arrived, so P exceeds 180 cycles and the gain-update lag 288
+
+Fix
+---
+
+A channel that is behind its input is the one that suffers, and it is easy
+to see: its complete source block waits for the engine, which is still busy
+with the last block's ``V`` job or waiting for its gains. ``band_transform``
+counts the cycles that a complete source block waits and, when its ``XE``
+job starts, marks the block late (``bin_late``) if the wait was 16 cycles
+or more. ``gain_update`` prefers a late channel's bands over a punctual
+channel's, even in the middle of the other's block; when both or neither
+are late it stays with a channel inside its block, as before. The punctual
+channel loses up to 34 cycles once, which its own slack absorbs, and the
+late one catches up by about 24 cycles a block. The preferred channel is
+now registered a cycle ahead of each decision, since grants fall only in
+the decision cycles. No buffer or engine is added.
+
+In the aligned cases the source waits 10 cycles in ``lag`` and 5 in
+``lanes`` (counted by a display in the scratch build), so neither marks a
+block late and their order and figures do not change. The threshold needs
+that margin: the first version marked any wait late, and ``lag_cycles``
+rose from 240 to 248 because the channels then took turns at displacing
+each other.
+
+Variants
+--------
+
+Each variant ran on the bench's fifteen runs (Verilator, scratch builds of
+the f722c61 RTL with the change) and through the flow's lane synthesis
+(``make lane-synth`` in a scratch worktree, then
+``signoff run signoff/lane.toml --only size``). "Worst P" is the worst of
+the ``spacing``, ``spacing_reverse``, ``drift`` and ``jitter`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - late when
+     - preferred channel
+     - bench
+     - ``lag_cycles``, ``cycles_per_sample``
+     - worst ``P``
+     - lane cells (size check)
+   * - the source waited at all
+     - combinational
+     - 15 of 15 pass
+     - 248, 6.001
+     - not kept
+     - not run
+   * - waited 12 cycles or more
+     - combinational
+     - 15 of 15 pass
+     - 240, 6.000
+     - 141
+     - 78,625
+   * - waited 16 cycles or more
+     - combinational
+     - 15 of 15 pass
+     - 240, 6.000
+     - 145
+     - 79,509
+   * - waited 24 cycles or more
+     - combinational
+     - 15 of 15 pass
+     - 240, 6.000
+     - 153
+     - 79,071
+   * - the source was complete when the last ``V`` job started
+     - combinational
+     - 15 of 15 pass
+     - 240, 6.000
+     - 145
+     - 80,437
+   * - the same
+     - registered
+     - 15 of 15 pass
+     - 240, 6.000
+     - 145
+     - 80,036
+   * - the source was full when the last ``V`` job started
+     - registered
+     - 15 of 15 pass
+     - 240, 6.000
+     - 145
+     - 79,108
+   * - waited 16 cycles or more (committed)
+     - registered
+     - 15 of 15 pass
+     - 240, 6.000
+     - 145
+     - 77,952
+
+The size figure moves by up to 3% between formulations that differ by a
+few gates, because ABC maps the flattened lane as a whole and its choices
+shift with the structure of the netlist. Renaming a signal in either unit
+of the f722c61 RTL gives 79,055 again, so the count is repeatable; alone
+(``gain_update`` and ``band_transform`` synthesized on their own with the
+flow's ABC script) the committed units are 102 and 33 cells smaller than
+before. We kept the formulation with the most margin on both figures;
+any later change to the lane's RTL can move its count by this much again.
+
+Bench on the committed RTL
+--------------------------
+
+Scratch build of the committed RTL with the bench of this commit, all
+fifteen runs passing (``lag_cycles`` 240, ``cycles_per_sample`` 6.000):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL of f722c61
+     - two engines (f44dc1a)
+     - this RTL
+   * - ``spacing``, worst ``P``
+     - over 180 at block 19
+     - 130
+     - 141
+   * - ``spacing_reverse``
+     - over 180 at block 18
+     - 129
+     - 145
+   * - ``drift``
+     - over 180 at block 51
+     - 131
+     - 139
+   * - ``jitter``
+     - 150 (passes)
+     - 133
+     - 144
+   * - ``lag``, ``lanes``
+     - 132, 127
+     - not read here
+     - 132, 127
+
+Every allowed TAPS
+------------------
+
+``scripts/taps_probe.py`` (``make taps-probe``) builds the bench at
+``TAPS`` 4, 5 and 6 on copies of the RTL and plays 40 lag cases at each:
+the four above and 36 more spacings (fixed pairs, 12/12 at eleven offsets,
+drift patterns and random 12-or-13 against 12 both ways round, random 12
+to 15 on both channels, and all four lanes at 13 and 12). Its
+``summary.txt`` for the committed RTL::
+
+   120 of 120 runs pass; builds and cases 462 s, runs 84 s, total 546 s
+   TAPS PROBE PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - ``spacing``
+     - ``spacing_reverse``
+     - ``drift``
+     - ``jitter``
+     - worst of the 40
+   * - 4
+     - 137
+     - 141
+     - 135
+     - 139
+     - 141
+   * - 5
+     - 137
+     - 141
+     - 135
+     - 139
+     - 141
+   * - 6
+     - 140
+     - 144
+     - 138
+     - 144
+     - 145 (``lanes_13_12``)
+
+On the RTL of f722c61 the same probe fails 18 of the 40 cases at each
+``TAPS`` (every drift and random 12-or-13 case, the three spacing cases and
+``lanes_13_12``), and the script exits with 1.
+
+Not run here
+------------
+
+The other bench runs (``workload``, ``tone`` and the rest) ran at ``TAPS``
+6 only. The lane's layout, its sign-off and the top's flow on this RTL are
+recorded in the run table as far as they went.

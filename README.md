@@ -9,41 +9,33 @@ the channels for the demodulator. The top (`suppressor`) captures the
 frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
-**Status: not signed off. The RTL changed after its layout; the new RTL's
-lane is laid out to its GDS and misses its sign-off timing by 3.4 ps on
-one check, its top is not finished.** The band transform now returns a block's gained bands into two
-gained buffers of their own and runs its inverse transform on an engine of
-its own, so that neither transform waits for the other
-(`runs/spacing_fix.rst`): a lane's two channels at 13 and 12 cycles a
-sample, or drifting slowly against each other, had held the faster one to
-the slower one's rate until samples were dropped. The rows marked "this RTL"
-below (bench, coverage, mutants, four-state run, lag and throughput, the
-lane's size of 96,454 cells in synthesis, the floorplan checks, and the
-layout figures of the flow's own reports) come from runs on the RTL of
-commit f44dc1a, which is unchanged since, with the flow of this commit.
+**Status: not signed off. The RTL changed after its last full layout
+(commit f722c61); the present RTL's lane is laid out only as far as
+its tree stage, and its top is not laid out.** A lane's two channels at
+different spacings within the interface (13 and 12 cycles a sample, or
+drifting slowly against each other) had held the faster one to the slower
+one's rate until samples were dropped. The gains port now serves a late
+channel first: a block whose complete source has waited 16 cycles or more
+for its band transform is marked late, and its bands go ahead of the other
+channel's block (Lane units, and `runs/spacing_arbitration.rst`). This
+replaces an earlier mend of commit f44dc1a, which gave each band transform
+two gained buffers and a second engine at 17,400 cells a lane. The lane
+synthesizes to 77,952 cells (79,055 on the RTL of f722c61, 96,454 with the
+earlier mend), still over its limit of 54,000.
 
-On this RTL the lane's floorplan changed: each channel's analysis and
-synthesis SRAMs now stand on its own core edge, since the synthesis pair in
-the middle split the shared gain logic, whose nets went round it (first
-global route -4.3 ns; now -1.0 ns; `runs/lane_edge_columns.rst`). The lane
-routed with 0 violations and 0 antenna nets, and its own extraction read
-setup +0.036 ns and hold -0.183 ns before its post-route ECO rounds
-and +0.041 ns and +0.034 ns after the first of them (`runs/lane_edge_columns.rst`); its second to fourth rounds found nothing to change and pass that database on. The top's tree stage now builds the trunk of `clk` itself
-(`flow/suppressor/clock_trunk.tcl`, `runs/top_clock_trunk.rst`), in place
-of the hand-made eighth ECO round of the earlier layout, and its chain ends
-with the sixth round. The top was built on the lane's tree-stage and routed
-views as far as its fifth round, where its own extraction read setup +0.126 ns and hold +0.057 ns; it has no final database on
-this RTL yet. The lane's sign-off timing groups ran on its final database
-(`runs/lane_edge_signoff_timing.txt`): setup +0.041 ns and hold +0.034 ns
-in the functional mode, every group passing but slack, which misses by
-0.0034 ns on the removal checks from `rst_n` to the lane's reset
-synchronizer in shift mode at the fast corner (a row in `signoff/pending`).
-The lane's other sign-off groups, the top's sign-off, flat timing, clock
-insertion, scan flush, the stricter antenna probe and the kit's DRC
-stand-in have not run on this RTL. Every sign-off figure below not marked
-"this RTL", and every power, IR, DRC, LVS, scan and flat figure, comes from
-the RTL of commit f722c61, whose ECO rounds 7 to 9 of the top
-name that layout's cells and run at that commit.
+The rows marked "this RTL" below come from runs on the RTL of this commit:
+the bench, the lag cases at every allowed `TAPS` (`make taps-probe`), the
+four-state run, the lane's size, and the layout figures of the flow's own
+reports as far as the lane's flow went. Every sign-off figure not marked
+"this RTL", and every power, IR, DRC, LVS, scan and flat figure, comes
+from the layout of the RTL of commit f722c61, whose ECO rounds 7 to 9 of
+the top name that layout's cells and run at that commit. The flow itself
+changed after that layout: each channel's SRAMs stand on its own core edge
+of the lane (`runs/lane_edge_columns.rst`), and the top's tree stage builds
+the trunk of `clk` (`flow/suppressor/clock_trunk.tcl`,
+`runs/top_clock_trunk.rst`); both ran on the RTL of commit f44dc1a, whose
+lane was routed and signed off in its timing groups only, and whose top
+reached its fifth ECO round.
 
 **Layout of the RTL of commit f722c61 (`runs/top_eco8.rst`), lane and top
 flows of commit 813d6dc:** the lane is unchanged (`runs/lane_eco.rst`: four
@@ -82,17 +74,20 @@ apart from their header dates (`runs/rebuild.rst`).
 The RTL, the reference model and the testbench are complete, the bench
 passes and coverage is above its limit at both levels, and CI runs
 coverage. The RTL was frozen (see the specification, RTL freeze) and has
-changed once since, in the band transform, for the spacing fault above. Both
+changed since only for the spacing fault above, in the band transform and
+the gains port's arbitration. Both
 levels go from synthesis to GDS with the committed flow. The record of
 the previous pair (lane third route, top flow of commit 69f4fca) is
 `runs/top_route4.rst`; its figures are replaced in the table below where
 this pass measured them.
 
+Layout of the RTL of commit f722c61, the last one signed off at both levels but size:
+
 ![Top, latest pass](runs/suppressor_eco9.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
-This RTL: the top through its fifth ECO round on the lane's routed views, and the lane after detailed routing with its SRAM columns on the core edges:
+This RTL: the lane after placement, each channel's SRAMs on its own core edge:
 
-![Top, this RTL](runs/suppressor_trunk_eco5.png) ![Lane, this RTL](runs/lane_route_edge.png)
+![Lane placement, this RTL](runs/lane_place_arbitration.png)
 
 ## Targets against results
 
@@ -111,24 +106,24 @@ bench of commit bd59088. `build/` is not committed.
 |---|---|---|---|
 | throughput (`bench_cycles_per_sample`) | at most 6 cycles a sample | 6, met (this RTL) | bench, `workload` run |
 | lag, both channels aligned | at most 288 cycles | 240, met (this RTL) | bench, `lag` run |
-| lag of a lane's channels at different spacings: 13 and 12 cycles a sample, 12 and 13, and 12 against a block every 97 cycles | `P` at most 180 cycles on every block | 130, 129 and 131 (this RTL; on the RTL of f722c61 over 180 from blocks 20, 18 and 51), met; `jitter`, all eight channels: 133 | bench, `lag` run, cases `spacing`, `spacing_reverse` and `drift`; `jitter` run |
+| lag of a lane's channels at different spacings: 13 and 12 cycles a sample, 12 and 13, and 12 against a block every 97 cycles | `P` at most 180 cycles on every block | 141, 145 and 139 (this RTL; on the RTL of f722c61 over 180 from blocks 20, 18 and 51), met; `jitter`, all eight channels: 144; at `TAPS` 4, 5 and 6, 40 lag cases each (the four above and 36 more spacings): all 120 pass, worst `P` 141 at 4 and 5 and 145 at 6 (this RTL) | bench, `lag` run, cases `spacing`, `spacing_reverse` and `drift`; `jitter` run; `make taps-probe` |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane), this RTL | `signoff --only lock,design,bench` |
 | line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.14% (this RTL), met | `signoff` coverage group, in `make test` |
 | mutants caught, all modules | at least 85% | this RTL: lane 28 of 30 (93.3%; 19 of 20 in control logic), top 26 of 30 (86.7%; 18 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged), this RTL | `make four-state` |
-| lane size | at most 54,000 cells (36,000 planned) | 96,454 in this RTL's synthesis (79,055 in the RTL of commit f722c61), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
+| lane size | at most 54,000 cells (36,000 planned) | 77,952 in this RTL's synthesis (79,055 in the RTL of commit f722c61, 96,454 in that of f44dc1a), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
-| die outline | near 3:2 | this RTL: 3,640.80 x 5,462.10 um (19.9 mm2), 1.500, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
-| lane utilization | 53% +- 2 | this RTL: 52.5% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
-| top-logic utilization | 57% +- 3 | this RTL: 57.6% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
-| channels between lanes | at most 40 um | this RTL: 36.48 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
+| die outline | near 3:2 | this RTL: 3,335.52 x 5,008.50 um (16.7 mm2), 1.502, met (top placed on the lane's tree-stage views); laid-out RTL: 3,352.80 x 5,038.74 um, 1.503 | top floorplan |
+| lane utilization | 53% +- 2 | this RTL: 52.7% at placement, met; laid-out RTL: 54% | `scripts/check_floorplan.py`, lane placement |
+| top-logic utilization | 57% +- 3 | this RTL: 56.9% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
+| channels between lanes | at most 40 um | this RTL: 31.68 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
+| detailed route | no violation | RTL of f44dc1a: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
-| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | this RTL, lane sign-off (timing groups): setup +0.041 ns (func, slow), hold +0.034 ns (func, fast), removal -0.0034 ns from `rst_n` to the reset synchronizer in shift at fast, **missed** (`signoff/pending`); this RTL, the flow's own extraction: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
+| setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | RTL of f44dc1a, lane sign-off (timing groups): setup +0.041 ns (func, slow), hold +0.034 ns (func, fast), removal -0.0034 ns from `rst_n` to the reset synchronizer in shift at fast, **missed** (`signoff/pending`); RTL of f44dc1a, the flow's own extraction: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
 | clock trees | clock-pin slew at most 150 ps (typical), skew at most 0.8 ns | lane and top: pass (the lane after its third ECO round; 161.11 ps on 7 pins after its first) | `signoff` timing runs of this pass |
-| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | this RTL: not run (the routed top puts the lanes' pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns, `runs/top_clock_trunk.rst`); RTL of f722c61, slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
+| clock insertion from the top's `clk` port, flat | at most 5.1 ns, skew at most 0.8 ns | this RTL: not run; RTL of f44dc1a: not run (the routed top puts the lanes' pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns, `runs/top_clock_trunk.rst`); RTL of f722c61, slow: 4.678 ns, skew 0.757 ns, met (6.089 ns and 1.176 ns before the top's eighth ECO round); fast: 2.659 ns, skew 0.952 ns, **over** in skew (the frontend's registers at its pin plus a fixed 1.4 ns; every other sink within 0.376 ns), which the check reports and does not judge | `scripts/flat_timing.py insertion`, this pass (the top's SPEFs from this pass's sign-off run) |
 | flat timing across both levels | no negative slack | setup +0.026 ns (func, slow, the lane's own paths); hold +0.067 ns at slow and +0.029 ns at fast in both modes (inside the lanes), met; across the lane boundary setup +0.665 ns and hold +0.290 ns | `scripts/flat_timing.py timing`, this pass (the top's SPEFs from this pass's sign-off run) |
 | antenna, extracted database | no net over the rule | lane and top: pass (the lane's inputs not checked at the top: no antenna data in the abstract) | `signoff` antenna runs of this pass |
 | antenna, the kit's deck made stricter as the sign-off tool's notes give it (probe) | ratio at most 200; up to 220 may stand (the notes) | top GDS: 4 gates at 200.3 to 204.0 (hold3640 in the top, three inside the lane cell), none over 220, the same four as before the eighth and ninth ECO rounds; 40 gates at up to 832.3 before the seventh | KLayout on `6_final.gds`, this pass (2,674 s) |
@@ -141,12 +136,13 @@ bench of commit bd59088. `build/` is not committed.
 
 Bullets that name ECO rounds, probes or figures without "this RTL" are of the layout of the RTL of commit f722c61.
 
-- This RTL is laid out only in part (see Status): the lane to its GDS, the top through its fifth ECO round on the lane's routed views. Only the lane's timing groups of sign-off ran; flat timing, insertion and scan flush have not, and the top has no final database. The lane's views were not written from its final database in this pass.
-- This RTL: the lane misses sign-off's removal check from `rst_n` to its reset synchronizer in shift mode at the fast corner by 0.0034 ns (two flops). The flow's hold repair and ECO rounds do not time that check against the shift mode's `rst_n` budget, so nothing in the flow mends it yet.
-- This RTL: the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
-- This RTL: the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
-- The committed bench runs at `TAPS = 6` only, the suppressor's value. The spacing, drift and jitter cases ran at 4 and 5 only as a scratch probe, on copies of the RTL and the bench (`runs/spacing_fix.rst`).
-- The two engines and gained buffers cost 17,400 cells a lane (79,055 to 96,454), which the lane's size, already over its limit, bears; a shared engine made one transform wait for the other in either order.
+- This RTL is laid out only in part (see Status). Sign-off at either level, flat timing, clock insertion and the scan flush have not run on it.
+- On the RTL of f44dc1a the lane missed sign-off's removal check from `rst_n` to its reset synchronizer in shift mode at the fast corner by 0.0034 ns (two flops). The flow's hold repair and ECO rounds do not time that check against the shift mode's `rst_n` budget, and the flow is unchanged, so the same miss may come back on this RTL's layout.
+- On the RTL of f44dc1a the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
+- On the RTL of f44dc1a the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
+- The committed bench's twelve runs use `TAPS = 6`, the suppressor's value. At 4 and 5 only the lag cases ran (`make taps-probe`, on copies of the RTL and the bench), not `workload`, `tone` and the other runs.
+- The lane's cell count moves by up to 3% between formulations of the same logic, because ABC maps the flattened lane as a whole: seven formulations of the spacing fix gave 77,952 to 80,437 cells (`runs/spacing_arbitration.rst`), and any later change to the lane's RTL can move it as much.
+- A late channel's block displaces the other channel's for up to 34 cycles. The late mark's threshold of 16 cycles stands 6 cycles above the wait of the aligned `lag` case (10 cycles); a variant that marked every wait let aligned channels displace each other and raised `lag_cycles` from 240 to 248.
 - The lane's `scan_out` comes straight from the last flop of each chain, with no register or buffer next to the pins, and the chains are stitched after timing-driven placement, so the scan pins did not follow the chain ends; sign-off's electrical check reports four scan ports on the third route (`scan_in[0]` to `scan_in[2]` and `scan_out[1]`).
 - The short nets from the SRAM outputs to their buffers are dont_touch, because repair stops on the SRAM view's output limit (RSZ-0169).
 - The lane's tree stage puts leaf buffers far from their registers: a probe of the second ECO round's database found 340 leaf buffers more than 150 um from the middle of their loads, nearly all in `u_transform1`'s gated trees (600 to 850 um). The third ECO round moves only the 22 whose registers' clock pins were near the slew limit; the cause in the tree stage is not mended, and it adds to the lane's insertion.
@@ -203,7 +199,7 @@ KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (this RTL at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38, the other three about 2 each, final stage and GDS 1; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
+make lane-final      # the lane to its GDS (RTL of f44dc1a at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38, the other three about 2 each, final stage and GDS 1; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
 make suppressor-final   # the top to its GDS on the lane's views (for the RTL of f722c61: 1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
