@@ -63,7 +63,7 @@ lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_route.odb
-lane-eco: $(LANE)/5_6_eco.odb
+lane-eco: $(LANE)/5_7_eco.odb
 lane-final: $(LANE)/6_final.gds
 lane-views: $(LANE)/lane.lef $(foreach c,$(LANE_CORNERS),$(LANE)/lane_$(c).lib)
 
@@ -195,7 +195,18 @@ $(LANE)/stamps/eco4: $(LANE)/5_5_eco.odb $(LANE)/reports/eco3_after_slow.spef $(
 $(LANE)/5_6_eco.odb: $(LANE)/stamps/eco4
 	$(call openroad_stage,lane,eco4.tcl,5_6_eco,ECO_LOG=logs/5_6_eco.log)
 
-$(LANE)/stamps/final: $(LANE)/5_6_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
+# Fifth round: removal from rst_n in shift mode, which the rounds before do
+# not time
+$(LANE)/reports/eco4_after_slow.spef $(LANE)/reports/eco4_after_fast.spef: $(LANE)/5_6_eco.odb ;
+
+$(LANE)/stamps/eco5: $(LANE)/5_6_eco.odb $(LANE)/reports/eco4_after_slow.spef $(LANE)/reports/eco4_after_fast.spef \
+	  flow/lane/constraints_shift.sdc flow/lane/setup.tcl flow/lane/eco5.tcl flow/eco_common.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_7_eco.odb: $(LANE)/stamps/eco5
+	$(call openroad_stage,lane,eco5.tcl,5_7_eco,ECO_LOG=logs/5_7_eco.log)
+
+$(LANE)/stamps/final: $(LANE)/5_7_eco.odb $(LANE)/1_synth.sdc flow/lane/setup.tcl flow/lane/final.tcl FORCE
 	$(stamp)
 
 $(LANE)/6_final.odb: $(LANE)/stamps/final

@@ -284,4 +284,5 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        transform is marked late, and the gains port serves a late
        channel's bands ahead of a punctual channel's block (Lane units,
        last paragraphs).
-     - bench ``lag`` (cases ``spacing``, ``spacing_reverse`` and ``drift``)
+     - bench ``lag`` (cases ``spacing``, ``spacing_reverse`` and
+       ``drift``); ``make taps-probe`` at ``TAPS`` 4, 5 and 6

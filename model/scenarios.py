@@ -296,6 +296,7 @@ def jittered_arrivals(rng, samples):
 
 SPACING_BLOCKS = 400
 DRIFT_BLOCKS = 300
+SPACING_LANES_BLOCKS = 24
 SPACING_NOISE_RMS = 300.0
 
 
@@ -373,6 +374,20 @@ def drift_arrivals(patterns, offsets, span, order=(1, 0)):
             cycle += next(gaps)
         arrivals[channel] = np.array(grid[:len(grid) // lm.BLOCK * lm.BLOCK])
     return arrivals
+
+
+def lane_pairs_arrivals(blocks):
+    """Arrival cycles of all eight channels over blocks 13-cycle blocks, the first
+    channel of every lane every 13 cycles and the second every 12, with the count
+    of samples that wait a cycle."""
+    # 13-cycle grids two cycles apart and 12-cycle grids three apart, so a
+    # sample that waits a cycle always finds that cycle free
+    spacings = [13, 12] * top.LANES
+    offsets = [0, 7, 2, 10, 4, 13, 6, 16]
+    span = blocks * lm.BLOCK * 13
+    lengths = [span // (lm.BLOCK * spacing) * lm.BLOCK for spacing in spacings]
+    grids, _, moved = fixed_spacing_arrivals(spacings, offsets, lengths)
+    return dict(enumerate(grids)), moved
 
 
 # cases -------------------------------------------------------------------------
@@ -809,6 +824,24 @@ def drift(taps=6):
     return noise_case("drift", 25, summary, arrivals, taps)
 
 
+def spacing_lanes(taps=6):
+    arrivals, moved = lane_pairs_arrivals(SPACING_LANES_BLOCKS)
+    blocks = [len(arrivals[channel]) // lm.BLOCK for channel in (0, 1)]
+    starts = [int(arrivals[channel][0]) for channel in sorted(arrivals)]
+    summary = ("On every lane the first channel sends a sample every 13 cycles and the second every 12, "
+               f"{blocks[0]} and {blocks[1]} blocks over the same span, as channels 0 and 1 do in spacing. The "
+               f"13-cycle grids of lanes 0 to 3 start at cycles {', '.join(map(str, starts[0::2]))} and the "
+               f"12-cycle grids at {', '.join(map(str, starts[1::2]))}, so each lane's two channels close "
+               "their blocks at their own set of relative phases. The samples are complex noise of "
+               f"{SPACING_NOISE_RMS:.0f} LSB rms with no on-time or burst flags. The bench holds every "
+               "block of all eight channels to the lag limit and checks every output, SAMPLE_COUNT and "
+               "LANE_STATUS.")
+    case = noise_case("spacing_lanes", 26, summary, arrivals, taps)
+    case.notes.append(f"Where a 13-cycle grid meets a 12-cycle one in a port cycle, the 13-cycle channel's "
+                      f"sample waits one cycle; {moved} samples do.")
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -824,6 +857,7 @@ CASES = {
     "spacing": spacing,
     "spacing_reverse": spacing_reverse,
     "drift": drift,
+    "spacing_lanes": spacing_lanes,
 }
 
 

@@ -204,6 +204,56 @@ On the RTL of f722c61 the same probe fails 18 of the 40 cases at each
 ``TAPS`` (every drift and random 12-or-13 case, the three spacing cases and
 ``lanes_13_12``), and the script exits with 1.
 
+Lane flow on this RTL
+---------------------
+
+The lane's flow ran from synthesis at 8 threads. Synthesis gives 77,952
+cells, the floorplan a core of 1,618.56 x 2,215.08 um (1,768.80 x
+2,441.88 on the RTL of f44dc1a), and its check passes on the placement
+(52.7%, SRAM columns on the edges, pins, chains). Placement ends at setup
+-0.124 ns, the tree stage at +0.003 ns with hold +0.058 ns. The top placed
+on the tree stage's views passes its floorplan check: die 3,335.52 x
+5,008.50 um (1.502), channels 31.68 um across and 39.90 um between the
+rows, top-logic utilization 56.9%.
+
+The first global route had no overflow and read setup -0.859 ns (-1.014 on
+f44dc1a's lane). Setup repair took it to -0.471 ns (TNS -179.6 ns at 1,125
+endpoints) and hold repair put in 1,002 buffers. The incremental route
+after them ended congested, which the stage allows, but the antenna repair
+after it left no global routes, and the stage stopped::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   ...
+   [INFO GRT-0012] Found 0 antenna violations.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The stage now routes every net again before its antenna repair and once
+more for its reports; the repair stage after it routes from scratch as
+before.
+
+Removal from rst_n in shift mode
+--------------------------------
+
+On the layout of the RTL of f44dc1a sign-off's timing groups missed the
+removal check from ``rst_n`` to the reset synchronizer's two flops in
+shift mode at the fast corner by 3.4 ps, because the flow's rounds time the
+functional mode only. A fifth lane ECO round (``flow/lane/eco5.tcl``)
+reads the shift mode alone, with the port budgets measured from the routed
+clock tree as sign-off measures them, and puts a ``sg13g2_dlygate4sd3_1`` in
+front of each register reset on ``rst_n``'s port buffer that misses by
+0.03 ns. Tried on that layout's fourth-round database (4 threads, 42
+minutes, most of it in the detailed router's check of the whole lane)::
+
+   ECO5: sg13g2_dlygate4sd3_1 eco5_removal_0 before u_reset_sync.stage2$_DFF_PN0_/RESET_B: removal -0.0035 -> 0.2259 ns, recovery 18.4162 ns
+   ECO5: sg13g2_dlygate4sd3_1 eco5_removal_1 before u_reset_sync.stage1$_DFF_PN0_/RESET_B: removal -0.0167 -> 0.2087 ns, recovery 18.4673 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+After the round the worst removal from ``rst_n`` in its own extraction is
++0.16 ns (``boundary_i[10]``). Sign-off did not run on that database. The
+round passes its input on when nothing misses, and the final stage now
+reads its result.
+
 Not run here
 ------------
 

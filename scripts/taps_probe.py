@@ -241,17 +241,11 @@ def wide_random_case(name, seed, taps):
 
 
 def lanes_case(name, seed, taps):
-    # 13-cycle grids two cycles apart and 12-cycle grids three apart, so a
-    # sample that waits a cycle always finds that cycle free
-    spacings = [13, 12] * 4
-    offsets = [0, 7, 2, 10, 4, 13, 6, 16]
-    span = PROBE_BLOCKS * lm.BLOCK * 13
-    lengths = [span // (lm.BLOCK * spacing) * lm.BLOCK for spacing in spacings]
-    grids, _, moved = scenarios.fixed_spacing_arrivals(spacings, offsets, lengths)
+    arrivals, moved = scenarios.lane_pairs_arrivals(PROBE_BLOCKS)
     summary = ("On every lane the first channel sends a sample every 13 cycles and the second every 12. Where "
                "a 13-cycle grid meets a 12-cycle one, its sample waits a cycle. Complex noise with no flags, "
                "and every block of all eight channels held to the lag limit.")
-    case = scenarios.noise_case(name, seed, summary, dict(enumerate(grids)), taps)
+    case = scenarios.noise_case(name, seed, summary, arrivals, taps)
     case.notes.append(f"{moved} samples wait a cycle.")
     return case
 

@@ -1729,6 +1729,8 @@ module suppressor_tb #(
         run_case("spacing_reverse");
         reset_all();
         run_case("drift");
+        reset_all();
+        run_case("spacing_lanes");
       end
       "tone": begin
         reset_all();
@@ -1736,7 +1738,8 @@ module suppressor_tb #(
         reset_all();
         run_case("clamp");
       end
-      "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse", "drift": begin
+      "guard", "profiles", "phase", "jitter", "carry", "smoke", "spacing", "spacing_reverse", "drift",
+      "spacing_lanes": begin
         reset_all();
         run_case(test);
       end

@@ -1,7 +1,7 @@
 # Lane final database, DEF for the GDS, netlist for timing and simulation
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_6_eco.odb
+read_stage 5_7_eco.odb
 set_propagated_clock [all_clocks]
 
 global_connect

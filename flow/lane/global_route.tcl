@@ -40,10 +40,15 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
-# Antennas. Diodes may go on the SRAM output nets too.
+# Antennas, on a full route of the repaired netlist. After an incremental
+# route that ended congested, repair_antennas once left no routes to
+# estimate from (EST-0005), so the reports below take a full route too.
+# Diodes may go on the SRAM output nets.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file reports/congestion_antennas.rpt
 unset_dont_touch [get_nets -of_objects $sram_outputs]
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file reports/congestion_reports.rpt
 check_antennas -report_file reports/antenna_grt.rpt
 estimate_parasitics -global_routing
 

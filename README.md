@@ -137,7 +137,7 @@ bench of commit bd59088. `build/` is not committed.
 Bullets that name ECO rounds, probes or figures without "this RTL" are of the layout of the RTL of commit f722c61.
 
 - This RTL is laid out only in part (see Status). Sign-off at either level, flat timing, clock insertion and the scan flush have not run on it.
-- On the RTL of f44dc1a the lane missed sign-off's removal check from `rst_n` to its reset synchronizer in shift mode at the fast corner by 0.0034 ns (two flops). The flow's hold repair and ECO rounds do not time that check against the shift mode's `rst_n` budget, and the flow is unchanged, so the same miss may come back on this RTL's layout.
+- On the RTL of f44dc1a the lane missed sign-off's removal check from `rst_n` to its reset synchronizer in shift mode at the fast corner by 0.0034 ns (two flops), since the flow's repairs time the functional mode only. A fifth lane ECO round (`flow/lane/eco5.tcl`) now reads the shift mode alone and puts delay cells on `rst_n`; tried on that layout's database it left +0.209 ns in its own extraction, but sign-off has not judged it, and it is the only place where the flow looks at the shift mode.
 - On the RTL of f44dc1a the top's tree stage sets its trunk and delay chains on placement parasitics, against the insertion that the lane's slow view gives (2.941 to 3.537 ns), and does not set them again once routed; on the routed extraction the lanes' pins moved by up to 0.05 ns and the top's registers spread from 0.15 to 0.34 ns (`runs/top_clock_trunk.rst`). A chain that feeds both registers and the frontend's pin is set by its registers; the frontend's pin buffer is then moved up its branch, which puts its pin within one delay buffer of the target.
 - On the RTL of f44dc1a the lane's first post-route ECO round judged clock-pin slew by one probe pin of the earlier layout; that pin is no longer the worst, and the ratio put the bar at 39 ps, so the round was stopped and the bar set at 0.165 ns at slow. The same rounds' antenna repair could not put a diode on a net that reaches an SRAM pin (ODB-0373, the nets are dont_touch for repair); the rounds now lift that before the antenna repair.
 - The committed bench's twelve runs use `TAPS = 6`, the suppressor's value. At 4 and 5 only the lag cases ran (`make taps-probe`, on copies of the RTL and the bench), not `workload`, `tone` and the other runs.
@@ -199,7 +199,7 @@ KLayout decks on the top's GDS (`make kit-drc`); it is not sign-off.
 ```
 make test            # what CI runs: model self-test, bench, coverage and mutants, lane to placement, early sign-off, floorplan check, DRC stand-in self-test
 make place           # both levels through placement
-make lane-final      # the lane to its GDS (RTL of f44dc1a at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38, the other three about 2 each, final stage and GDS 1; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
+make lane-final      # the lane to its GDS (RTL of f44dc1a at 8 threads: synthesis 3 min, placement 14, tree 5, global route 46 and its repair stage 14, detailed route 105, extraction 2.5, first ECO round 38, the other three about 2 each, final stage and GDS 1; the fifth round, for removal from `rst_n` in shift mode, took 42 minutes on 4 threads on that layout's database; for the RTL of f722c61: 2.5 hours on 8 threads here, 6,053 s of it in detailed routing, plus 36, 36, 24 and about 20 minutes for its four ECO rounds)
 make suppressor-final   # the top to its GDS on the lane's views (for the RTL of f722c61: 1.9 hours on 8 threads here, 4,840 s of it in the third ECO round; the fifth, sixth and seventh rounds took 110 s and 247 s on 6 and 248 s on 4, the eighth and ninth 169 s and 281 s on 4)
 make signoff         # every level to GDS, signoff on each and our own checks
 make four-state scan-flush flat-timing clock-insertion   # our own checks
@@ -214,7 +214,7 @@ Clean `.ci/run`s of commits 25e580d and 042ab84 passed here with `make test` at 
 mutants (1,747 s) and the lane's (1,172 s) in one each, the lane through
 placement with the early sign-off runs in another, and the model, the
 benches (526 s and 771 s) and the DRC stand-in's self-test (43 s) in the
-last. The bench's `lag` run now plays five cases with `P` checked on every
+last. The bench's `lag` run now plays six cases with `P` checked on every
 block, which every mutant run repeats; at commit b3d6d48, in three streams,
 the same took 1,062 s.
 
