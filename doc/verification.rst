@@ -591,11 +591,11 @@ burst-mark queue of the update stage that is pushed and popped in one cycle
 while it holds two marks.
 
 ``signoff run ... --only mutants`` catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic at the lane, and 26 of 30 and 18 of
+modules and 19 of 20 in control logic at the lane, and 26 of 30 and 19 of
 20 at the top, where 26 of 30 and 14 of 20 are needed, so both levels meet
 their mutant bars. The figures come from the mutant runs of ``make test``
-(``-j 12``, 870 s for the lane and 1,498 s for the top) in a clean clone of
-the present RTL, bench and cases, on a machine that was also running the
+(``-j 12``, 1,418 s for the lane and 2,116 s for the top) in a clean clone
+of the present RTL, bench and cases, on a machine that was also running the
 lane's flow. Three checks were added for survivors of earlier runs,
 which caught 23 and then 25 of 30:
 
@@ -655,10 +655,10 @@ of ``read_offset`` inverted in the sample part of ``read_allowed`` ("block
 0 of channel 4 leaves 135 cycles after its last input, on channel 0 94
 cycles"). The ``lanes`` case passes on the RTL.
 
-The lane's two survivors and the top's six are listed below with our
+The lane's two survivors and the top's five are listed below with our
 reasoning, which was worked out from the RTL and is no proof. Of the top's
 four over all modules, three change nothing at the ports and one changes
-only a cycle that the design absorbs before the ports. Two are in control
+only a cycle that the design absorbs before the ports. One is in control
 logic. The specification gives no exact cycle count for the path from input
 to output, only the lag limit of Loop delay and the throughput.
 
@@ -713,12 +713,6 @@ to output, only the lag limit of Loop delay and the throughput.
    * - ``ingress_channel.sv:175``, ``entry_distance`` without reset
      - An entry is read only while ``profile_count`` counts it, and every
        counted entry was written by its push after the reset.
-   * - ``band_transform.sv:284``, ``job_end`` inverted
-     - The source buffer is marked free as soon as a forward job starts,
-       and the work buffer as soon as a ``V`` job does, but the next
-       block's sums cannot arrive before the job's 32 cycles are over at
-       the rated input spacing of 12 cycles a channel, and the engine
-       starts no job while one runs.
    * - lane: ``lane.sv:83``, ``boundary_burst_end`` without reset
      - It follows ``in_burst_end``, which the top holds at 0 in reset, and
        samples are dropped during the 64 clearing cycles.

@@ -453,3 +453,21 @@ ten rounds where marked.
      -
      - 14,833,795
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: first global route, then the global-route stage (stopped on EST-0005 after its antenna repair; the stage now routes every net again before it)
+     - global route
+     - -0.859 first route, -0.535 at the stage's end
+     - -1,162.8 first route, -198.2 at the end
+     - +0.036
+     - 0 (first route)
+     -
+     - 2,116,742 (59%)
+     - :doc:`spacing_arbitration`
+   * - lane, present RTL: repair stage on a fresh global route
+     - global route, repaired
+     - -0.482
+     - -25.4
+     - +0.056
+     - 0
+     -
+     - 2,122,187 (59%)
+     - :doc:`spacing_arbitration`

@@ -228,8 +228,10 @@ after it left no global routes, and the stage stopped::
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 The stage now routes every net again before its antenna repair and once
-more for its reports; the repair stage after it routes from scratch as
-before.
+more for its reports, and then ends at setup -0.535 ns (TNS -198.2 ns) and
+hold +0.036 ns (1,510 s). The repair stage after it routes from scratch as
+before and ends at -0.482 ns (TNS -25.4 ns) and +0.056 ns with no overflow
+(1,058 s); on f44dc1a's lane it had ended at -0.422 and +0.029 ns.
 
 Removal from rst_n in shift mode
 --------------------------------

@@ -11,7 +11,7 @@ register block with its bridge to the frontend's register port.
 
 **Status: not signed off. The RTL changed after its last full layout
 (commit f722c61); the present RTL's lane is laid out only as far as
-its tree stage, and its top is not laid out.** A lane's two channels at
+global routing, and its top is only placed.** A lane's two channels at
 different spacings within the interface (13 and 12 cycles a sample, or
 drifting slowly against each other) had held the faster one to the slower
 one's rate until samples were dropped. The gains port now serves a late
@@ -21,7 +21,10 @@ channel's block (Lane units, and `runs/spacing_arbitration.rst`). This
 replaces an earlier mend of commit f44dc1a, which gave each band transform
 two gained buffers and a second engine at 17,400 cells a lane. The lane
 synthesizes to 77,952 cells (79,055 on the RTL of f722c61, 96,454 with the
-earlier mend), still over its limit of 54,000.
+earlier mend), still over its limit of 54,000. Its flow reached the
+end of global routing at setup -0.482 ns and hold +0.056 ns with no
+overflow; the top placed on the lane's tree-stage views passes its
+floorplan check on a die of 3,335.52 x 5,008.50 um.
 
 The rows marked "this RTL" below come from runs on the RTL of this commit:
 the bench, the lag cases at every allowed `TAPS` (`make taps-probe`), the
@@ -108,8 +111,8 @@ bench of commit bd59088. `build/` is not committed.
 | lag, both channels aligned | at most 288 cycles | 240, met (this RTL) | bench, `lag` run |
 | lag of a lane's channels at different spacings: 13 and 12 cycles a sample, 12 and 13, and 12 against a block every 97 cycles | `P` at most 180 cycles on every block | 141, 145 and 139 (this RTL; on the RTL of f722c61 over 180 from blocks 20, 18 and 51), met; `jitter`, all eight channels: 144; at `TAPS` 4, 5 and 6, 40 lag cases each (the four above and 36 more spacings): all 120 pass, worst `P` 141 at 4 and 5 and 145 at 6 (this RTL) | bench, `lag` run, cases `spacing`, `spacing_reverse` and `drift`; `jitter` run; `make taps-probe` |
 | bench | every run passes | 12 of 12 runs; 16 of 16 items (top), 15 of 15 (lane), this RTL | `signoff --only lock,design,bench` |
-| line and branch coverage | at least 90% each | top 99.85% / 99.10%, lane 99.83% / 99.14% (this RTL), met | `signoff` coverage group, in `make test` |
-| mutants caught, all modules | at least 85% | this RTL: lane 28 of 30 (93.3%; 19 of 20 in control logic), top 26 of 30 (86.7%; 18 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
+| line and branch coverage | at least 90% each | top 99.85% / 99.11%, lane 99.83% / 99.16% (this RTL), met | `signoff` coverage group, in `make test` |
+| mutants caught, all modules | at least 85% | this RTL: lane 29 of 30 (96.7%; 19 of 20 in control logic), top 26 of 30 (86.7%; 19 of 20 in control logic against 70%), met | `signoff` mutants group, runs of this RTL |
 | four-state run, no control output unknown after reset | pass | pass (2,623 `clk` and 979 `pclk` cycles judged), this RTL | `make four-state` |
 | lane size | at most 54,000 cells (36,000 planned) | 77,952 in this RTL's synthesis (79,055 in the RTL of commit f722c61, 96,454 in that of f44dc1a), **missed** after three attempts (clock gates in synthesis, Booth multipliers, the tap count from 4 to 6; `signoff/pending`) | `signoff --only size`, lane synthesis |
 | top size | at most 36,000 cells (24,000 planned) | 2,129 logic cells, met | `signoff --only size` |
@@ -208,7 +211,7 @@ python3 model/scenarios.py     # rebuild the bench cases
 python3 model/convergence.py   # LMS convergence figures
 ```
 
-Clean `.ci/run`s of commits 25e580d and 042ab84 passed here with `make test` at 1,796 s and 1,699 s (30 and 28 minutes, beside the lane's flow on 8 threads). Before that, `.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
+Clean `.ci/run`s of commits b5dd734 and 5215c9a passed here with `make test` at 1,498 s and 2,115 s (25 and 35 minutes, beside the lane's flow on 8 threads), and earlier ones of 25e580d and 042ab84 at 1,796 s and 1,699 s. Before that, `.ci/run` took 33 minutes in a clean clone here (commit ffaab8a, 1,956 s,
 8 threads and 12 jobs, beside one thread of the lane's flow), over the
 20-minute aim: `make test` runs four streams side by side, the top's
 mutants (1,747 s) and the lane's (1,172 s) in one each, the lane through
