@@ -471,3 +471,21 @@ ten rounds where marked.
      -
      - 2,122,187 (59%)
      - :doc:`spacing_arbitration`
+   * - top, present RTL, on the lane's tree-stage views: tree stage with its trunk (lane pins 1.135 to 1.163 ns, top registers 3.943 ns on average)
+     - tree stage
+     - +1.124
+     - 0
+     - +0.061
+     -
+     -
+     -
+     - :doc:`spacing_arbitration`
+   * - top, present RTL, on the lane's tree-stage views: global route and detailed route
+     - detailed route
+     - +0.069 (global route)
+     - 0
+     - +0.175
+     - 0
+     - 0 (router, 0 antenna)
+     -
+     - :doc:`spacing_arbitration`

@@ -233,6 +233,17 @@ hold +0.036 ns (1,510 s). The repair stage after it routes from scratch as
 before and ends at -0.482 ns (TNS -25.4 ns) and +0.056 ns with no overflow
 (1,058 s); on f44dc1a's lane it had ended at -0.422 and +0.029 ns.
 
+The top went ahead on the views of the lane's tree stage. Its tree stage
+built the trunk of ``clk`` and set the delay chains for a lane insertion
+smaller than before: lanes' pins at 1.135 to 1.163 ns, top registers at
+3.943 ns on average (target 3.907 ns), frontend pin 2.567 ns (wanted
+2.507), setup +1.124 ns and hold +0.061 ns. Its global route gave setup
++0.069 ns and hold +0.175 ns, and its detailed route ended with 0
+violations and 0 antenna nets (1,208 s on 4 threads). Its ECO rounds need
+the lane's routed views and did not run.
+
+.. image:: suppressor_route_arbitration.png
+
 Removal from rst_n in shift mode
 --------------------------------
 

@@ -11,7 +11,8 @@ register block with its bridge to the frontend's register port.
 
 **Status: not signed off. The RTL changed after its last full layout
 (commit f722c61); the present RTL's lane is laid out only as far as
-global routing, and its top is only placed.** A lane's two channels at
+global routing, and its top is routed on the lane's tree-stage views
+without its ECO rounds.** A lane's two channels at
 different spacings within the interface (13 and 12 cycles a sample, or
 drifting slowly against each other) had held the faster one to the slower
 one's rate until samples were dropped. The gains port now serves a late
@@ -23,8 +24,9 @@ two gained buffers and a second engine at 17,400 cells a lane. The lane
 synthesizes to 77,952 cells (79,055 on the RTL of f722c61, 96,454 with the
 earlier mend), still over its limit of 54,000. Its flow reached the
 end of global routing at setup -0.482 ns and hold +0.056 ns with no
-overflow; the top placed on the lane's tree-stage views passes its
-floorplan check on a die of 3,335.52 x 5,008.50 um.
+overflow. The top on the lane's tree-stage views passes its floorplan
+check on a die of 3,335.52 x 5,008.50 um, and routed with 0 violations
+after a global route at setup +0.069 ns and hold +0.175 ns.
 
 The rows marked "this RTL" below come from runs on the RTL of this commit:
 the bench, the lag cases at every allowed `TAPS` (`make taps-probe`), the
@@ -88,9 +90,9 @@ Layout of the RTL of commit f722c61, the last one signed off at both levels but 
 
 ![Top, latest pass](runs/suppressor_eco9.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
-This RTL: the lane after placement, each channel's SRAMs on its own core edge:
+This RTL: the top routed on the lane's tree-stage views, and the lane after placement, each channel's SRAMs on its own core edge:
 
-![Lane placement, this RTL](runs/lane_place_arbitration.png)
+![Top, this RTL](runs/suppressor_route_arbitration.png) ![Lane placement, this RTL](runs/lane_place_arbitration.png)
 
 ## Targets against results
 
