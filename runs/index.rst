@@ -489,3 +489,12 @@ ten rounds where marked.
      - 0 (router, 0 antenna)
      -
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: detailed route and its extraction
+     - detailed route
+     - -0.038 (flow's extraction)
+     - -0.051
+     - -0.047
+     - 0
+     - 0 (router, 0 antenna)
+     -
+     - :doc:`spacing_arbitration`

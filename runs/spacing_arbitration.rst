@@ -233,6 +233,14 @@ hold +0.036 ns (1,510 s). The repair stage after it routes from scratch as
 before and ends at -0.482 ns (TNS -25.4 ns) and +0.056 ns with no overflow
 (1,058 s); on f44dc1a's lane it had ended at -0.422 and +0.029 ns.
 
+Detailed routing at 8 threads took 5,542 s and ended with 0 violations and
+0 antenna nets (22 antenna nets repaired in its loop). The flow's
+extraction of the routed lane reads setup -0.038 ns (TNS -0.051 ns) and
+hold -0.047 ns, against +0.036 and -0.183 ns on f44dc1a's lane; the ECO
+rounds start from there.
+
+.. image:: lane_route_arbitration.png
+
 The top went ahead on the views of the lane's tree stage. Its tree stage
 built the trunk of ``clk`` and set the delay chains for a lane insertion
 smaller than before: lanes' pins at 1.135 to 1.163 ns, top registers at

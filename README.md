@@ -10,9 +10,9 @@ frontend port, distributes and merges the samples, and holds the APB3
 register block with its bridge to the frontend's register port.
 
 **Status: not signed off. The RTL changed after its last full layout
-(commit f722c61); the present RTL's lane is laid out only as far as
-global routing, and its top is routed on the lane's tree-stage views
-without its ECO rounds.** A lane's two channels at
+(commit f722c61); the present RTL's lane is routed but has not been
+through all its ECO rounds, and its top is routed on the lane's tree-stage
+views without its ECO rounds.** A lane's two channels at
 different spacings within the interface (13 and 12 cycles a sample, or
 drifting slowly against each other) had held the faster one to the slower
 one's rate until samples were dropped. The gains port now serves a late
@@ -22,9 +22,10 @@ channel's block (Lane units, and `runs/spacing_arbitration.rst`). This
 replaces an earlier mend of commit f44dc1a, which gave each band transform
 two gained buffers and a second engine at 17,400 cells a lane. The lane
 synthesizes to 77,952 cells (79,055 on the RTL of f722c61, 96,454 with the
-earlier mend), still over its limit of 54,000. Its flow reached the
-end of global routing at setup -0.482 ns and hold +0.056 ns with no
-overflow. The top on the lane's tree-stage views passes its floorplan
+earlier mend), still over its limit of 54,000. Its flow ended global
+routing at setup -0.482 ns and hold +0.056 ns with no overflow, and
+detailed routing with 0 violations and 0 antenna nets, where the flow's
+extraction reads setup -0.038 ns and hold -0.047 ns before the ECO rounds. The top on the lane's tree-stage views passes its floorplan
 check on a die of 3,335.52 x 5,008.50 um, and routed with 0 violations
 after a global route at setup +0.069 ns and hold +0.175 ns.
 
@@ -90,9 +91,9 @@ Layout of the RTL of commit f722c61, the last one signed off at both levels but 
 
 ![Top, latest pass](runs/suppressor_eco9.png) ![Lane, fourth ECO round](runs/lane_eco4.png)
 
-This RTL: the top routed on the lane's tree-stage views, and the lane after placement, each channel's SRAMs on its own core edge:
+This RTL: the top routed on the lane's tree-stage views, and the lane routed, each channel's SRAMs on its own core edge:
 
-![Top, this RTL](runs/suppressor_route_arbitration.png) ![Lane placement, this RTL](runs/lane_place_arbitration.png)
+![Top, this RTL](runs/suppressor_route_arbitration.png) ![Lane routed, this RTL](runs/lane_route_arbitration.png)
 
 ## Targets against results
 
