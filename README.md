@@ -29,7 +29,8 @@ extraction reads setup -0.038 ns and hold -0.047 ns before the ECO rounds. The t
 check on a die of 3,335.52 x 5,008.50 um, and routed with 0 violations
 after a global route at setup +0.069 ns and hold +0.175 ns.
 
-The rows marked "this RTL" below come from runs on the RTL of this commit:
+The rows marked "this RTL" below come from runs on the RTL of commit
+b5dd734, which is unchanged since, with the bench and flow of this commit:
 the bench, the lag cases at every allowed `TAPS` (`make taps-probe`), the
 four-state run, the lane's size, and the layout figures of the flow's own
 reports as far as the lane's flow went. Every sign-off figure not marked
@@ -124,7 +125,7 @@ bench of commit bd59088. `build/` is not committed.
 | top-logic utilization | 57% +- 3 | this RTL: 56.9% at placement (on the lane's tree-stage views), met; laid-out RTL: 56.9% | `scripts/check_floorplan.py`, top placement |
 | channels between lanes | at most 40 um | this RTL: 31.68 um across, 39.90 um between rows, met; laid-out RTL: 32.64 and 39.90 | `scripts/check_floorplan.py` |
 | scan chains | 4 a lane, 4 at the top, 20 at the top's ports | one chain of 3,640 flops and three of 3,639 a lane; flush passes on this pass's lane and top, all 20 chains through the top, `reg_sel` and `reg_write` held at 0 | `make scan-flush` |
-| detailed route | no violation | RTL of f44dc1a: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
+| detailed route | no violation | this RTL: lane 0 router and 0 antenna violations after its route, top on the lane's tree-stage views 0 router and 0 antenna violations after its route (flow's checks); RTL of f44dc1a: lane 0 router and 0 antenna violations after its route and after its first ECO round, top on the lane's routed views 0 router violations after its route and its first three ECO rounds, no short for its fourth and nothing for its fifth to mend (flow's checks); RTL of f722c61: lane 0 router and 0 antenna violations after each of its four ECO rounds; top 0 router and 0 antenna violations after its ninth ECO round | lane and top ECO stages |
 | bench on the synthesized and routed netlists | every run passes from three random starts and from all ones | lane and top: pass | `signoff --only gatesim` |
 | setup and hold, extracted, 5% OCV, `func` and `shift` | no negative slack | RTL of f44dc1a, lane sign-off (timing groups): setup +0.041 ns (func, slow), hold +0.034 ns (func, fast), removal -0.0034 ns from `rst_n` to the reset synchronizer in shift at fast, **missed** (`signoff/pending`); RTL of f44dc1a, the flow's own extraction: lane +0.036 / -0.183 ns after routing, +0.041 / +0.034 ns after its first ECO round; top on the lane's routed views +0.022 / +0.024 ns after its second round and +0.126 / +0.057 ns after its third (its fourth and fifth changed nothing); RTL of f722c61, sign-off: lane: setup +0.026 ns (func, slow), hold +0.029 ns (fast), met; top: setup +0.218 ns, hold +0.137 ns, met | `signoff` timing runs of this pass |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | lane and top: pass (the top's `place2417` made `sg13g2_buf_4` in its fifth ECO round) | `signoff` timing runs of this pass |
