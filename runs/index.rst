@@ -498,3 +498,12 @@ ten rounds where marked.
      - 0 (router, 0 antenna)
      -
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: first ECO round
+     - first ECO round
+     - -0.093 (flow's extraction, one endpoint, ``boundary_cfg_wdata[4]``)
+     - -0.093
+     - +0.040
+     - 0
+     - 0 (router, 0 antenna)
+     - 2,122,913 (59%)
+     - :doc:`spacing_arbitration`

@@ -236,8 +236,12 @@ before and ends at -0.482 ns (TNS -25.4 ns) and +0.056 ns with no overflow
 Detailed routing at 8 threads took 5,542 s and ended with 0 violations and
 0 antenna nets (22 antenna nets repaired in its loop). The flow's
 extraction of the routed lane reads setup -0.038 ns (TNS -0.051 ns) and
-hold -0.047 ns, against +0.036 and -0.183 ns on f44dc1a's lane; the ECO
-rounds start from there.
+hold -0.047 ns, against +0.036 and -0.183 ns on f44dc1a's lane. The first
+ECO round (2,094 s) put 44 hold cells at SRAM inputs, rerouted 120 nets with
+0 violations and 0 antenna nets, and its extraction reads hold +0.040 ns and
+setup -0.093 ns on one endpoint, the input register ``boundary_cfg_wdata[4]``
+(-0.038 ns before the round, elsewhere). Rounds 2 to 5, the final stage,
+the views and the top's rounds have not run on this RTL.
 
 .. image:: lane_route_arbitration.png
 
