@@ -507,3 +507,12 @@ ten rounds where marked.
      - 0 (router, 0 antenna)
      - 2,122,913 (59%)
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: second ECO round (passed its input on)
+     - second ECO round
+     - -0.093
+     - -0.093
+     - +0.040
+     - 0
+     - 0
+     - 2,122,913 (59%)
+     - :doc:`spacing_arbitration`

@@ -240,8 +240,19 @@ hold -0.047 ns, against +0.036 and -0.183 ns on f44dc1a's lane. The first
 ECO round (2,094 s) put 44 hold cells at SRAM inputs, rerouted 120 nets with
 0 violations and 0 antenna nets, and its extraction reads hold +0.040 ns and
 setup -0.093 ns on one endpoint, the input register ``boundary_cfg_wdata[4]``
-(-0.038 ns before the round, elsewhere). Rounds 2 to 5, the final stage,
-the views and the top's rounds have not run on this RTL.
+(-0.038 ns before the round, elsewhere). The second round (104 s) tried
+the one cell on that path one size up, which made it worse, and passed its
+input on::
+
+   ECO2: input19 sg13g2_buf_1 -> sg13g2_buf_2 put back: worst setup -0.0935 -> -0.1200 ns, hold 0.0404 ns
+   ECO2: no cell or net changed; 5_3_eco.odb and its extraction pass on unchanged
+
+The path is the port's own: hold repair in the global-route stage put a
+``sg13g2_dlygate4sd3_1`` (``hold46064``) at ``cfg_wdata[4]``, and it drives
+83 fF to the port buffer, 1.089 ns at slow against the 5 ns input budget.
+A smaller delay cell, or this one beside its load, would mend it; no round
+does that yet. Rounds 3 to 5, the final stage, the views and the top's
+rounds have not run on this RTL.
 
 .. image:: lane_route_arbitration.png
 

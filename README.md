@@ -26,8 +26,9 @@ earlier mend), still over its limit of 54,000. Its flow ended global
 routing at setup -0.482 ns and hold +0.056 ns with no overflow, and
 detailed routing with 0 violations and 0 antenna nets, where the flow's
 extraction reads setup -0.038 ns and hold -0.047 ns before the ECO rounds
-and -0.093 ns (one input register) and +0.040 ns after the first of five;
-the other four and the final stage have not run. The top on the lane's tree-stage views passes its floorplan
+and -0.093 ns (one input register, behind a hold delay cell that drives a
+long wire) and +0.040 ns after the first of five; the second found nothing
+to mend, and the other three and the final stage have not run. The top on the lane's tree-stage views passes its floorplan
 check on a die of 3,335.52 x 5,008.50 um, and routed with 0 violations
 after a global route at setup +0.069 ns and hold +0.175 ns.
 
