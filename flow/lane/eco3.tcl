@@ -22,6 +22,19 @@
 # slew, gave 1.35. A probe of the second round's database found 340 leaf
 # buffers more than 150 um from the middle of their loads, nearly all in
 # u_transform1's gated trees; only those over the bar move here.
+#
+# The round also mends setup behind hold delay cells that the endpoint's
+# hold does not need. On the layout of b5dd734 the first round left one
+# setup miss, -0.093 ns at boundary_cfg_wdata[4]: the global-route stage's
+# hold repair had put a sg13g2_dlygate4sd3_1 (hold46064) on the port net,
+# 374 um from the port buffer it drives (83 fF, 1.089 ns at slow), while
+# the path's hold slack at fast is 0.459 ns, of which the cell gives
+# 0.375 ns. Each delay cell whose output misses setup is tried as a
+# smaller delay cell and as a buffer, through the timer on the extracted
+# nets (replace_cell keeps every net, so the extraction stays valid but
+# for the pin's capacitance); the first that meets setup with the hold
+# margin at the cell's output is kept, else the one with the best setup
+# that keeps the margin, else the cell is put back.
 source $::env(PROJECT_DIR)/flow/lane/setup.tcl
 source $::env(PROJECT_DIR)/flow/eco_common.tcl
 set ::clock_tree_built 1
@@ -56,6 +69,43 @@ puts "ECO3: [llength $over] clock pins over [format %.4f $clock_bar_slow] ns at 
 remove_fillers
 set before [snapshot $block]
 global_route -start_incremental
+
+set hold_margin 0.03
+set delay_swaps {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4}
+set swapped {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set setup [get_property $output slack_max]
+  if { $setup eq "" || $setup >= 0.0 } { continue }
+  set cell_name [get_full_name $cell]
+  set ref [get_property $cell ref_name]
+  set hold [get_property $output slack_min]
+  set best ""
+  set best_setup $setup
+  foreach other $delay_swaps {
+    if { $other eq $ref } { continue }
+    replace_cell $cell [lindex [get_lib_cells */$other] 0]
+    set setup_try [get_property $output slack_max]
+    set hold_try [get_property $output slack_min]
+    puts "ECO3: $cell_name $ref -> $other: setup [format %.4f $setup] -> [format %.4f $setup_try] ns,\
+          hold [format %.4f $hold] -> [format %.4f $hold_try] ns"
+    if { $hold_try >= $hold_margin && $setup_try > $best_setup } {
+      set best $other
+      set best_setup $setup_try
+      if { $setup_try >= 0.0 } { break }
+    }
+  }
+  if { $best eq "" } {
+    replace_cell $cell [lindex [get_lib_cells */$ref] 0]
+    puts "ECO3: $cell_name $ref put back"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  puts "ECO3: $cell_name $ref -> $best kept: setup [format %.4f $setup] -> [format %.4f [get_property $output slack_max]] ns,\
+        hold [format %.4f $hold] -> [format %.4f [get_property $output slack_min]] ns"
+  lappend swapped [[sta::sta_to_db_inst $cell] getName]
+}
+puts "ECO3: [llength $swapped] delay cells swapped"
 
 set moved {}
 foreach item $over {
@@ -103,11 +153,11 @@ if { [list $unchanged_insts $unchanged_nets] eq $before } {
   exit
 }
 
-# Only the moved buffers are legalised
+# Only the moved buffers and the swapped delay cells are legalised
 lassign $before insts_before nets_before
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $moved } { continue }
+  if { [$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $moved || [$inst getName] in $swapped } { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
