@@ -29,15 +29,20 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_global_routing_layer_adjustment TopMetal2 1.0
 
-# Antenna diodes at the lanes' edges. The lane's abstract has no antenna
+# Antenna diodes at the blocks' edges. The lane's abstract has no antenna
 # data, so neither the gates behind a lane's inputs nor the top's gates
 # on a lane's outputs are seen by the antenna check and repair. A diode
 # goes beside each lane input and beside each gate input that a lane
-# drives.
+# drives. The frontend's placeholder layout has no devices, so the nets
+# it drives have no diffusion in the GDS: a diode goes beside each gate
+# input that the frontend drives as well (on the layout of the RTL of
+# commit f722c61 the stricter antenna deck marked 34 such gates, which a
+# late ECO round mended).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_sites {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "lane" } {
+  set master_name [[$inst getMaster] getName]
+  if { $master_name ni {lane frontend} } {
     continue
   }
   foreach term [$inst getITerms] {
@@ -45,7 +50,7 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" || [$net isSpecial] || [[$term getMTerm] getSigType] != "SIGNAL" } {
       continue
     }
-    if { [$term isInputSignal] } {
+    if { [$term isInputSignal] && $master_name eq "lane" } {
       lappend diode_sites [list $net $term]
     } elseif { [$term isOutputSignal] } {
       foreach load [$net getITerms] {
@@ -59,14 +64,14 @@ foreach inst [$block getInsts] {
 set count 0
 foreach site $diode_sites {
   lassign $site net term
-  set diode [odb::dbInst_create $block $diode_master "lane_diode_$count"]
+  set diode [odb::dbInst_create $block $diode_master "edge_diode_$count"]
   [$diode findITerm A] connect $net
   set box [$term getBBox]
   $diode setLocation [$box xMin] [$box yMin]
   $diode setPlacementStatus PLACED
   incr count
 }
-puts "Diodes at the lanes' edges: $count"
+puts "Diodes at the blocks' edges: $count"
 global_connect
 join_fence $group
 detailed_placement -max_displacement {2000 3000}
