@@ -250,9 +250,42 @@ input on::
 The path is the port's own: hold repair in the global-route stage put a
 ``sg13g2_dlygate4sd3_1`` (``hold46064``) at ``cfg_wdata[4]``, and it drives
 83 fF to the port buffer, 1.089 ns at slow against the 5 ns input budget.
-A smaller delay cell, or this one beside its load, would mend it; no round
-does that yet. Rounds 3 to 5, the final stage, the views and the top's
-rounds have not run on this RTL.
+The third round now mends such a path (commit fecec84): each delay cell
+whose output misses setup is tried, through the timer on the extracted
+nets, as ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` in turn, and the first that meets
+setup with 0.03 ns of hold at the cell's output is kept.
+
+Rounds 3 to 5 and the final stage (``make lane-final THREADS=8``)
+----------------------------------------------------------------
+
+Third round (1,258 s)::
+
+   ECO3: 0 clock pins over 0.1650 ns at slow
+   ECO3: hold46064 sg13g2_dlygate4sd3_1 -> sg13g2_dlygate4sd2_1 kept: setup -0.0935 -> 0.2415 ns, hold 0.4591 -> 0.3298 ns
+   ECO3: 1 delay cells swapped
+   ECO3: 0 leaf clock buffers moved
+   ECO: 2 nets touched, 2 wires taken off
+
+It routed the two nets with 0 violations and 0 antenna nets, and its
+extraction reads setup +0.021 ns and hold +0.041 ns (TNS 0). The leaf
+clock-buffer rule found no clock pin over its bar on this layout. The
+fourth round (112 s) found no hold miss and passed its input on. The fifth
+(1,200 s) found the same removal miss from ``rst_n`` in shift mode as on
+f44dc1a's layout and mended it::
+
+   ECO5: sg13g2_dlygate4sd3_1 eco5_removal_0 before u_reset_sync.stage2$_DFF_PN0_/RESET_B: removal -0.0079 -> 0.2225 ns, recovery 18.5070 ns
+   ECO5: sg13g2_dlygate4sd3_1 eco5_removal_1 before u_reset_sync.stage1$_DFF_PN0_/RESET_B: removal -0.0211 -> 0.2030 ns, recovery 18.5648 ns
+
+with 0 routing violations and 0 antenna nets after it. The flow's reports
+after rounds 3 and 5 list maximum-capacitance misses of 0.01 pF on SRAM
+``A_DOUT`` pins, whose nets stay dont_touch (README, Known weaknesses),
+and one buffer over the fanout of 8 when its five antenna diodes are
+counted (``place33275``: five diodes and five gates). Final stage 39 s,
+GDS 16 s, abstract 17 s, the three timing views 92 to 96 s (one corner a
+run, 4 threads each). Design area 2,122,943 um2 (59% with the SRAMs).
+
+.. image:: lane_final_arbitration.png
 
 .. image:: lane_route_arbitration.png
 
