@@ -516,3 +516,30 @@ ten rounds where marked.
      - 0
      - 2,122,913 (59%)
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: third ECO round (one hold delay cell swapped at ``cfg_wdata[4]``); fourth passed its input on
+     - third and fourth ECO rounds
+     - +0.021 (flow's extraction)
+     - 0
+     - +0.041
+     - 0
+     - 0 (router, 0 antenna)
+     - 2,122,943 (59%)
+     - :doc:`spacing_arbitration`
+   * - lane, present RTL: fifth ECO round (two delay cells on ``rst_n`` for removal in shift mode), final stage, GDS, views
+     - GDS
+     - +0.021 (flow's extraction)
+     - 0
+     - +0.041
+     - 0
+     - 0 (router, 0 antenna)
+     - 2,122,943 (59%)
+     - :doc:`spacing_arbitration`
+   * - top, present RTL, on the lane's final views: placement to GDS, six ECO rounds
+     - GDS
+     - +0.081 (flow's extraction after round 6)
+     - 0
+     - +0.063
+     - 0
+     - 0 (router, 0 antenna)
+     - 119,740 cells' area (sign-off)
+     - :doc:`spacing_arbitration`

@@ -300,6 +300,46 @@ the lane's routed views and did not run.
 
 .. image:: suppressor_route_arbitration.png
 
+Top on the lane's final views (``make suppressor-final THREADS=8``)
+------------------------------------------------------------------
+
+The whole top ran again on the views of the lane's final database (the
+abstract and one timing view a corner, each in a run of its own), with the
+top's global-route stage of commit b1a59fd, which puts a diode beside each
+gate that the frontend drives as well as at the lanes' edges (562 diodes).
+
+- Placement (130 s): floorplan check passes, top-logic utilization 57.1%,
+  channels 31.68 um across and 39.90 um between rows, die 3,335.52 x
+  5,008.50 um.
+- Tree stage (29 s): the builder's buffers that fed only the lanes were
+  removed and the trunk built; three delay buffers before the north lanes
+  put the lanes' pins at 1.156, 1.155, 1.128 and 1.130 ns; the lane's slow
+  view gives an insertion of 2.368 to 2.818 ns, so the top's registers
+  were set for 3.735 ns and came to 3.760 ns on average after four rounds
+  of chain changes (79 chain buffers removed, 8 added); frontend pin
+  2.360 ns (wanted 2.335).
+- Global-route stage (299 s): -0.492 ns and +0.024 ns after the first
+  route, -0.227 ns and +0.176 ns at its end, with slews up to 3.0 ns
+  (limit 2.51) on nets that cross the column channel to the north lanes
+  unbuffered, and a scan input of lane 0 at -0.227 ns.
+- Detailed route (498 s): 0 violations, 0 antenna nets.
+- ECO round 1 (725 s): extracted, -0.112 ns and -0.001 ns before it, one
+  pin over its slew limit and five outputs over 0.6 pF; 7 buffers upsized,
+  96 nets touched, 296 wires that the router would misread taken off and
+  routed again; after it -0.094 ns (``u_merge.dm_i[7]``) and +0.054 ns.
+- Round 2 (554 s): +0.195 ns and +0.065 ns.
+- Round 3 (636 s): 2 buffers within 25% of their limit upsized, 311
+  misread wires routed again, 3 antenna nets repaired, 0 violations;
+  +0.081 ns and +0.063 ns, TNS 0.
+- Round 4 (9 s) found no short; round 5 (18 s) found no net over the
+  antenna rule and no output over its capacitance limit.
+- Round 6: the flat hold list of round 5's netlist and extraction with the
+  lane's netlist and fast extraction reads 0 endpoints under 0.03 ns at
+  fast in both modes, so the round passed its input on.
+- Final stage 11 s, GDS 19 s.
+
+.. image:: suppressor_final_arbitration.png
+
 Removal from rst_n in shift mode
 --------------------------------
 
