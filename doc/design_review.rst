@@ -224,19 +224,15 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        buffer at the port, the south trunk across lane 1 on TopMetal1, the
        lanes fed from the trunk and levelled, each of the builder's delay
        chains set to its registers' target, the frontend's pin 1.4 ns
-       ahead. On the RTL of commit f44dc1a the routed top puts the lanes'
-       pins at 1.17 to 1.22 ns and its registers at 4.38 to 4.72 ns; the
-       flat check has not run on that RTL. On the RTL of commit f722c61 the
-       same shape, built by hand in the top's eighth post-route ECO round,
-       gave flat insertion 4.678 ns with 0.757 ns of skew (6.089 ns and
-       1.176 ns before it). The lane's tree is unchanged and its own spread
-       of 0.723 ns leaves the top 0.077 ns. At the fast corner the skew is
-       0.952 ns, since the frontend's 1.4 ns does not scale with the
-       corner; the check judges the slow corner only. Earlier: with the
-       top's tree estimated and routed on Metal5 and TopMetal1, flat
-       insertion at the slow corner was 5.45 ns with 1.23 ns of skew (it
-       had been up to 9.7 ns).
-     - top clock trunk, top clock tree and top ECO rounds 8 and 9 (run
+       ahead. On the present layout (RTL of commit b5dd734) flat
+       insertion at the slow corner is 4.191 ns with 0.673 ns of skew; the
+       lane's own tree spreads its registers over 0.473 ns of it. At the
+       fast corner the skew is 0.917 ns, since the frontend's 1.4 ns does
+       not scale with the corner; the check judges the slow corner only.
+       Earlier: with the top's tree estimated and routed on Metal5 and
+       TopMetal1, flat insertion at the slow corner was 5.45 ns with
+       1.23 ns of skew (it had been up to 9.7 ns).
+     - top clock trunk, top clock tree and spacing arbitration (run
        records); ``scripts/flat_timing.py insertion``
    * - 24
      - A register behind a clock gate whose asynchronous reset comes from a
@@ -268,8 +264,9 @@ it. Bench runs are named by their ``+test=`` plusarg (see
        stood 10 nm apart.
      - minor
      - Stub cuts keep the cut spacing (0.22 um) from every rail cut. A
-       query of the cut positions finds no close pair; no DRC deck has run
-       on the new grid yet.
+       query of the cut positions finds no close pair, and the kit's
+       back-end deck, which holds the Via3 rules, finds nothing outside the
+       black boxes on the present layout's GDS.
      - sign-off DRC tables, top's first route
    * - 27
      - A lane's channels at different spacings within the interface (13 and

@@ -543,3 +543,21 @@ ten rounds where marked.
      - 0 (router, 0 antenna)
      - 119,740 cells' area (sign-off)
      - :doc:`spacing_arbitration`
+   * - lane, present RTL: whole sign-off run on the final database and GDS (SIGNOFF OPEN, size open)
+     - sign-off
+     - +0.024 (sign-off, func, slow)
+     - 0
+     - +0.040 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC, 10,560 s for the run)
+     - 1,870,498 (sign-off cell area)
+     - :doc:`spacing_arbitration`
+   * - top, present RTL: sign-off of every group but DRC (SIGNOFF PARTIAL, levels open on the lane's size); flat timing, insertion, scan flush, stricter antenna probe, kit decks
+     - sign-off
+     - +0.081 (sign-off, func, slow); flat +0.025
+     - 0
+     - +0.063 (slow, sign-off); flat +0.040 (fast)
+     - 0
+     - 0 (router, 0 antenna); kit's main deck 0 outside the black boxes; stricter antenna probe: 3 lane gates at 657 to 808
+     - 119,740 (sign-off cell area)
+     - :doc:`spacing_arbitration`

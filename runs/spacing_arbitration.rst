@@ -363,9 +363,61 @@ After the round the worst removal from ``rst_n`` in its own extraction is
 round passes its input on when nothing misses, and the final stage now
 reads its result.
 
+Sign-off and our own checks on this layout
+------------------------------------------
+
+Lane, whole run (``signoff run signoff/lane.toml -j 6 --record``, 10,560 s,
+most of it in the drc group's extra rules, one part at 130 minutes of one
+thread; excerpt ``lane_arbitration_signoff.txt``): SIGNOFF OPEN, 27 groups
+passed, size open (77,952 cells). Setup +0.024 ns (func, slow), hold
++0.040 ns (fast), removal +0.134 ns (shift, fast; -0.0034 ns on f44dc1a's
+layout, before the fifth ECO round), DRC 0 violations, LVS 10 of 10,
+clock-pin slew 61.7 ps at typical, skew 0.450 ns, IR drop 0.11%
+(1.29 mV), power 102.1 mW, coverage 99.83% / 99.16%, mutants 29 of 30 (19
+of 20 in control logic). A first whole run of the same layout was stopped
+after its slack group failed on the pending row for that removal miss,
+which no longer missed; the row was taken out and the run started again.
+
+Top (``signoff run signoff/suppressor.toml --only`` every group but
+``drc``, ``-j 10``, after the lane's run; excerpt
+``top_arbitration_signoff.txt``): SIGNOFF PARTIAL, 29 groups passed, ``levels`` open on the lane's size, ``drc`` not run (2,439 s). Setup +0.081 ns (func, slow), hold +0.063 ns (slow; +0.170 ns at fast), removal +0.275 ns (shift, fast), LVS 11 of 11, IR drop 1.48% (17.8 mV), power 431.8 mW with each lane at its own run's 102.1 mW, clock-pin slew 105.5 ps, coverage 99.85% / 99.11%, mutants 26 of 30 (19 of 20 in control logic). An earlier run of the
+same database before the lane's run had ended failed ``ir`` (its power
+sources lay on no strap of this die; ``scripts/power_sources.py`` now
+writes them from the final DEF, and ``--only ir`` then passed 4 of 4 at
+1.48%, 17.8 mV) and ``lvs`` (the lane had no passing report yet).
+
+Flat timing (``scripts/flat_timing.py timing`` on sign-off's SPEFs of that
+earlier top run, which come from the same database): passes in both modes
+at both corners, worst setup +0.025 ns (func, slow) and hold +0.040 ns
+(fast), +0.063 ns at slow; across the lane boundary setup +0.935 ns and
+hold +0.233 ns. Clock insertion (``scripts/flat_timing.py insertion``):
+slow 4.191 ns with 0.673 ns of skew, passes (south lanes' registers at
+3.932 and 3.929 ns on average, north lanes' at 3.773 and 3.778 ns, the
+top's at 4.032 ns); fast 2.478 ns and 0.917 ns, over in skew only because
+of the frontend's fixed 1.4 ns (every other sink within 0.303 ns), which
+the check reports and does not judge. Scan flush: passes at both levels
+(lane four chains of 3,643 flops; top four of its own of 251, 251, 250
+and 135 flops and the lanes' 16). Four-state run: passes (2,623 ``clk``
+and 979 ``pclk`` cycles judged).
+
+Stricter antenna deck of ``signoff help closing`` (probe, KLayout on the
+top's ``6_final.gds``, 4 threads, 4,053 s): 10 marked gate shapes, 5
+gates: a flop of ``u_merge`` in the top at 201.2 and a gate in the lane
+cell at 204.5, which the notes let stand, and three lane gates in the
+top's context at 657, 794 and 808, beside the pins ``u_lane0/cfg_addr[2]``,
+``u_lane1/cfg_rdata[9]`` and ``u_lane1/out_i[0]`` (the nearest pins to the
+markers; not traced further). Not mended; the frontend-driven nets that
+the deck marked on the f722c61 layout are not marked here.
+
+Kit DRC stand-in for the top's ``drc`` group (``scripts/kit_drc.py`` on
+the top's GDS, 2 threads a deck): front-end rules, deep mode, 5,194 s, 0
+markers; back-end, grid, angle, pin and forbidden-layer rules
+in deep mode, 5,818 s, 0 markers outside the black boxes and 24 ``metal1_pin_Offgrid`` cell markers inside the SRAMs (the kit's layout). The extra rules (``maximal`` deck) were not run on this
+layout: on earlier ones they gave no verdict in 3.7 hours.
+
 Not run here
 ------------
 
 The other bench runs (``workload``, ``tone`` and the rest) ran at ``TAPS``
-6 only. The lane's layout, its sign-off and the top's flow on this RTL are
-recorded in the run table as far as they went.
+6 only. Sign-off's ``drc`` group of the top was not run (its ``tool:``
+row), nor the kit's extra rules on the top's GDS.
